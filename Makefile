@@ -68,13 +68,13 @@ place: slices
 
 cts: place
 	$(REDO) $(STAMPS)/cts \
-	  --in $(COMMON) flow/scripts/cts.tcl flow/scripts/reports.tcl $(BUILD_DIR)/6_place.odb \
+	  --in $(COMMON) flow/scripts/cts.tcl flow/scripts/reports.tcl flow/scripts/repair.tcl $(BUILD_DIR)/6_place.odb \
 	  --out $(BUILD_DIR)/7_cts.odb \
 	  -- $(OPENROAD) flow/scripts/cts.tcl
 
 grt: cts
 	$(REDO) $(STAMPS)/grt \
-	  --in $(COMMON) flow/scripts/grt.tcl flow/scripts/reports.tcl $(BUILD_DIR)/7_cts.odb \
+	  --in $(COMMON) flow/scripts/grt.tcl flow/scripts/reports.tcl flow/scripts/repair.tcl $(BUILD_DIR)/7_cts.odb \
 	  --out $(BUILD_DIR)/8_grt.odb \
 	  -- $(OPENROAD) flow/scripts/grt.tcl
 

@@ -65,6 +65,120 @@ repair_design
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Read gate clones
+# ----------------------------------------------------------------------------
+# The read registers of a macro are the flops whose D pins its A_DOUT pins
+# reach, directly or through one buffer.
+proc read_registers {macro} {
+  set found {}
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_*df* $master]} {
+        lappend found $inst
+      } elseif {[$load isInputSignal] && [string match sg13g2_buf_* $master]} {
+        foreach next [[[$inst findITerm X] getNet] getITerms] {
+          if {[[$next getMTerm] getName] eq "D"} {
+            lappend found [$next getInst]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# One clock gate serves a lane's read registers at all six tap macros, 384
+# registers spread over the whole core. Its gated tree was built 19 to 22
+# buffers deep and clocked them at 4.9 to 5.3 ns, against a median of 3.3 ns
+# for the other registers (run x5 on the floorplan of commit 5887694), so
+# that the multiplier paths out of them lost 1.5 ns and the tap macros,
+# which lead their read registers, were clocked late too. The read
+# registers of each tap macro therefore get a gate of their own: the gate
+# keeps the group nearest to it, and each other group gets a clone, with
+# the same clock, enable and test enable, at the group's centre. A clone
+# passes the same gated clock as its original.
+set gate_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_2048x64_c2_bm_bist"} {
+    continue
+  }
+  foreach register [lsort -unique [read_registers $inst]] {
+    set clock_net [[$register findITerm CLK] getNet]
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        dict lappend gate_groups [$iterm getInst] [list [$inst getName] [$register findITerm CLK]]
+      }
+    }
+  }
+}
+set clones 0
+dict for {gate members} $gate_groups {
+  set groups [dict create]
+  foreach member $members {
+    lassign $member macro_name clock_pin
+    dict lappend groups $macro_name $clock_pin
+  }
+  if {[dict size $groups] < 2} {
+    continue
+  }
+  # Each group's centre, and the group nearest to the gate.
+  lassign [$gate getLocation] gate_x gate_y
+  set nearest ""
+  set nearest_distance 1e18
+  dict for {macro_name pins} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[$pin getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre($macro_name) [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+    lassign $centre($macro_name) x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest $macro_name
+    }
+  }
+  set base [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+  foreach macro_name [lsort [dict keys $groups]] {
+    if {$macro_name eq $nearest} {
+      continue
+    }
+    incr clones
+    set clone [odb::dbInst_create $block [$gate getMaster] ${base}_clone$clones]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set output [odb::dbNet_create $block ${base}_clone${clones}_gclk]
+    $output setSigType CLOCK
+    [$clone findITerm GCLK] connect $output
+    foreach pin [dict get $groups $macro_name] {
+      $pin disconnect
+      $pin connect $output
+    }
+    lassign $centre($macro_name) x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+  }
+}
+puts "read gate clones: $clones"
+if {$clones == 0} {
+  error "no read gate was cloned; the read registers' gate was not found"
+}
+# The clones load the enable and test enable nets, which are repaired
+# where they pass the fanout limit.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Tap macro clocks
 # ----------------------------------------------------------------------------
 # The tap macros are taken off core_clk while the tree is built, so that the
@@ -173,9 +287,13 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Each tap macro's clock pin should switch about 0.8 ns ahead of the read
 # registers at its data pins. The macro gets a buffer of its own beside its
-# clock pin, driven from the ungated net of the core_clk tree whose arrival
-# plus the buffer's delay comes nearest that target. The buffer and its
-# short wires measured 0.11 to 0.21 ns at the slow corner.
+# clock pin, driven from a nearby ungated net of the core_clk tree that
+# switches earlier than that, and delay cells between the net and the
+# buffer make up the rest. Taking the net whose arrival came nearest the
+# target from anywhere in the core gave leads of -0.02 to 1.52 ns, since a
+# far net's wire to the buffer added up to 2 ns (release run 2); the chain
+# keeps every wire of the branch short. The buffer and its short wires
+# measured 0.11 to 0.21 ns at the slow corner.
 set macro_lead   0.8
 set buffer_delay 0.15
 
@@ -217,34 +335,9 @@ foreach net [lrange [tree_nets [$block findNet core_clk]] 1 end] {
   }
 }
 
-# The read registers of a macro are the flops whose D pins its A_DOUT pins
-# reach, directly or through one buffer.
-proc read_registers {macro} {
-  set found {}
-  foreach iterm [$macro getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      set inst [$load getInst]
-      set master [[$inst getMaster] getName]
-      if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_*df* $master]} {
-        lappend found $inst
-      } elseif {[$load isInputSignal] && [string match sg13g2_buf_* $master]} {
-        foreach next [[[$inst findITerm X] getNet] getITerms] {
-          if {[[$next getMTerm] getName] eq "D"} {
-            lappend found [$next getInst]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
 set early [open $reports/7_cts_macro_clocks.rpt w]
-puts $early [format "%-56s %9s %9s %-28s %9s %9s %9s" macro registers target tree_net \
-  net_arrival macro lead]
+puts $early [format "%-56s %9s %9s %-28s %9s %9s %9s %s" macro registers target tree_net \
+  net_arrival macro lead delay_cells]
 set early_rows {}
 foreach macro $tap_macros {
   set registers [read_registers $macro]
@@ -268,26 +361,29 @@ foreach macro $tap_macros {
   }
 
   # Only nets driven from near the buffer are taken, so that the wire to it
-  # adds little and the buffer's own delay dominates, and only those with
-  # room for one more load under the fanout limit. The radius widens until
-  # some net comes within 0.1 ns of the target.
+  # adds little, only those that switch before the target, so that delay
+  # cells can make up the difference, and only those with room for one more
+  # load under the fanout limit. Of those the latest is taken; the radius
+  # widens until one is found.
+  set best ""
   foreach radius {300 600 1200 5000} {
-    set best ""
-    set best_error 1e9
+    set best_arrival -1e9
     foreach candidate $candidates {
       lassign $candidate net net_arrival driver
       lassign [$driver getLocation] driver_x driver_y
       set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-      set error [expr {abs($net_arrival - $target)}]
       set loads [expr {[llength [$net getITerms]] - 1}]
-      if {$distance <= $radius && $error < $best_error && $loads < 8} {
-        set best_error $error
+      if {$distance <= $radius && $net_arrival <= $target && $net_arrival > $best_arrival && $loads < 8} {
+        set best_arrival $net_arrival
         set best $candidate
       }
     }
-    if {$best_error < 0.1} {
+    if {$best ne ""} {
       break
     }
+  }
+  if {$best eq ""} {
+    error "no tree net switches early enough for [$macro getName]"
   }
   lassign $best net net_arrival
 
@@ -302,17 +398,69 @@ foreach macro $tap_macros {
   [$macro findITerm A_CLK] connect $output
   $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
+  set chain_head($macro) $buffer
+  set chain_cells($macro) {}
+  set macro_target($macro) [expr {$register_arrival - $macro_lead}]
   lappend early_rows [list $macro $register_arrival $target [$net getName] $net_arrival]
 }
+
+# Delay cells go in ahead of each macro's buffer until the macro's clock
+# arrives within 0.1 ns of its target. Each round adds at most one cell
+# to each branch, the longest whose delay fits the shortfall; the delays
+# are those of the slow corner's tables at a light load, rounded up, so
+# that a cell overshoots by little.
+set delay_cells {
+  sg13g2_dlygate4sd3_1 0.62
+  sg13g2_dlygate4sd2_1 0.33
+  sg13g2_dlygate4sd1_1 0.25
+  sg13g2_buf_2         0.12
+}
+for {set round 0} {$round < 16} {incr round} {
+  estimate_parasitics -placement
+  set added 0
+  foreach macro $tap_macros {
+    set shortfall [expr {$macro_target($macro) - [arrival $macro A_CLK]}]
+    if {$shortfall <= 0.1} {
+      continue
+    }
+    set chosen sg13g2_buf_2
+    foreach {master delay} $delay_cells {
+      if {$delay <= $shortfall} {
+        set chosen $master
+        break
+      }
+    }
+    set head $chain_head($macro)
+    set input [[$head findITerm A] getNet]
+    set name [$head getName]_d[llength $chain_cells($macro)]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $chosen] $name]
+    set wire [odb::dbNet_create $block ${name}_clk]
+    $wire setSigType CLOCK
+    [$head findITerm A] disconnect
+    [$cell findITerm A] connect $input
+    [$cell findITerm X] connect $wire
+    [$head findITerm A] connect $wire
+    lassign [$head getLocation] head_x head_y
+    $cell setLocation $head_x $head_y
+    $cell setPlacementStatus PLACED
+    set chain_head($macro) $cell
+    lappend chain_cells($macro) $chosen
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+}
+# The chains are legalized with the repair cells below.
 
 # The lead as built, with the new buffers in the parasitics.
 estimate_parasitics -placement
 foreach row $early_rows {
   lassign $row macro register_arrival target net_name net_arrival
   set macro_arrival [arrival $macro A_CLK]
-  puts $early [format "%-56s %9.3f %9.3f %-28s %9.3f %9.3f %9.3f" [$macro getName] \
+  puts $early [format "%-56s %9.3f %9.3f %-28s %9.3f %9.3f %9.3f %s" [$macro getName] \
     $register_arrival $target $net_name $net_arrival $macro_arrival \
-    [expr {$register_arrival - $macro_arrival}]]
+    [expr {$register_arrival - $macro_arrival}] [join $chain_cells($macro) ,]]
 }
 close $early
 
@@ -325,6 +473,7 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 source flow/scripts/reports.tcl
+source flow/scripts/repair.tcl
 lassign [clock_pin_figures core_clk] count low high mean slew
 puts [format "tree built: core_clk latency %.3f to %.3f ns, setup %.3f ns (slow), hold %.3f ns (fast)" \
   $low $high [worst_slack_at max slow] [worst_slack_at min fast]]
@@ -346,8 +495,16 @@ foreach inst $slices {
   $inst setDoNotTouch 1
 }
 set repair_tns [expr {[info exists ::env(CTS_REPAIR_TNS)] ? $::env(CTS_REPAIR_TNS) : 100}]
+# The rebuffer chains that the first pass leaves are taken out, and a
+# second pass repairs what is left by sizing and pin swaps alone.
 if {$repair_tns > 0} {
   repair_timing -setup -setup_margin 0.0 -repair_tns $repair_tns
+  puts [format "setup after the first repair: %.3f ns" [worst_slack_at max slow]]
+  if {[remove_rebuffer_chains] > 0} {
+    puts [format "setup without the rebuffer chains: %.3f ns" [worst_slack_at max slow]]
+    repair_timing -setup -setup_margin 0.0 -repair_tns $repair_tns -skip_buffering
+  }
+  puts [format "setup after repair: %.3f ns" [worst_slack_at max slow]]
 }
 foreach inst $slices {
   $inst setDoNotTouch 0

@@ -11,6 +11,8 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source flow/scripts/reports.tcl
+source flow/scripts/repair.tcl
+set ::parasitics_source global_routing
 
 # ----------------------------------------------------------------------------
 # Routing resources
@@ -58,9 +60,17 @@ foreach inst [$block getInsts] {
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 repair_design
+# Setup repair is bounded: on the tree of release run 2 it ran for over
+# half an hour without moving the worst slack from -3.918 ns. The rebuffer
+# chains that it leaves are taken out, as after the tree.
+puts [format "setup at global route before repair: %.3f ns" [worst_slack_at max slow]]
 if {[worst_slack_at max slow] < 0.0} {
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations 2000
+  if {[remove_rebuffer_chains] > 0} {
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations 2000 -skip_buffering
+  }
 }
+puts [format "setup at global route after repair: %.3f ns" [worst_slack_at max slow]]
 repair_timing -hold -hold_margin 0.1
 # Hold repair cannot buffer a dont-touch driver (RSZ-3009), so repair
 # runs free and any slice register that it resized gets its master back.
