@@ -74,7 +74,7 @@ cts: place
 
 grt: cts
 	$(REDO) $(STAMPS)/grt \
-	  --in $(COMMON) flow/scripts/grt.tcl flow/scripts/reports.tcl flow/scripts/repair.tcl $(BUILD_DIR)/7_cts.odb \
+	  --in $(COMMON) flow/scripts/grt.tcl flow/scripts/reports.tcl $(BUILD_DIR)/7_cts.odb \
 	  --out $(BUILD_DIR)/8_grt.odb \
 	  -- $(OPENROAD) flow/scripts/grt.tcl
 

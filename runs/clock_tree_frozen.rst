@@ -50,3 +50,47 @@ k4    no gate clones, ``-no_insertion_delay``      2.07 to 5.07   -1.975      -1
 The flow took the k4 tree from commit 2e67730 on. Runs k1 to k4 stopped
 before repair, so their slack is not the stage's result; the release runs
 record the repaired figures.
+
+3. Read gate clones, macro clock chains and rebuffer chains
+===========================================================
+
+Runs y1 and y2 built the tree of ``flow/scripts/cts.tcl`` on the placement
+of run x5 (floorplan of commit 5887694, the same placement that a clean
+checkout gives) with 6 and 8 threads, and ran the whole stage, repair
+included. Before them, a dump of every clock pin's arrival on the tree of
+run x5 found the late tail: the 384 read registers of the tap macros sat
+behind 19 to 22 cells and were clocked at 4.91 to 5.32 ns, while the other
+8,459 registers of ``core_clk`` lay between 2.04 and 4.11 ns (median 3.26
+ns). All 384 hang on one clock gate, ``u_gate_read``, whose registers span
+3,913 um of the core. The other 534 gates span less than 1,320 um.
+
+- y1: each tap macro's read registers on a gate of their own (the gate and
+  five clones); each tap macro's clock buffer driven from the latest
+  nearby tree net that switches before its target, with delay cells ahead
+  of the buffer until the macro's clock comes within 0.1 ns of its target.
+- y2: y1, and after the first setup repair the chains of single-fanout
+  ``rebuffer`` cells are removed (338 cells) and a second pass repairs by
+  sizing and pin swaps alone. The worst path of y1 carried two such chains,
+  25 and 28 ``sg13g2_buf_1`` cells, 4.7 ns of its 11 ns.
+
+===== ============== ============= =========== =========== ========== ======= =======
+Run   Latency (ns)   Tap macro     Setup (ns)  TNS (ns)    Hold (ns)  Hold    Cells
+                     lead (ns)     slow        slow        fast       buffers
+===== ============== ============= =========== =========== ========== ======= =======
+x5    2.04 to 5.32   0.22 to 1.22  -1.233      -36.57      +0.041     3,709   74,899
+y1    2.20 to 4.41   0.60 to 0.86  -1.236      -6.66       +0.010     2,407   73,201
+y2    2.20 to 4.41   0.60 to 0.86  -0.267      -0.29       +0.010     1,754   72,928
+===== ============== ============= =========== =========== ========== ======= =======
+
+Latency is as the stage prints it after the tree and before repair; slack,
+hold buffers and cells are the stage's figures after repair
+(``7_cts_summary.txt``). In y1, setup after the first repair pass was
+-0.388 ns and fell to -1.236 ns by the end of the stage, on a path through
+the two chains. In y2 the chains' removal left -0.269 ns, and the second
+pass -0.266 ns. The tap macro leads stay short of 0.8 ns by up to 0.2 ns.
+On the three branches without delay cells the buffer and its wires took
+0.26 to 0.32 ns, against the 0.15 ns that the choice of net allows for
+them, so that those macros were clocked after their targets before any
+delay cell could go in.
+
+The flow takes y2 from commit c0ea0f3 on.

@@ -11,8 +11,6 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source flow/scripts/reports.tcl
-source flow/scripts/repair.tcl
-set ::parasitics_source global_routing
 
 # ----------------------------------------------------------------------------
 # Routing resources
@@ -61,14 +59,14 @@ estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 repair_design
 # Setup repair is bounded: on the tree of release run 2 it ran for over
-# half an hour without moving the worst slack from -3.918 ns. The rebuffer
-# chains that it leaves are taken out, as after the tree.
+# half an hour without moving the worst slack from -3.918 ns. It sizes,
+# swaps pins, removes and clones, but inserts no buffers: the tree stage
+# has already taken out the chains of rebuffer cells that buffering
+# strings, and taking them out here, inside the incremental route, stopped
+# the router with a segmentation fault in GlobalRouter::removeNet (run y1).
 puts [format "setup at global route before repair: %.3f ns" [worst_slack_at max slow]]
 if {[worst_slack_at max slow] < 0.0} {
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations 2000
-  if {[remove_rebuffer_chains] > 0} {
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations 2000 -skip_buffering
-  }
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations 2000 -skip_buffering
 }
 puts [format "setup at global route after repair: %.3f ns" [worst_slack_at max slow]]
 repair_timing -hold -hold_margin 0.1
