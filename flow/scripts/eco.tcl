@@ -48,9 +48,13 @@ puts [format "before the ECO: setup %.3f ns (slow), hold %.3f ns (fast)" $setup_
 remove_fillers
 global_route -start_incremental -allow_congestion
 
-# Setup is repaired here only on request (ECO_REPAIR_SETUP=1), because a
-# design that misses by whole nanoseconds needs a change of its logic, and
-# the repair of thousands of endpoints would reroute most of the block.
+# Setup is repaired first, by sizing, pin swaps, buffer removal and
+# cloning only, so that few nets change; hold follows, on the resized
+# cells. Buffering is left out, since it strings chains of rebuffer cells
+# (runs y1 and y2), and the slice registers are held as dont-touch. A
+# design that misses by a nanosecond or more needs a change of its logic,
+# not an ECO, so the setup repair is skipped there (and always with
+# ECO_REPAIR_SETUP=0).
 set slices {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED}} {
@@ -58,10 +62,20 @@ foreach inst [$block getInsts] {
     set slice_master([$inst getName]) [$inst getMaster]
   }
 }
-repair_timing -hold -hold_margin 0.03
-if {[info exists ::env(ECO_REPAIR_SETUP)] && $::env(ECO_REPAIR_SETUP)} {
-  repair_timing -setup -setup_margin 0.0 -repair_tns 20
+set repair_setup [expr {![info exists ::env(ECO_REPAIR_SETUP)] || $::env(ECO_REPAIR_SETUP)}]
+if {$repair_setup && $setup_before < 0.0 && $setup_before > -1.0} {
+  foreach inst $slices {
+    $inst setDoNotTouch 1
+  }
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations 1000 -skip_buffering
+  foreach inst $slices {
+    $inst setDoNotTouch 0
+  }
+  puts [format "setup after the ECO's setup repair: %.3f ns" [worst_slack_at max slow]]
+} else {
+  puts "the ECO repairs no setup"
 }
+repair_timing -hold -hold_margin 0.03
 # Hold repair cannot buffer a dont-touch driver (RSZ-3009), so repair
 # runs free and any slice register that it resized gets its master back.
 set restored 0
