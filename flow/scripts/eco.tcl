@@ -86,7 +86,8 @@ foreach inst $slices {
   }
 }
 puts "slice registers given their masters back: $restored"
-detailed_placement
+# As in global route, a buffer over a macro may lie far from a free row.
+detailed_placement -max_displacement 1000
 check_placement -verbose -report_file_name $reports/11_eco_check.rpt
 
 # ----------------------------------------------------------------------------

@@ -65,8 +65,16 @@ repair_design
 # strings, and taking them out here, inside the incremental route, stopped
 # the router with a segmentation fault in GlobalRouter::removeNet (run y1).
 puts [format "setup at global route before repair: %.3f ns" [worst_slack_at max slow]]
+# The slice registers are held as dont-touch, as in the tree stage: free,
+# the repair resized 50 of them, whose masters then had to be restored.
 if {[worst_slack_at max slow] < 0.0} {
+  foreach inst $slices {
+    $inst setDoNotTouch 1
+  }
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations 2000 -skip_buffering
+  foreach inst $slices {
+    $inst setDoNotTouch 0
+  }
 }
 puts [format "setup at global route after repair: %.3f ns" [worst_slack_at max slow]]
 repair_timing -hold -hold_margin 0.1
@@ -80,7 +88,11 @@ foreach inst $slices {
   }
 }
 puts "slice registers given their masters back: $restored"
-detailed_placement
+# Electrical repair puts long-wire buffers along their wires, some of them
+# over the macros or the south band, further from a free row than the
+# legalizer's default reach of 500 sites and 100 rows: seven such buffers
+# stopped global route with DPL-0036 (run y2 and release run 3).
+detailed_placement -max_displacement 1000
 tee -file $reports/8_grt_incremental.rpt [list \
   global_route -end_incremental -allow_congestion -verbose \
     -congestion_report_file $reports/8_grt_congestion_incremental.rpt]
