@@ -20,7 +20,7 @@ VERDICT       := python3 scripts/check_verdict.py
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 COMMON    := flow/scripts/common.tcl flow/constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn slices place cts grt route final eco gds views \
+.PHONY: all synth floorplan scan pdn slices place cts grt route final eco gds views picture \
         synth-lanes check-floorplan early layout-checks ci-function ci-flow test signoff clean
 
 all: place
@@ -106,6 +106,10 @@ gds: eco
 	  --out $(BUILD_DIR)/11_eco.gds \
 	  -- $(KLAYOUT) -rd in_def=$(BUILD_DIR)/11_eco.def -rd out_gds=$(BUILD_DIR)/11_eco.gds \
 	     -r flow/scripts/gds.py
+
+# The routed picture for the README, from the database that is signed off.
+picture: eco
+	$(OPENROAD) flow/scripts/picture.tcl
 
 # Hand-off views. Each timing model is written in a session of its own.
 VIEWS := $(BUILD_DIR)/views

@@ -99,6 +99,55 @@ tee -file $reports/8_grt_incremental.rpt [list \
 global_connect
 
 # ----------------------------------------------------------------------------
+# Global route of the repaired netlist
+# ----------------------------------------------------------------------------
+# The incremental route after repair reported an overflow of 65,526 on each
+# of Metal2 and Metal4, a single edge over by 65,526 in both, where the
+# route before repair had none (release run 3, try 2): a count wrapped at
+# 16 bits, not a demand. The repaired netlist is therefore routed afresh,
+# and that route's figures decide. The incremental figure is reported.
+proc total_overflow {path} {
+  set overflow -1
+  set report [open $path r]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^Total\s.*%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
+      set overflow $total
+    }
+  }
+  close $report
+  if {$overflow < 0} {
+    error "no overflow figure in $path"
+  }
+  return $overflow
+}
+set first_overflow       [total_overflow $reports/8_grt_route.rpt]
+set incremental_overflow [total_overflow $reports/8_grt_incremental.rpt]
+tee -file $reports/8_grt_final_route.rpt [list \
+  global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $reports/8_grt_congestion_final.rpt]
+global_connect
+# The detailed route of this block takes over an hour, so it starts only
+# from a global route without overflow. A final route that warns of
+# congestion (GRT-0115) counts as overflow too.
+set overflow [total_overflow $reports/8_grt_final_route.rpt]
+set report [open $reports/8_grt_final_route.rpt r]
+set final_route [read $report]
+close $report
+if {[string match "*GRT-0115*" $final_route]} {
+  set overflow [expr {max($overflow, 1)}]
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Written before antenna repair: estimating global-route parasitics after
+# it stopped the stage with EST-0005 (release run 3, try 2). The diodes
+# add only pin load.
+estimate_parasitics -global_routing
+stage_reports 8_grt [list overflow $overflow first_route_overflow $first_overflow \
+  incremental_overflow $incremental_overflow]
+
+# ----------------------------------------------------------------------------
 # Antenna repair
 # ----------------------------------------------------------------------------
 # The margin leaves room for the difference between the guides and the
@@ -107,39 +156,6 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose -report_file_name $reports/8_grt_check.rpt
 global_connect
 check_antennas -report_file $reports/8_grt_antennas.rpt
-
-# ----------------------------------------------------------------------------
-# Overflow
-# ----------------------------------------------------------------------------
-# The detailed route of this block takes over an hour, so it starts only
-# from a global route without overflow.
-# The last column of the resource table's total line is the overflow.
-set overflow -1
-set report [open $reports/8_grt_route.rpt r]
-while {[gets $report line] >= 0} {
-  if {[regexp {^Total\s.*%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
-    set overflow $total
-  }
-}
-close $report
-if {$overflow < 0} {
-  error "no overflow figure in $reports/8_grt_route.rpt"
-}
-# The incremental route after repair warns (GRT-0115) when it leaves
-# congestion; that counts as overflow too.
-set report [open $reports/8_grt_incremental.rpt r]
-set incremental [read $report]
-close $report
-if {[string match "*GRT-0115*" $incremental]} {
-  set overflow [expr {max($overflow, 1)}]
-  puts "the incremental route after repair left congestion"
-}
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-estimate_parasitics -global_routing
-stage_reports 8_grt [list overflow $overflow]
 
 write_db  $build/8_grt.odb
 write_guides $build/8_grt.guide
