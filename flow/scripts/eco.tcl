@@ -62,8 +62,15 @@ foreach inst [$block getInsts] {
     set slice_master([$inst getName]) [$inst getMaster]
   }
 }
+# Slew and capacitance are repaired first, on the extracted wires: on the
+# fresh global route of release run 3 the read register tap_rd_q[46], a
+# slice register held at its size, drove 0.59 pF over 1.1 mm at a slew of
+# 3.51 ns, and its path missed setup by 3.035 ns.
+repair_design
+set setup_electrical [worst_slack_at max slow]
+puts [format "setup after electrical repair: %.3f ns" $setup_electrical]
 set repair_setup [expr {![info exists ::env(ECO_REPAIR_SETUP)] || $::env(ECO_REPAIR_SETUP)}]
-if {$repair_setup && $setup_before < 0.0 && $setup_before > -1.0} {
+if {$repair_setup && $setup_electrical < 0.0 && $setup_electrical > -1.0} {
   foreach inst $slices {
     $inst setDoNotTouch 1
   }
