@@ -89,6 +89,7 @@ final: route
 	$(REDO) $(STAMPS)/final \
 	  --in $(COMMON) flow/scripts/finish.tcl flow/scripts/reports.tcl $(BUILD_DIR)/9_route.odb \
 	  --out $(BUILD_DIR)/10_final.odb $(BUILD_DIR)/10_final.def $(BUILD_DIR)/10_final.v \
+        $(BUILD_DIR)/10_final.spef \
 	  -- $(OPENROAD) flow/scripts/finish.tcl
 
 # The ECO stage repairs what the final database still misses, with
@@ -97,6 +98,7 @@ final: route
 eco: final
 	$(REDO) $(STAMPS)/eco \
 	  --in $(COMMON) flow/scripts/eco.tcl flow/scripts/reports.tcl $(BUILD_DIR)/10_final.odb \
+       $(BUILD_DIR)/10_final.spef \
 	  --out $(BUILD_DIR)/11_eco.odb $(BUILD_DIR)/11_eco.def $(BUILD_DIR)/11_eco.v \
 	  -- openroad -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl
 

@@ -18,8 +18,10 @@ set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+# The parasitics come from the final stage's extraction. Extracting in this
+# session altered the routed wires, and the ECO's detailed route then
+# stopped on 77 nets with DRT-1010 (non-orthogonal wires, release run 3).
+read_spef $build/10_final.spef
 
 # ----------------------------------------------------------------------------
 # State before the ECO
@@ -180,6 +182,7 @@ if {![design_is_routed]} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 stage_reports 11_eco [list \
   setup_before_ns $setup_before hold_before_ns $hold_before \

@@ -33,7 +33,11 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build/10_final.v
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+# Extraction changes the database's wires, so it runs after the database is
+# written, and its parasitics are written for the ECO, which times the
+# database as it was routed.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $build/10_final.spef
 source flow/scripts/reports.tcl
 stage_reports 10_final
