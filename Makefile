@@ -8,6 +8,7 @@ export BUILD_DIR ?= build/eq_bank
 export LANES     ?= 1
 
 THREADS       ?= 4
+ECO_SKIP      ?= 0
 ROUTE_THREADS ?= 8
 SIGNOFF_CORES ?= 4
 CONFIG        := signoff/eq_bank.toml
@@ -99,8 +100,9 @@ eco: final
 	$(REDO) $(STAMPS)/eco \
 	  --in $(COMMON) flow/scripts/eco.tcl flow/scripts/reports.tcl $(BUILD_DIR)/10_final.odb \
        $(BUILD_DIR)/10_final.spef \
+	  --var ECO_SKIP=$(ECO_SKIP) \
 	  --out $(BUILD_DIR)/11_eco.odb $(BUILD_DIR)/11_eco.def $(BUILD_DIR)/11_eco.v \
-	  -- openroad -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl
+	  -- env ECO_SKIP=$(ECO_SKIP) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl
 
 gds: eco
 	$(REDO) $(STAMPS)/gds \

@@ -42,6 +42,14 @@ set setup_before [worst_slack_at max slow]
 set hold_before  [worst_slack_at min fast]
 puts [format "before the ECO: setup %.3f ns (slow), hold %.3f ns (fast)" $setup_before $hold_before]
 
+# ECO_SKIP=1 hands the final database on unchanged, with fill, so that a
+# run whose ECO cannot complete still reaches sign-off; the ECO's misses
+# then stand in the sign-off report.
+set skip_eco [expr {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP)}]
+set touched [dict create]
+if {$skip_eco} {
+  puts "the ECO is skipped (ECO_SKIP=1)"
+} else {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -149,6 +157,8 @@ if {[dict size $touched] > 0} {
       -output_drc           $reports/11_eco_drc.rpt \
       -verbose              1
   }
+}
+
 }
 
 # ----------------------------------------------------------------------------
