@@ -27,3 +27,7 @@ k4,2e67730,1,cts (tree only),-1.975,,-1.843,,,,,no gate clones; -no_insertion_de
 release1,b631947,1,grt (stopped),-3.177,-993.0,0.069,,,1727018,62.7,clean checkout; tree with 1122 gate clones; stopped by hand in global-route iteration 34 of 50 after 80 min
 release2,329d1c8,1,grt (stopped),-3.918,-317.8,,4,,1342211,57.7,stages through placement from release1; tree without clones or insertion delay (cts setup -1.165 hold +0.045); 4 overflows on Metal5 after 50 iterations; setup is at global route before repair; stopped in setup repair
 x5,5887694,1,cts,-1.233,-36.6,0.041,591 (3 it.),,1352954,,whole south band blocked; placement setup -0.289 ns and estimate 154 (5 it.); overflow from a 3-iteration map after the tree
+y1,c0ea0f3,1,cts,-1.236,-6.66,0.010,,,1323663,57.5,placement of x5; read gate cloned per tap macro (5 clones); macro clocks from nearby nets with delay cells; register clock 2.20 to 4.41 ns; no chain removal
+y2,c0ea0f3,1,cts,-0.267,-0.29,0.010,,,1320771,,y1 with the rebuffer chains (338 cells) removed after the first setup pass and a sizing-only second pass; 1754 hold buffers
+y2 grt,d6f52ad,1,grt (stopped),-0.410,-4.6,,0,,,,global route of the y2 tree with 6 threads: 0 overflow; setup -1.142 before repair and -0.410 after; stopped with DPL-0036 on 7 long-wire buffers
+y3,ac48a35,1,grt,-1.998,-82.9,-0.489,0,,,,y2 tree; flow of ac48a35 plus a move of 22 cells off macros and hard blockages before legalization (not in the flow); 6 threads; incremental route clean; fresh route 0 overflow

@@ -9,8 +9,9 @@ Run record: first release runs of ``make signoff``
 1. Runs
 =======
 
-Both runs called ``make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8``
+Each run called ``make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8``
 in a fresh clone of the repository, with ``build/`` empty at the start.
+Release run 3 is recorded in section 6.
 
 - **Release run 1**, commit b631947, from a clean checkout. It rebuilt
   synthesis, floorplan, scan, grid, slices and placement, and the clock
@@ -23,8 +24,8 @@ in a fresh clone of the repository, with ``build/`` empty at the start.
   were not rebuilt, and only the tree stage onward ran. Its tries are
   given in section 3.
 
-Neither run reached a verdict: no ``signoff run`` of the whole
-configuration was made in this round.
+Neither of the first two runs reached a verdict: no ``signoff run`` of
+the whole configuration was made in them.
 
 2. Stages common to both runs
 =============================
@@ -125,3 +126,130 @@ global route without overflow.
   branches (clock tree study record).
 - A whole ``make signoff`` to a verdict, from a clean checkout of a commit
   whose global route has no overflow.
+
+6. Release run 3
+================
+
+A fresh clone at commit c0ea0f3 with ``build/`` empty. Each stage that
+failed was mended in the repository, the fix pulled into the clone, and
+``make signoff`` called again there, so that every stage ahead of the
+failed one was kept by its content stamp and only the failed stage onward
+ran. The tries are given in the following table.
+
+========== ========= ==========================================================
+Try        Commit    Result
+========== ========= ==========================================================
+1          c0ea0f3   synthesis to the tree; the tree as in run y2 (setup
+                     -0.267 ns, TNS -0.28 ns, hold +0.010 ns fast, 72,927
+                     cells); global route stopped with DPL-0036 (seven
+                     long-wire buffers out of the legalizer's reach)
+2          1eb68ce   global route again: setup -1.155 ns before repair and
+                     -0.615 ns after; the incremental route after repair
+                     reported 65,526 overflows on each of Metal2 and Metal4
+                     from a route without any, and the reports stopped with
+                     EST-0005 after antenna repair
+3          ac48a35   global route routes the repaired netlist afresh: no
+                     overflow; detailed route and the final stage; the ECO
+                     (commit efcbf7a, pulled in during the detailed route)
+                     stopped with DRT-1010 (non-orthogonal wires on 77 nets)
+                     in its detailed route
+4          ee81351   final stage again (it now writes its parasitics) and
+                     the ECO on them: its detailed route ran all nets again
+                     and stood at 476 markers in its 14th iteration after 53
+                     minutes; stopped by hand
+3b         805286c   a second fresh clone with the stage folder of try 4
+                     copied through the final stage (content stamps
+                     matched), ``make signoff ECO_SKIP=1``: the ECO stage
+                     hands the final database on unchanged; GDS, views and
+                     ``signoff run`` to a verdict
+========== ========= ==========================================================
+
+The placement of try 1 is identical to that of run x5 (same DEF and
+database checksums). The fresh route after repair in try 3 gave the
+following figures (``8_grt_summary.txt``)::
+
+  setup_slow_ns        -3.035
+  tns_ns               -136.121
+  hold_fast_ns         -0.230
+  cells                73424
+  utilization_pct      57.601
+  core_clk_spread      2.036
+  overflow             0
+  incremental_overflow 131048
+
+The worst path starts at the slice read register ``tap_rd_q[46]``, a
+``sg13g2_sdfrbpq_1`` at the pin edge of tap bank 0, whose net runs 1.1 mm
+to a long-wire buffer at the centre of the core and loaded it with 0.59 pF
+(limit 0.3 pF) at a slew of 3.51 ns. Electrical repair in the stage runs
+before the fresh route, on the first route's wires; that it missed this
+load for that reason is inferred from the order of the steps and was not
+traced.
+
+Detailed route (try 3) took 50 minutes with 8 threads, two rounds of
+diodes included. The router's markers by iteration were 57,753, 23,286,
+20,731, 938, 47, 20, 17, 17 and 0; after the first round of diodes
+(321 antenna nets) 20,393 down to 0, and after the second (61 nets)
+5,087 down to 0. Seven antenna nets were left. The flow's own extraction
+in the final stage (``10_final_summary.txt``) read::
+
+  setup_slow_ns        1.259
+  hold_slow_ns         -0.685
+  hold_fast_ns         -0.281
+  cells                75331
+  core_clk_latency     1.743
+  core_clk_spread      1.002
+  drc_markers          0
+  antenna_nets         7
+
+Those figures did not hold. Read back from the SPEF that the same
+extraction wrote, the ECO of try 4 saw setup -3.579 ns and hold -0.061
+ns, and sign-off below -4.984 ns. The in-session figure was not traced
+further; the ECO now reads the written parasitics.
+
+7. Sign-off of release run 3
+============================
+
+``signoff run signoff/eq_bank.toml`` on the routed and filled database
+(try 3b, ECO skipped), 6 cores. The failing checks, as printed::
+
+  FAIL  electrical   0 of 19 items passed, 589 s
+        fail slew/func/slow_1p08V_125C: 1721 pins over; worst fanout2100/A 5.23 ns (at most 2.507)
+        fail capacitance/func/slow_1p08V_125C: 588 pins over; worst _176159_/Y 798.9 fF (at most 300),
+             fanout2228/X 1039 fF (at most 600)
+        fail fanout/func/slow_1p08V_125C: 19 pins over; worst clkbuf_0_u_loop_unit.g_wb[0].entry_clk/X 32 (at most 8)
+  FAIL  slack        36 of 39 items passed, 592 s
+        fail setup/func/slow_1p08V_125C: -4.9843 ns (at least 0), u_call_scheduler.launch_index_q[5]$_DFF_PN0_/Q
+             to g_lane[0].u_mac_lane.pass_cfg_q[8]$_DFF_PN0_/D; 917 of 20230 endpoints miss, by 821.5 ns in all
+        fail hold/func/fast_1p32V_m40C: -0.059183 ns (at least 0), u_ring_node.req_data_q[11]$_DFF_PN0_/Q
+             to u_config_table.g_entry[18].word_q[11]$_DFF_PN0_/D; 3 of 20223 endpoints miss
+  FAIL  antenna      0 of 1 items passed, 914 s
+        fail nets: 7 nets break an antenna rule: _005528_ on Metal3 (ratio 216.07, at most 200.00),
+             _029793_ on Metal4 (ratio 478.16), _097706_ on Metal3 (ratio 316.67) and 4 more
+  FAIL  clocks       12 of 16 items passed, 1138 s
+        fail port_skew/func/slow_1p08V_125C/core_clk: 0.94194 ns (at most 0.5); 108 of 108 port registers over
+        fail slew/func/typ_1p20V_25C: 540.5 ps (at most 150), u_config_table.g_entry[18].word_q[11]$_DFF_PN0_/CLK;
+             264 of 9349 pins over
+
+The same items fail in mode ``shift``. Lines are shortened; the full
+items are in the run's ``report.json``.
+
+The worst setup path (``launch_index_q[5]`` to ``pass_cfg_q[8]``, from
+``timing/func/slow_1p08V_125C/setup.rpt``) runs through small cells that
+load long routed wires: ``sg13g2_buf_1`` fanout buffers at 252 and 379
+fF, an ``sg13g2_inv_1`` at 389 fF, an ``sg13g2_a22oi_1`` at 229 fF and an
+``sg13g2_nand4_1`` at 205 fF, at slews of 1.3 to 3.7 ns, 3.1 and 4.2 ns of
+delay for the last two; it also carries a hold buffer
+(``sg13g2_dlygate4sd3_1``, 1.16 ns). The reset tree from
+``u_core_reset_sync`` has the same form (``sg13g2_buf_1`` at 427 fF), with
+slack left on its recovery checks. Placement and the tree sized these
+cells against estimated wires. What the run calls for, in order:
+
+- electrical repair on global-route parasitics after the fresh route, and
+  upsized fanout buffers, so that no net reaches sign-off over its slew
+  or capacitance limit;
+- a buffer beside each slice read register, whose size is held;
+- an ECO whose electrical repair has parasitics to read (it reported
+  EST-0027) and whose detailed route touches only the changed nets;
+- the gated clock roots of the loop unit's write-back entries (fanout 32)
+  and the configuration table's gated clock slew;
+- port register skew: the port registers sit at the ends of the tree.

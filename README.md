@@ -8,26 +8,28 @@ runs the call's carrier and timing loops, with their state in two 256x64
 macros. Configuration arrives over a 16-bit ring on its own clock. The block
 is hardened flat with one MAC lane (`LANES = 1`).
 
-![Placed block](doc/images/eq_bank_placed.png)
+![Routed block](doc/images/eq_bank_routed.png)
 
-The picture is the placed block of the release run (commit `b631947`,
-identical to run `x3`): six tap macros around the central channel, the two
-state macros above the empty band along the south edge, and the logic
-spread over the channel and the north gap at a target density of 0.40.
+The picture is the routed and filled block of release run 3 (flow of
+commit `805286c`, written by `make picture`): six tap macros around the
+central channel, the two state macros above the blocked band along the
+south edge, and the signal wiring, Metal5 in the channel. The placed
+block is in `doc/images/eq_bank_placed.png`.
 
-**Status: not signed off.** RTL freeze is declared on the RTL of commit
-`c881b19` with the outline below. The RTL, testbench, constraints and the
-flow through the clock tree work, and CI runs them through placement. The
-first release run from a clean checkout (`make signoff`, commit `b631947`)
-was stopped in global route after 80 minutes of overflow iterations; the
-second (commits `2e67730` to `329d1c8`, stages through placement taken
-from the first) built the tree and ended global route with 4 overflows on
-Metal5, and was stopped in its setup repair at global route (worst -3.918
-ns at the tap read registers). Both are recorded in `runs/signoff_first.rst`.
-No `make signoff` has yet reached a verdict. The floorplan of commit
-`5887694` blocks the whole south band (run `x5`) and has not yet been
-taken through a release run. Figures below come from the runs named; the
-README is at commit `5887694` or later.
+**Status: not signed off. `make signoff` has run to sign-off: SIGNOFF
+FAIL** (release run 3, `runs/signoff_first.rst`, sections 6 and 7). RTL freeze
+is declared on the RTL of commit `c881b19` with the outline below. Release
+run 3 built every stage from a fresh clone: synthesis, floorplan, scan,
+grid, slices, placement, the clock tree, global route with no overflow,
+detailed route with no router markers, fill, GDS and the hand-off views.
+Its tries mended the flow on the way (commits `c0ea0f3` to `ee81351`);
+the ECO of that run was stopped by hand after 53 minutes, in a detailed
+route that stood at 476 markers in its 14th iteration, and the verdict comes from the same databases with the
+ECO skipped (`ECO_SKIP=1`, commit `805286c`), so that the routed database
+was signed off as it stood. It misses setup by 4.98 ns, hold by 0.06 ns,
+the electrical limits on long nets, seven antenna nets and the clock
+limits; each miss is in `signoff/pending` with its figure. Figures below
+come from the runs named; the README is at commit `805286c` or later.
 
 ## Outline at RTL freeze
 
@@ -48,36 +50,43 @@ README is at commit `5887694` or later.
 | Results bit-exact against the model | every symbol and timing step | 12 of 12 runs pass | `signoff --only design,bench,coverage`, commit `57184e3` | met |
 | Coverage | 90 % lines and branches | 99.7 % lines, 98.5 % branches | same | met |
 | Mutants | 85 % all, 70 % control | 96.7 %, 95 % | `build/signoff/t2`, bench of commit `dcbee3f` | met |
-| Cell count | about 32,000 (estimate) | 55,886 at synthesis; 74,166 after the tree and repair | synthesis of `c881b19`; release run 2 | over the estimate |
-| Utilization at floorplan | 52 % | 52.00 % | release run | met |
-| Setup at the slow corner, placed | met with ideal clocks | +0.027 ns, TNS 0 | release run (= `x3`) | met |
-| Global-route overflow estimate at placement | none | 474 (5 iterations) | release run | open |
-| Global-route overflow after the tree | none | 4 (Metal5, 50 iterations) | release run 2, commit `329d1c8` | open |
-| Setup at global route, slow | met | -3.918 ns before repair (tap read registers) | release run 2 | open |
-| Setup after the tree, slow | met | -1.165 ns, TNS -37.7 ns | release run 2 | open |
-| Hold after the tree, fast | met | +0.045 ns | release run 2 | met at this stage |
-| Register clock spread, `core_clk` | small against 11.43 ns | 3.00 ns (latency 2.07 to 5.07 ns before repair) | release run 2, run `k4` | open |
-| Tap macro clock lead | about 0.8 ns | -0.02 to 1.52 ns | release run 2 | open |
-| Sign-off at both corners | SIGNOFF PASS | not reached | | open |
+| Cell count | about 32,000 (estimate) | 55,886 at synthesis; 72,927 after the tree and repair; 75,331 routed | synthesis of `c881b19`; release run 3 | over the estimate |
+| Utilization at floorplan | 52 % | 52.00 % | release runs | met |
+| Setup at the slow corner, placed | met with ideal clocks | -0.289 ns | release run 3 (= `x5`) | open |
+| Global-route overflow | none | 0 before and after repair (50 iterations) | release run 3 | met |
+| Setup after the tree, slow | met | -0.267 ns, TNS -0.28 ns | release run 3 (= `y2`) | open |
+| Hold after the tree, fast | met | +0.010 ns | release run 3 | met at this stage |
+| Setup at global route, slow | met | -3.035 ns, TNS -136.1 ns (fresh route after repair) | release run 3 | open |
+| Detailed route | no markers | 0 markers; 7 antenna nets after two rounds of diodes | release run 3 | antennas open |
+| Register clock spread, `core_clk` | small against 11.43 ns | 2.04 ns at global route (latency 2.20 to 4.41 ns after the tree) | release run 3 | open |
+| Tap macro clock lead | about 0.8 ns | 0.60 to 0.86 ns | release run 3 | short by up to 0.2 ns |
+| Setup at sign-off, slow | met | -4.984 ns, 917 endpoints | release run 3, ECO skipped | open |
+| Hold at sign-off, fast | met | -0.059 ns, 3 endpoints | same | open |
+| Electrical limits at sign-off | none over | slew 1,721 pins, capacitance 588, fanout 19 (slow) | same | open |
+| Clock limits at sign-off | port skew 0.5 ns, clock slew 150 ps | 0.942 ns; 540.5 ps (typical corner) | same | open |
+| Sign-off at both corners | SIGNOFF PASS | SIGNOFF FAIL | same | open |
 
 ## Closed and open
 
 Closed: specification, interface and review table; bit-exact reference
 model with its own tests; full RTL at every lane count; the self-checking
-testbench with twelve runs; coverage, now in CI; constraints for modes
-`func` and `shift`; synthesis, floorplan, pin order, power grid, scan,
-slices and placement; the floorplan check; the project's own sign-off
-scripts (scan shift, four states, grid current, clock report); RTL freeze
-with the outline.
+testbench with twelve runs; coverage in CI; constraints for modes `func`
+and `shift`; synthesis, floorplan, pin order, power grid, scan, slices and
+placement; the floorplan check; the project's own sign-off scripts (scan
+shift, four states, grid current, clock report); RTL freeze with the
+outline; a clock tree whose read registers have gates of their own and
+whose tap macros lead by 0.60 to 0.86 ns; global route without overflow;
+detailed route without markers; GDS and views; a whole `make signoff` to
+a verdict.
 
-Open, each listed in `signoff/pending` or in the run records: the frame
-burst at one lane; the last global-route overflows after the tree (the
-pocket east of tap bank 2 is blocked from commit `5887694` on, run `x5`,
-not yet taken through a release run); setup after the tree and at global
-route, led by the tap macros' early clocks, which the tree as built now
-leaves short of their 0.8 ns lead; the register clock spread; detailed
-route, antennas, the ECO stage, GDS and a whole sign-off run to a verdict
-on the frozen RTL; the routed picture.
+Open, each listed in `signoff/pending` with its figure: the frame burst at
+one lane; timing and the electrical limits at sign-off, where long nets
+driven by small buffers and by the slice registers carry far more wire
+than the flow's estimates gave (release run 3, section 6 of its record);
+seven antenna nets; port register skew and the configuration table's
+gated clock slew; an ECO that completes (its detailed route did not
+converge in release run 3, and its electrical repair read no parasitics,
+EST-0027); the cell count against the locked limits.
 
 ## Building and testing
 
