@@ -230,7 +230,18 @@ further; the ECO now reads the written parasitics.
         fail slew/func/typ_1p20V_25C: 540.5 ps (at most 150), u_config_table.g_entry[18].word_q[11]$_DFF_PN0_/CLK;
              264 of 9349 pins over
 
-The same items fail in mode ``shift``. Lines are shortened; the full
+  FAIL  rtl          5 of 6 items passed, 3043 s
+        fail registers: 6 of 9363 registers' next states differ from the RTL: u_call_scheduler.g_search[0].after_found_q[0],
+             u_call_scheduler.g_search[0].after_half_q[0], u_call_scheduler.g_search[0].after_index_q[0], ...
+        note: compared only with scan_en = 0, test_mode = 0
+
+The same electrical, slack and clock items fail in mode ``shift``. Among
+the checks that passed: design, size, structure, bench, equiv, crossings,
+coverage, placement, grid, parasitics, corners, macros, constrained,
+exceptions, sdc, power, routing, ir, gatesim and lvs. The rtl check's
+list of points (``rtl/points.txt``) holds the 6 registers that differ and
+340 undecided ones; equiv proves the final netlist equal to the
+synthesized one, so the difference enters at synthesis. Lines are shortened; the full
 items are in the run's ``report.json``.
 
 The worst setup path (``launch_index_q[5]`` to ``pass_cfg_q[8]``, from
