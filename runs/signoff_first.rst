@@ -241,7 +241,10 @@ coverage, placement, grid, parasitics, corners, macros, constrained,
 exceptions, sdc, power, routing, ir, gatesim and lvs. The rtl check's
 list of points (``rtl/points.txt``) holds the 6 registers that differ and
 340 undecided ones; equiv proves the final netlist equal to the
-synthesized one, so the difference enters at synthesis. Lines are shortened; the full
+synthesized one, so the difference enters at synthesis. Mutants passed (2
+of 2, 3,640 s). The drc check had run for 95 minutes (KLayout decks) and
+the verdict line had not printed when this record was written (00:05 UTC);
+the verdict of this run is therefore not recorded here. Lines are shortened; the full
 items are in the run's ``report.json``.
 
 The worst setup path (``launch_index_q[5]`` to ``pass_cfg_q[8]``, from

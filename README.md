@@ -16,8 +16,10 @@ central channel, the two state macros above the blocked band along the
 south edge, and the signal wiring, Metal5 in the channel. The placed
 block is in `doc/images/eq_bank_placed.png`.
 
-**Status: not signed off. `make signoff` has run to sign-off: SIGNOFF
-FAIL** (release run 3, `runs/signoff_first.rst`, sections 6 and 7). RTL freeze
+**Status: not signed off. `make signoff` has run into sign-off, and
+failing checks are already reported; the verdict line had not printed when
+this was written, since the drc check was still running after 95 minutes**
+(release run 3, `runs/signoff_first.rst`, sections 6 and 7). RTL freeze
 is declared on the RTL of commit `c881b19` with the outline below. Release
 run 3 built every stage from a fresh clone: synthesis, floorplan, scan,
 grid, slices, placement, the clock tree, global route with no overflow,
@@ -64,7 +66,7 @@ come from the runs named; the README is at commit `805286c` or later.
 | Hold at sign-off, fast | met | -0.059 ns, 3 endpoints | same | open |
 | Electrical limits at sign-off | none over | slew 1,721 pins, capacitance 588, fanout 19 (slow) | same | open |
 | Clock limits at sign-off | port skew 0.5 ns, clock slew 150 ps | 0.942 ns; 540.5 ps (typical corner) | same | open |
-| Sign-off at both corners | SIGNOFF PASS | SIGNOFF FAIL | same | open |
+| Sign-off at both corners | SIGNOFF PASS | failing checks (below); no verdict line yet, drc still running | same | open |
 
 ## Closed and open
 
@@ -76,8 +78,8 @@ placement; the floorplan check; the project's own sign-off scripts (scan
 shift, four states, grid current, clock report); RTL freeze with the
 outline; a clock tree whose read registers have gates of their own and
 whose tap macros lead by 0.60 to 0.86 ns; global route without overflow;
-detailed route without markers; GDS and views; a whole `make signoff` to
-a verdict.
+detailed route without markers; GDS and views; sign-off's LVS, IR, grid,
+routing and gate-level bench on the routed block.
 
 Open, each listed in `signoff/pending` with its figure: the frame burst at
 one lane; timing and the electrical limits at sign-off, where long nets
@@ -86,7 +88,8 @@ than the flow's estimates gave (release run 3, section 6 of its record);
 seven antenna nets; port register skew and the configuration table's
 gated clock slew; an ECO that completes (its detailed route did not
 converge in release run 3, and its electrical repair read no parasitics,
-EST-0027); the cell count against the locked limits.
+EST-0027); the cell count against the locked limits; a sign-off verdict line, with
+the drc check, from one uninterrupted `make signoff` of a clean checkout.
 
 ## Building and testing
 
