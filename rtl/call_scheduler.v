@@ -239,21 +239,31 @@ module call_scheduler #(
             // index in the group. The masks follow last_q one cycle late,
             // which is safe because the lane is busy for a whole pass after
             // every launch.
-            reg [7:0]        index_after_q;
-            reg [GROUPS-1:0] group_later_q;
-            reg [GROUPS-1:0] group_same_q;
+            wire [GROUPS-1:0] group_same_next = {{(GROUPS-1){1'b0}}, 1'b1} << last_q[SLOT_WIDTH-1:3];
+
+            reg [7:1]        index_after_q;
+            reg [GROUPS-1:1] group_later_q;
+            reg [GROUPS-1:1] group_same_q;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    index_after_q <= 8'hfe;
-                    group_later_q <= {{(GROUPS-1){1'b1}}, 1'b0};
-                    group_same_q  <= {{(GROUPS-1){1'b0}}, 1'b1};
+                    index_after_q <= 7'h7f;
+                    group_later_q <= {(GROUPS-1){1'b1}};
+                    group_same_q  <= {(GROUPS-1){1'b0}};
                 end else begin
-                    index_after_q <= 8'hfe << last_q[2:0];
-                    group_later_q <= {{(GROUPS-1){1'b1}}, 1'b0} << last_q[SLOT_WIDTH-1:3];
-                    group_same_q  <= {{(GROUPS-1){1'b0}}, 1'b1} << last_q[SLOT_WIDTH-1:3];
+                    index_after_q <= 7'h7f << last_q[2:0];
+                    group_later_q <= {(GROUPS-1){1'b1}} << last_q[SLOT_WIDTH-1:3];
+                    group_same_q  <= group_same_next[GROUPS-1:1];
                 end
             end
+
+            // Slot 0 is never after and group 0 never later, and group 0 is
+            // the same group exactly when group 1 is later, so these bits have
+            // no register. Synthesis would remove or merge such registers,
+            // which leaves the netlist without a match for them.
+            wire [7:0]        index_after = {index_after_q, 1'b0};
+            wire [GROUPS-1:0] group_later = {group_later_q, 1'b0};
+            wire [GROUPS-1:0] group_same  = {group_same_q, group_later_q[1]};
 
             wire [GROUPS-1:0]   found_after;
             wire [GROUPS-1:0]   found_any;
@@ -269,7 +279,7 @@ module call_scheduler #(
                 wire [7:0] group_ready = ready[g*8 +: 8];
                 wire [7:0] group_kind  = kind[g*8 +: 8];
                 wire [7:0] group_half  = half[g*8 +: 8];
-                wire [7:0] after       = {8{group_later_q[g]}} | ({8{group_same_q[g]}} & index_after_q);
+                wire [7:0] after       = {8{group_later[g]}} | ({8{group_same[g]}} & index_after);
                 wire [3:0] first_after = first8(group_ready & after);
                 wire [3:0] first_any   = first8(group_ready);
 
