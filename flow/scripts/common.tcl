@@ -56,7 +56,37 @@ proc load_design {path} {
     link_design eq_bank
   }
   source $::platform_dir/setRC.tcl
+  calibrate_wire_rc
   read_sdc $::env(SDC_FILE)
+}
+
+# ----------------------------------------------------------------------------
+# Wire parasitics
+# ----------------------------------------------------------------------------
+# The platform's layer values put Metal5 at 0.086 fF/um and each via at
+# 2 ohm. Fitted over the 40,821 routed nets of release run 3, sign-off's
+# slow-corner extraction gives 0.18 to 0.22 fF/um on Metal2 to Metal5,
+# 0.44 ohm/um and 20 ohm a via, and nets over 500 um average 0.22 fF/um
+# and 1.0 ohm/um with their vias. Estimates below those figures left
+# buf_1 drivers on 400 fF nets that sign-off failed, so every stage
+# estimates with the fitted values, and the fast corner with sign-off's
+# capacitance scale of 0.88 against 1.12.
+set ::layer_capacitance {Metal2 1.76e-4 Metal3 2.25e-4 Metal4 2.20e-4 Metal5 2.24e-4}
+set ::corner_capacitance_scale {slow 1.0 fast 0.7857}
+
+proc calibrate_wire_rc {} {
+  foreach corner {slow fast} {
+    set scale [dict get $::corner_capacitance_scale $corner]
+    dict for {layer capacitance} $::layer_capacitance {
+      set_layer_rc -corner $corner -layer $layer -resistance 4.4e-4 \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+      set_layer_rc -corner $corner -via $via -resistance 2.0e-2
+    }
+    set_wire_rc -corner $corner -signal -resistance 1.0e-3 -capacitance [expr {2.2e-4 * $scale}]
+    set_wire_rc -corner $corner -clock  -resistance 1.0e-3 -capacitance [expr {2.2e-4 * $scale}]
+  }
 }
 
 # ----------------------------------------------------------------------------

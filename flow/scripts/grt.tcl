@@ -60,10 +60,12 @@ global_route -start_incremental -allow_congestion
 repair_design
 # Setup repair is bounded: on the tree of release run 2 it ran for over
 # half an hour without moving the worst slack from -3.918 ns. It sizes,
-# swaps pins, removes and clones, but inserts no buffers: the tree stage
-# has already taken out the chains of rebuffer cells that buffering
+# swaps pins and clones, but neither inserts nor removes buffers. The tree
+# stage has already taken out the chains of rebuffer cells that buffering
 # strings, and taking them out here, inside the incremental route, stopped
 # the router with a segmentation fault in GlobalRouter::removeNet (run y1).
+# Removing a buffer there left an edge's usage below zero, which wrapped to
+# 65,534 and stopped the repair with GRT-0229 (run z1).
 puts [format "setup at global route before repair: %.3f ns" [worst_slack_at max slow]]
 # The slice registers are held as dont-touch, as in the tree stage: free,
 # the repair resized 50 of them, whose masters then had to be restored.
@@ -71,7 +73,8 @@ if {[worst_slack_at max slow] < 0.0} {
   foreach inst $slices {
     $inst setDoNotTouch 1
   }
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations 2000 -skip_buffering
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations 2000 -skip_buffering \
+    -skip_buffer_removal
   foreach inst $slices {
     $inst setDoNotTouch 0
   }

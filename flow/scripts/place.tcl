@@ -52,7 +52,44 @@ estimate_parasitics -placement
 foreach inst $slices {
   set slice_place([$inst getName]) [concat [$inst getLocation] [$inst getOrient]]
 }
+foreach inst $slices {
+  set slice_master([$inst getName]) [$inst getMaster]
+}
 repair_design
+
+# A slice register that electrical repair upsized no longer fits its locked
+# place (DPL-0033 on tap_rd_q[255] with the fitted wire parasitics), and
+# holding the slices as dont-touch stops the repair at their D pins
+# (RSZ-3006). Each such register gets its master back and a buffer beside
+# it that takes its loads.
+set slice_buffers 0
+foreach inst $slices {
+  if {[$inst getMaster] eq $slice_master([$inst getName])} {
+    continue
+  }
+  $inst swapMaster $slice_master([$inst getName])
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lassign [$inst getLocation] x y
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [[$iterm getNet] getName] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name slice_out_$slice_buffers
+      incr slice_buffers
+    }
+  }
+}
+puts "slice registers buffered after electrical repair: $slice_buffers"
+if {$slice_buffers > 0} {
+  estimate_parasitics -placement
+  repair_design
+  foreach inst $slices {
+    if {[$inst getMaster] ne $slice_master([$inst getName])} {
+      $inst swapMaster $slice_master([$inst getName])
+      puts "slice register resized again and restored: [$inst getName]"
+    }
+  }
+}
 
 # Setup repair with ideal clocks. The worst paths after electrical repair
 # were chains of unit-drive gates and fanout buffers, which sizing and
