@@ -69,7 +69,7 @@ place: slices
 
 cts: place
 	$(REDO) $(STAMPS)/cts \
-	  --in $(COMMON) flow/scripts/cts.tcl flow/scripts/reports.tcl flow/scripts/repair.tcl $(BUILD_DIR)/6_place.odb \
+	  --in $(COMMON) flow/scripts/cts.tcl flow/scripts/clock_repair.tcl flow/scripts/reports.tcl flow/scripts/repair.tcl $(BUILD_DIR)/6_place.odb \
 	  --out $(BUILD_DIR)/7_cts.odb \
 	  -- $(OPENROAD) flow/scripts/cts.tcl
 

@@ -58,6 +58,12 @@ proc load_design {path} {
   source $::platform_dir/setRC.tcl
   calibrate_wire_rc
   read_sdc $::env(SDC_FILE)
+
+  # Repair buffers start at sg13g2_buf_2. Fanout trees of sg13g2_buf_1
+  # drove 0.2 pF at slews of 1.0 to 1.4 ns after placement with the fitted
+  # parasitics. The other cells are those that the platform keeps from
+  # synthesis.
+  set_dont_use {sg13g2_buf_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 }
 
 # ----------------------------------------------------------------------------

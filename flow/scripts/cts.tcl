@@ -283,6 +283,21 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Leaves and port registers
+# ----------------------------------------------------------------------------
+source flow/scripts/reports.tcl
+source flow/scripts/clock_repair.tcl
+puts "clock split buffers: [split_clock_nets 0.18 120]"
+estimate_parasitics -placement
+
+# The registers on port paths sit at the west edge, near the root, and were
+# clocked 0.94 ns before the mean at the slow corner, against a limit of
+# 0.5 ns (release run 3). Their clusters get delayed clocks.
+delay_port_registers core_clk 0.25
+legalize 7_cts_ports
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Early branches for the tap macros
 # ----------------------------------------------------------------------------
 # Each tap macro's clock pin should switch about 0.8 ns ahead of the read

@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 # Setup repair is bounded: on the tree of release run 2 it ran for over
 # half an hour without moving the worst slack from -3.918 ns. It sizes,
 # swaps pins and clones, but neither inserts nor removes buffers. The tree

@@ -55,7 +55,9 @@ foreach inst $slices {
 foreach inst $slices {
   set slice_master([$inst getName]) [$inst getMaster]
 }
-repair_design
+# The margins leave room for routed wires that run longer than their
+# placement estimates.
+repair_design -slew_margin 20 -cap_margin 20
 
 # A slice register that electrical repair upsized no longer fits its locked
 # place (DPL-0033 on tap_rd_q[255] with the fitted wire parasitics), and
@@ -82,7 +84,7 @@ foreach inst $slices {
 puts "slice registers buffered after electrical repair: $slice_buffers"
 if {$slice_buffers > 0} {
   estimate_parasitics -placement
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   foreach inst $slices {
     if {[$inst getMaster] ne $slice_master([$inst getName])} {
       $inst swapMaster $slice_master([$inst getName])

@@ -1,0 +1,342 @@
+# ============================================================================
+# clock_repair.tcl : leaf splitting and port register clock delay
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock network
+# ----------------------------------------------------------------------------
+# Nets below the clock ports, through buffers, inverters and clock gates.
+proc clock_network_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set seen [dict create]
+  foreach port {core_clk ring_clk} {
+    set net [$block findNet $port]
+    if {$net ne "NULL"} {
+      lappend nets $net
+      dict set seen [$net getName] 1
+    }
+  }
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        set term [$inst findITerm X]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        set term [$inst findITerm Y]
+      } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+        set term [$inst findITerm GCLK]
+      } else {
+        continue
+      }
+      if {$term eq "NULL"} {
+        continue
+      }
+      set output [$term getNet]
+      if {$output ne "NULL" && ![dict exists $seen [$output getName]]} {
+        dict set seen [$output getName] 1
+        lappend nets $output
+      }
+    }
+  }
+  return $nets
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc iterm_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ----------------------------------------------------------------------------
+# Clusters
+# ----------------------------------------------------------------------------
+# Greedy clusters of at most size pins within diameter of a seed: the seed
+# is the pin farthest from the others' centre, and takes its nearest pins.
+proc cluster_pins {pins size diameter} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set limit [expr {$diameter * $dbu}]
+  set left $pins
+  set clusters {}
+  while {[llength $left] > 0} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $left {
+      lassign [iterm_xy $pin] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $left]}]
+    set centre_y [expr {$sum_y / [llength $left]}]
+    set seed [lindex $left 0]
+    set far -1
+    foreach pin $left {
+      lassign [iterm_xy $pin] x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$distance > $far} {
+        set far $distance
+        set seed $pin
+      }
+    }
+    lassign [iterm_xy $seed] seed_x seed_y
+    set ranked {}
+    foreach pin $left {
+      lassign [iterm_xy $pin] x y
+      lappend ranked [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $pin]
+    }
+    set cluster {}
+    set rest {}
+    foreach entry [lsort -real -index 0 $ranked] {
+      lassign $entry distance pin
+      if {[llength $cluster] < $size && $distance <= $limit} {
+        lappend cluster $pin
+      } else {
+        lappend rest $pin
+      }
+    }
+    lappend clusters $cluster
+    set left $rest
+  }
+  return $clusters
+}
+
+# A new buffer at the centre of its pins, driven by net, that takes them.
+proc buffer_pins {net pins master name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [iterm_xy $pin] x y
+    incr sum_x $x
+    incr sum_y $y
+    $pin disconnect
+    $pin connect $output
+  }
+  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# ----------------------------------------------------------------------------
+# Leaf splitting
+# ----------------------------------------------------------------------------
+# The tree builder leaves some gated trees flat and some leaves wide: the
+# root buffer of each write-back entry in the loop unit drove 32 leaf
+# buffers, and a leaf of a configuration table entry reached its registers
+# over 1 mm at a slew of 643 ps (release run 3, slow corner). Every clock
+# net with more than 8 loads, and every leaf net whose slew at a register
+# passes the limit, gets a buffer for each cluster of its loads. A net
+# split into more clusters than the fanout limit is clustered again with
+# twice the diameter.
+proc split_clock_nets {slew_limit diameter} {
+  set added 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    estimate_parasitics -placement
+    set split 0
+    foreach net [clock_network_nets] {
+      set loads [net_loads $net]
+      if {[llength $loads] < 2} {
+        continue
+      }
+      set tree_loads 0
+      set worst_slew 0.0
+      foreach pin $loads {
+        set inst [$pin getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          incr tree_loads
+        }
+        set timing_pin [sta::find_pin "[$inst getName]/[[$pin getMTerm] getName]"]
+        if {$timing_pin ne "" && $timing_pin ne "NULL"} {
+          set worst_slew [expr {max($worst_slew, [get_property $timing_pin slew_max])}]
+        }
+      }
+      if {[llength $loads] <= 8 && ($tree_loads > 0 || $worst_slew <= $slew_limit)} {
+        continue
+      }
+      set reach $diameter
+      set clusters [cluster_pins $loads 8 $reach]
+      while {[llength $clusters] > 8 && $reach < 16 * $diameter} {
+        set reach [expr {2 * $reach}]
+        set clusters [cluster_pins $loads 8 $reach]
+      }
+      set base clock_split_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]
+      set number 0
+      foreach cluster $clusters {
+        if {[llength $cluster] < 2 && [llength $loads] <= 8} {
+          continue
+        }
+        buffer_pins $net $cluster sg13g2_buf_8 ${base}_$number
+        incr number
+        incr added
+      }
+      if {$number > 0} {
+        incr split
+      }
+    }
+    puts "clock nets split in pass $pass: $split"
+    if {$split == 0} {
+      break
+    }
+  }
+  return $added
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Registers that take an input port through buffers alone, or drive an
+# output port so.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set nets [list $net]
+      for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+          set inst   [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[$iterm isInputSignal] && [string match sg13g2_buf_* $master]} {
+            lappend nets [[$inst findITerm X] getNet]
+          } elseif {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_*df* $master]} {
+            dict set found [$inst getName] $inst
+          }
+        }
+      }
+    } else {
+      set current $net
+      for {set depth 0} {$depth < 8} {incr depth} {
+        set driver ""
+        foreach iterm [$current getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+        }
+        if {$driver eq ""} {
+          break
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*df* $master]} {
+          dict set found [$inst getName] $inst
+          break
+        } elseif {[string match sg13g2_buf_* $master]} {
+          set current [[$inst findITerm A] getNet]
+        } else {
+          break
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Port registers clocked earlier than the mean register arrival by more
+# than the tolerance are moved, in clusters, onto buffers of their own
+# whose clock is delayed by a chain of delay cells until the cluster sits
+# at the mean. The delays are those of the tap macro chains.
+proc delay_port_registers {clock_name tolerance} {
+  set block [ord::get_db_block]
+  lassign [clock_pin_figures $clock_name] count low high mean slew
+  set late {}
+  foreach inst [port_registers] {
+    if {[clock_port_of $inst] ne $clock_name} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    if {[get_property $pin arrival_max_rise] < $mean - $tolerance} {
+      lappend late [$inst findITerm CLK]
+    }
+  }
+  puts [format "%s port registers clocked more than %.2f ns before the mean of %.3f ns: %d" \
+    $clock_name $tolerance $mean [llength $late]]
+  set groups {}
+  foreach cluster [cluster_pins $late 8 150] {
+    set net [[lindex $cluster 0] getNet]
+    set name port_clock_[llength $groups]
+    set buffer [buffer_pins $net $cluster sg13g2_buf_4 $name]
+    lappend groups [list $buffer $cluster]
+  }
+  set delay_cells {
+    sg13g2_dlygate4sd3_1 0.62
+    sg13g2_dlygate4sd2_1 0.33
+    sg13g2_dlygate4sd1_1 0.25
+    sg13g2_buf_2         0.12
+  }
+  set cells 0
+  for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set added 0
+    set index 0
+    foreach group $groups {
+      lassign $group head cluster
+      set sum 0.0
+      foreach pin $cluster {
+        set sum [expr {$sum + [get_property [sta::find_pin "[[$pin getInst] getName]/CLK"] arrival_max_rise]}]
+      }
+      set shortfall [expr {$mean - $sum / [llength $cluster]}]
+      if {$shortfall > 0.1} {
+        set chosen sg13g2_buf_2
+        foreach {master delay} $delay_cells {
+          if {$delay <= $shortfall} {
+            set chosen $master
+            break
+          }
+        }
+        set input [[$head findITerm A] getNet]
+        set name [$head getName]_d$round
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $chosen] $name]
+        set wire [odb::dbNet_create $block ${name}_clk]
+        $wire setSigType CLOCK
+        [$head findITerm A] disconnect
+        [$cell findITerm A] connect $input
+        [$cell findITerm X] connect $wire
+        [$head findITerm A] connect $wire
+        lassign [$head getLocation] head_x head_y
+        $cell setLocation $head_x $head_y
+        $cell setPlacementStatus PLACED
+        lset groups $index [list $cell $cluster]
+        incr added
+        incr cells
+      }
+      incr index
+    }
+    if {$added == 0} {
+      break
+    }
+  }
+  set low 1e9
+  set high -1e9
+  foreach inst [port_registers] {
+    if {[clock_port_of $inst] eq $clock_name} {
+      set value [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+      set low  [expr {min($low, $value)}]
+      set high [expr {max($high, $value)}]
+    }
+  }
+  puts [format "port register clock buffers: %d, delay cells: %d, port registers at %.3f to %.3f ns" \
+    [llength $groups] $cells $low $high]
+  return [llength $groups]
+}
