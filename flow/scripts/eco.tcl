@@ -103,8 +103,25 @@ foreach inst $slices {
   }
 }
 puts "slice registers given their masters back: $restored"
-# As in global route, a buffer over a macro may lie far from a free row.
+# Cells that the repair left alone are locked while the new and resized
+# ones are legalized, so that only those move and few wires need a new
+# route: free, legalization moved cells by up to 202 um, and the detailed
+# route of the 1,472 nets that they touched stopped at 476 markers (release
+# run 3). As in global route, a buffer over a macro may lie far from a
+# free row.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [cell_state $inst] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement -max_displacement 1000
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose -report_file_name $reports/11_eco_check.rpt
 
 # ----------------------------------------------------------------------------
