@@ -102,43 +102,38 @@ tee -file $reports/8_grt_incremental.rpt [list \
 global_connect
 
 # ----------------------------------------------------------------------------
-# Global route of the repaired netlist
+# Overflow
 # ----------------------------------------------------------------------------
-# The incremental route after repair reported an overflow of 65,526 on each
-# of Metal2 and Metal4, a single edge over by 65,526 in both, where the
-# route before repair had none (release run 3, try 2): a count wrapped at
-# 16 bits, not a demand. The repaired netlist is therefore routed afresh,
-# and that route's figures decide. The incremental figure is reported.
+# The incremental route is the one that the detailed router follows, and
+# its figures decide. It once reported an overflow of 65,526, a usage that
+# a buffer removal had wrapped below zero (release run 3), and the netlist
+# was then routed afresh; with removal left out of the repair it reads 0.
+# The fresh route had cost 0.2 to 0.5 ns against the repaired incremental
+# one (runs z1 and z2: -1.302 to -1.483 ns, and -1.545 to -2.089 ns, where
+# a sg13g2_nand4_1 on a rerouted net drove 0.24 pF at a slew of 4.2 ns).
+# The detailed route of this block takes close to an hour, so it starts
+# only from a global route without overflow, and a route that warns of
+# congestion (GRT-0115) counts as overflow too.
 proc total_overflow {path} {
   set overflow -1
   set report [open $path r]
-  while {[gets $report line] >= 0} {
+  set text [read $report]
+  close $report
+  foreach line [split $text "\n"] {
     if {[regexp {^Total\s.*%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
       set overflow $total
     }
   }
-  close $report
   if {$overflow < 0} {
     error "no overflow figure in $path"
   }
+  if {[string match "*GRT-0115*" $text]} {
+    set overflow [expr {max($overflow, 1)}]
+  }
   return $overflow
 }
-set first_overflow       [total_overflow $reports/8_grt_route.rpt]
-set incremental_overflow [total_overflow $reports/8_grt_incremental.rpt]
-tee -file $reports/8_grt_final_route.rpt [list \
-  global_route -congestion_iterations 50 -allow_congestion -verbose \
-    -congestion_report_file $reports/8_grt_congestion_final.rpt]
-global_connect
-# The detailed route of this block takes over an hour, so it starts only
-# from a global route without overflow. A final route that warns of
-# congestion (GRT-0115) counts as overflow too.
-set overflow [total_overflow $reports/8_grt_final_route.rpt]
-set report [open $reports/8_grt_final_route.rpt r]
-set final_route [read $report]
-close $report
-if {[string match "*GRT-0115*" $final_route]} {
-  set overflow [expr {max($overflow, 1)}]
-}
+set first_overflow [total_overflow $reports/8_grt_route.rpt]
+set overflow       [total_overflow $reports/8_grt_incremental.rpt]
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -147,8 +142,7 @@ if {[string match "*GRT-0115*" $final_route]} {
 # it stopped the stage with EST-0005 (release run 3, try 2). The diodes
 # add only pin load.
 estimate_parasitics -global_routing
-stage_reports 8_grt [list overflow $overflow first_route_overflow $first_overflow \
-  incremental_overflow $incremental_overflow]
+stage_reports 8_grt [list overflow $overflow first_route_overflow $first_overflow]
 
 # ----------------------------------------------------------------------------
 # Antenna repair
