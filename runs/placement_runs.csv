@@ -31,3 +31,5 @@ y1,c0ea0f3,1,cts,-1.236,-6.66,0.010,,,1323663,57.5,placement of x5; read gate cl
 y2,c0ea0f3,1,cts,-0.267,-0.29,0.010,,,1320771,,y1 with the rebuffer chains (338 cells) removed after the first setup pass and a sizing-only second pass; 1754 hold buffers
 y2 grt,d6f52ad,1,grt (stopped),-0.410,-4.6,,0,,,,global route of the y2 tree with 6 threads: 0 overflow; setup -1.142 before repair and -0.410 after; stopped with DPL-0036 on 7 long-wire buffers
 y3,ac48a35,1,grt,-1.998,-82.9,-0.489,0,,,,y2 tree; flow of ac48a35 plus a move of 22 cells off macros and hard blockages before legalization (not in the flow); 6 threads; incremental route clean; fresh route 0 overflow
+z1,3ae77b8,1,grt,-1.302,,,0,,1335371,57.6,fitted wire parasitics; placement -1.134 ns and tree -0.905 ns; 116 slice registers buffered; incremental route after repair; fresh route -1.483 ns (TNS -51.5) and hold -0.130 ns; 4 threads
+z2,2e6f2d0,1,grt,-1.545,,,0,,1385100,58.3,z1 with clock net splitting and port register clock delay; no sg13g2_buf_1 in repair and electrical margins; placement -0.146 ns and tree -0.837 ns; fresh route -2.089 ns (TNS -46.3) and hold +0.033 ns; 4 threads
