@@ -257,11 +257,21 @@ proc port_registers {} {
 # than the tolerance are moved, in clusters, onto buffers of their own
 # whose clock is delayed by a chain of delay cells until the cluster sits
 # at the mean. The delays are those of the tap macro chains.
-proc delay_port_registers {clock_name tolerance} {
+proc delay_port_registers {clock_name tolerance {scope ports}} {
   set block [ord::get_db_block]
   lassign [clock_pin_figures $clock_name] count low high mean slew
   set late {}
-  foreach inst [port_registers] {
+  if {$scope eq "ports"} {
+    set candidates [port_registers]
+  } else {
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        lappend candidates $inst
+      }
+    }
+  }
+  foreach inst $candidates {
     if {[clock_port_of $inst] ne $clock_name} {
       continue
     }
@@ -270,12 +280,12 @@ proc delay_port_registers {clock_name tolerance} {
       lappend late [$inst findITerm CLK]
     }
   }
-  puts [format "%s port registers clocked more than %.2f ns before the mean of %.3f ns: %d" \
-    $clock_name $tolerance $mean [llength $late]]
+  puts [format "%s %s registers clocked more than %.2f ns before the mean of %.3f ns: %d" \
+    $clock_name $scope $tolerance $mean [llength $late]]
   set groups {}
   foreach cluster [cluster_pins $late 8 150] {
     set net [[lindex $cluster 0] getNet]
-    set name port_clock_[llength $groups]
+    set name ${scope}_clock_[llength $groups]
     set buffer [buffer_pins $net $cluster sg13g2_buf_4 $name]
     lappend groups [list $buffer $cluster]
   }

@@ -59,13 +59,13 @@ estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin 10 -cap_margin 10
 # Setup repair is bounded: on the tree of release run 2 it ran for over
-# half an hour without moving the worst slack from -3.918 ns. It sizes,
-# swaps pins and clones, but neither inserts nor removes buffers. The tree
-# stage has already taken out the chains of rebuffer cells that buffering
-# strings, and taking them out here, inside the incremental route, stopped
-# the router with a segmentation fault in GlobalRouter::removeNet (run y1).
-# Removing a buffer there left an edge's usage below zero, which wrapped to
-# 65,534 and stopped the repair with GRT-0229 (run z1).
+# half an hour without moving the worst slack from -3.918 ns. It removes no
+# buffers. Taking out the chains of rebuffer cells here, inside the
+# incremental route, stopped the router with a segmentation fault in
+# GlobalRouter::removeNet (run y1), and a single removal left an edge's
+# usage below zero, which wrapped to 65,534 and stopped the repair with
+# GRT-0229 (run z1). With buffering, the repair took run z2's tree from
+# -1.628 to -1.225 ns, against -1.545 ns by sizing alone (run z2b).
 puts [format "setup at global route before repair: %.3f ns" [worst_slack_at max slow]]
 # The slice registers are held as dont-touch, as in the tree stage: free,
 # the repair resized 50 of them, whose masters then had to be restored.
@@ -73,7 +73,7 @@ if {[worst_slack_at max slow] < 0.0} {
   foreach inst $slices {
     $inst setDoNotTouch 1
   }
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations 2000 -skip_buffering \
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations 2000 \
     -skip_buffer_removal
   foreach inst $slices {
     $inst setDoNotTouch 0
@@ -102,10 +102,27 @@ tee -file $reports/8_grt_incremental.rpt [list \
 global_connect
 
 # ----------------------------------------------------------------------------
+# Electrical repair after legalization
+# ----------------------------------------------------------------------------
+# Legalization moves some repair buffers far from their wires, and the
+# rerouted nets then break the slew and capacitance limits: after the
+# repair of run z2b a sg13g2_nand4_1 drove 0.19 pF at a slew of 3.40 ns,
+# and its path missed setup by 2.65 ns where the repair had left -1.225 ns.
+# A second incremental round repairs those nets.
+estimate_parasitics -global_routing
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement -max_displacement 1000
+tee -file $reports/8_grt_incremental_electrical.rpt [list \
+  global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $reports/8_grt_congestion_electrical.rpt]
+global_connect
+
+# ----------------------------------------------------------------------------
 # Overflow
 # ----------------------------------------------------------------------------
-# The incremental route is the one that the detailed router follows, and
-# its figures decide. It once reported an overflow of 65,526, a usage that
+# The last incremental route is the one that the detailed router follows,
+# and its figures decide. It once reported an overflow of 65,526, a usage that
 # a buffer removal had wrapped below zero (release run 3), and the netlist
 # was then routed afresh; with removal left out of the repair it reads 0.
 # The fresh route had cost 0.2 to 0.5 ns against the repaired incremental
@@ -132,8 +149,9 @@ proc total_overflow {path} {
   }
   return $overflow
 }
-set first_overflow [total_overflow $reports/8_grt_route.rpt]
-set overflow       [total_overflow $reports/8_grt_incremental.rpt]
+set first_overflow  [total_overflow $reports/8_grt_route.rpt]
+set repair_overflow [total_overflow $reports/8_grt_incremental.rpt]
+set overflow        [total_overflow $reports/8_grt_incremental_electrical.rpt]
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -142,7 +160,8 @@ set overflow       [total_overflow $reports/8_grt_incremental.rpt]
 # it stopped the stage with EST-0005 (release run 3, try 2). The diodes
 # add only pin load.
 estimate_parasitics -global_routing
-stage_reports 8_grt [list overflow $overflow first_route_overflow $first_overflow]
+stage_reports 8_grt [list overflow $overflow first_route_overflow $first_overflow \
+  repair_route_overflow $repair_overflow]
 
 # ----------------------------------------------------------------------------
 # Antenna repair
