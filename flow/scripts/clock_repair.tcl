@@ -143,10 +143,15 @@ proc buffer_pins {net pins master name} {
 # buffers, and a leaf of a configuration table entry reached its registers
 # over 1 mm at a slew of 643 ps (release run 3, slow corner). Every clock
 # net with more than 8 loads, and every leaf net whose slew at a register
-# passes the limit, gets a buffer for each cluster of its loads. A net
+# passes the limit or whose registers spread over the span, gets a buffer
+# for each cluster of its loads. The span covers what the estimates miss:
+# with the slew limit alone, 250 register clock pins of the configuration
+# table still reached 404 ps at the typical corner in sign-off of release
+# run 5, against 150 ps. A net
 # split into more clusters than the fanout limit is clustered again with
 # twice the diameter.
-proc split_clock_nets {slew_limit diameter} {
+proc split_clock_nets {slew_limit span_limit diameter} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set added 0
   for {set pass 0} {$pass < 6} {incr pass} {
     estimate_parasitics -placement
@@ -168,7 +173,20 @@ proc split_clock_nets {slew_limit diameter} {
           set worst_slew [expr {max($worst_slew, [get_property $timing_pin slew_max])}]
         }
       }
-      if {[llength $loads] <= 8 && ($tree_loads > 0 || $worst_slew <= $slew_limit)} {
+      set x_low 1e18
+      set x_high -1e18
+      set y_low 1e18
+      set y_high -1e18
+      foreach pin $loads {
+        lassign [iterm_xy $pin] x y
+        set x_low  [expr {min($x_low, $x)}]
+        set x_high [expr {max($x_high, $x)}]
+        set y_low  [expr {min($y_low, $y)}]
+        set y_high [expr {max($y_high, $y)}]
+      }
+      set span [expr {($x_high - $x_low + $y_high - $y_low) / double($dbu)}]
+      if {[llength $loads] <= 8 &&
+          ($tree_loads > 0 || ($worst_slew <= $slew_limit && $span <= $span_limit))} {
         continue
       }
       set reach $diameter

@@ -287,16 +287,18 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 source flow/scripts/reports.tcl
 source flow/scripts/clock_repair.tcl
-puts "clock split buffers: [split_clock_nets 0.18 120]"
+puts "clock split buffers: [split_clock_nets 0.18 400 120]"
 estimate_parasitics -placement
 
 # The registers on port paths sit at the west edge, near the root, and were
 # clocked 0.94 ns before the mean at the slow corner, against a limit of
-# 0.5 ns (release run 3). Their clusters get delayed clocks. So do the
+# 0.5 ns (release run 3). Their clusters get delayed clocks. The
+# tolerance is small since extraction put 8 of them, within 0.25 ns of the
+# mean on the estimates, 0.68 ns early (release run 5). So do the
 # other registers clocked far ahead of the mean, which capture paths
 # launched late: in the sample port of release run 5 a path from a gated
 # register at 3.44 ns to one at 2.20 ns missed by 2.63 ns after the tree.
-delay_port_registers core_clk 0.25
+delay_port_registers core_clk 0.1
 delay_port_registers core_clk 0.6 all
 legalize 7_cts_ports
 estimate_parasitics -placement
