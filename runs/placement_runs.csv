@@ -33,3 +33,7 @@ y2 grt,d6f52ad,1,grt (stopped),-0.410,-4.6,,0,,,,global route of the y2 tree wit
 y3,ac48a35,1,grt,-1.998,-82.9,-0.489,0,,,,y2 tree; flow of ac48a35 plus a move of 22 cells off macros and hard blockages before legalization (not in the flow); 6 threads; incremental route clean; fresh route 0 overflow
 z1,3ae77b8,1,grt,-1.302,,,0,,1335371,57.6,fitted wire parasitics; placement -1.134 ns and tree -0.905 ns; 116 slice registers buffered; incremental route after repair; fresh route -1.483 ns (TNS -51.5) and hold -0.130 ns; 4 threads
 z2,2e6f2d0,1,grt,-1.545,,,0,,1385100,58.3,z1 with clock net splitting and port register clock delay; no sg13g2_buf_1 in repair and electrical margins; placement -0.146 ns and tree -0.837 ns; fresh route -2.089 ns (TNS -46.3) and hold +0.033 ns; 4 threads
+z2b,62d8871+buffering,1,grt,-2.646,-21.3,,0,,,,z2 tree; setup repair at global route with buffering (no removal) -1.628 to -1.225 ns; stage figure after legalization -2.646 ns where a moved buffer left a nand4_1 at 3.40 ns slew; 4 threads
+z3,3ae90fd without the electrical round,1,grt,-1.289,-18.5,0.085,0,,1388531,,z2 placement; 539 early registers delayed; tree -0.846 ns; global route repair -1.660 to -1.230 ns; 4 threads
+z3b,3ae90fd,1,grt,-1.289,-17.9,,0,,,,z3 tree; second incremental round of electrical repair; no electrical miss in the stage report; 4 threads
+z4,6e4aa19,1,cts,-0.867,-4.28,0.062,,,1390382,58.4,z3 placement; leaves over 400 um split (405 nets; 626 buffers); port registers delayed from 0.1 ns early; 74051 cells; 4 threads

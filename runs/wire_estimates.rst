@@ -55,7 +55,22 @@ Run   Commit   Placement    Tree         Global       Global route Overflow
 ===== ======== ============ ============ ============ ============ =========
 z1    3ae77b8  -1.134       -0.905       -1.556       -1.302       0
 z2    2e6f2d0  -0.146       -0.837       -1.628       -1.545       0
+z2b   62d8871  (z2)         (z2)         -1.628       -1.225       0
+      + buffering
+z3    3ae90fd  (z2)         -0.846       -1.660       -1.230       0
+      without the
+      electrical round
+z3b   3ae90fd  (z2)         (z3)         -1.660       -1.230       0
+z4    6e4aa19  (z2)         -0.867       --           --           --
 ===== ======== ============ ============ ============ ============ =========
+
+The stage figure that global route reports after hold repair,
+legalization and the last incremental route was -1.665 ns (TNS -36.4) in
+z2 with the route of commit 62d8871, -2.646 ns (TNS -21.3) in z2b, -1.289
+ns (TNS -18.5) in z3 and -1.289 ns (TNS -17.9) in z3b, whose electrical
+report was clean. In z2b a buffer that legalization had moved left a
+``sg13g2_nand4_1`` driving 0.19 pF at 3.40 ns, which the electrical round
+of commit 3ae90fd repairs.
 
 - Run z1 took the fitted estimates. Electrical repair at placement then
   upsized slice registers, whose locked places no longer fitted their rows
@@ -99,9 +114,17 @@ Register clock mean                 3.285 ns
 Register clock latency              2.288 to 4.596 ns
 =================================== =====================================
 
+- Run z3 delayed the 539 registers clocked more than 0.6 ns before the
+  mean (85 buffers, 179 delay cells), which took the register clock
+  latency from 2.29 to 2.73 ns at its low end. Run z4 split every leaf
+  whose registers spread over 400 um (405 nets, 626 buffers), with the
+  port registers delayed from 0.1 ns early: clock pins over 0.15 ns on the
+  slow-corner estimates fell from 169 (z3) to 140.
+
 4. Not run
 ==========
 
-Runs z1 and z2 stopped after global route. Neither was routed in detail
+Runs z1 to z4 stopped at or before global route (z3 was stopped in its
+detailed route to free the machine). Neither was routed in detail
 nor signed off. The ECO change of commit 7e5d3d6 (cells that the ECO leaves
 alone are locked while it legalizes) had not run when it landed.
