@@ -93,6 +93,19 @@ Neither run printed a verdict line.
   when this record was written, so its sign-off is given without drc and
   without the project's own scripts, which run after it.
 
+The drc decks of release run 4 that had finished (``front``, ``back``,
+``wells`` and ``extra1``, ``extra2``, ``extra3``, ``extra5``) wrote their
+marker databases before the stop. All were empty but the wells deck, which
+reported 2 markers of NW.b1 (PWell width of 1.8 um between NWell regions
+of different nets), at y = 512.1 to 513.7 um over x = 1,998 to 2,785 um:
+between the state macros' NWell and that of the first cell row above
+them, 1.565 um apart. The north and south halo of 1.0 um that every macro
+keeps for its pin edge (floorplan script) is too small there. The decks
+``extra0`` and ``extra4`` gave no result. The floorplan now blocks the two
+rows above the state macros (511.9 to 520.5 um), where fill stays out as
+it does from the blocked south band; this has been run only through the
+floorplan stage.
+
 A release run therefore needs close to 2 h to reach sign-off and over
 2.5 h in sign-off, and must run alone. The ECO was skipped in both runs.
 The trial ECO on the final database of release run 5 is given in

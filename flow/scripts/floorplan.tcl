@@ -193,6 +193,14 @@ block_core [expr {$east_x - $pair_pitch + $tap_width}] $top_y $east_x $core_heig
 block_core [expr {$state_x + $state_width}] $state_y [expr {$state_x + $pair_pitch}] \
   [expr {$state_y + $state_height}]
 
+# The first rows above the state macros stay empty, fill included. The cells'
+# NWell in the row next to a state macro came 1.565 um from the macro's own,
+# against the PWell width of 1.8 um between NWells of different nets (NW.b1,
+# release run 4), where the pin halo is only 1 um.
+block_core $state_x [expr {$state_y + $state_height}] \
+  [expr {$state_x + $pair_pitch + $state_width}] \
+  [expr {$state_y + $state_height + $pin_halo + 2 * $row_height}]
+
 # The band under the state macros, from the inner edge of one south tap
 # macro to the other. The state macros block Metal1 to Metal4, the only
 # vertical routing layers, so every net between cells placed there and the

@@ -22,7 +22,9 @@ release run 4 at commit `7ee2a91` and release run 5 at commit `62d8871`,
 both with the ECO skipped (`ECO_SKIP=1`). Neither printed a verdict
 line: the sign-off process of release run 4 was stopped by the
 out-of-memory killer while two drc decks had run for 2 h 35 min, and the
-drc decks of release run 5 had not finished when this was written. Every
+drc decks of release run 5 had not finished when this was written. The
+decks of release run 4 that finished reported two NW.b1 markers beside
+the state macros, which the floorplan now keeps clear. Every
 failing check of release run 5 is in `signoff/pending` with its figure.
 Release run 5 misses setup by 4.43 ns on 50 endpoints (TNS -62.7 ns, where
 release run 4 missed on 1,561 endpoints, TNS -2,763 ns), hold by 0.008 ns
@@ -68,7 +70,7 @@ the rtl check could not match after synthesis had merged them.
 | Port skew at sign-off | 0.5 ns | 0.677 ns at the slow corner (8 of 108 registers); met at the typical corner | same | open |
 | Clock slew at sign-off | 150 ps at the typical corner | 403.9 ps on 250 of 9,349 pins | same | open |
 | LVS, IR, grid, routing, crossings, equivalence, rtl | pass | pass | same | met |
-| DRC | clean | not finished (decks still running at landing) | release runs 4 and 5 | open |
+| DRC | clean | not finished; the decks that finished in release run 4 gave 2 NW.b1 markers beside the state macros | release runs 4 and 5 | open |
 | Sign-off at both corners | SIGNOFF PASS | failing checks above | release runs 4 and 5 | open |
 
 ## Closed and open
