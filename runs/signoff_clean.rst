@@ -123,4 +123,16 @@ locked, legalization moved 292 cells (at most 149.8 um, where release run 3
 moved cells by up to 202 um with every cell free), and the ECO touched 511
 nets (release run 3: 1,472). Its incremental global route warned of
 congestion (GRT-0115). The detailed route began at 24,558 violations after
-its first iteration, mostly shorts on Metal3 and Metal5.
+its first iteration, mostly shorts on Metal3 and Metal5, and reached 0 in
+its fourth, 25 minutes after it started. The rerouted nets then broke the
+antenna rule on 49 nets, and after 81 diodes the second detailed route
+stopped at once:
+
+::
+
+   [INFO GRT-0015] Inserted 81 diodes.
+   [ERROR DRT-0352] Input route guides are congested.
+
+The ECO is therefore skipped unless ``ECO_SKIP=0`` is given (commit after
+875e40d), and the final database is handed on. Sign-off did not run on the
+trial's database, which was never completed.

@@ -91,8 +91,10 @@ from clean checkouts.
 Open, each listed in `signoff/pending` with its figure: the frame burst
 at one lane; setup, hold and the electrical limits at sign-off; eight
 antenna nets; port skew at the slow corner and the configuration table's
-clock slew; an ECO that completes (commit `7e5d3d6` locks the cells that
-it leaves alone, and it has not yet run in a release); the cell count
+clock slew; an ECO that completes (with the cells that it leaves alone
+locked, its trial on release run 5 routed clean, then stopped on its
+antenna round with DRT-0352, so `make signoff` skips it unless
+`ECO_SKIP=0`); the cell count
 against the locked limits; SIGNOFF PASS.
 
 ## Building and testing
