@@ -97,11 +97,15 @@ The drc decks of release run 4 that had finished (``front``, ``back``,
 ``wells`` and ``extra1``, ``extra2``, ``extra3``, ``extra5``) wrote their
 marker databases before the stop. All were empty but the wells deck, which
 reported 2 markers of NW.b1 (PWell width of 1.8 um between NWell regions
-of different nets), at y = 512.1 to 513.7 um over x = 1,998 to 2,785 um:
+of different nets), at y = 512.1 to 513.7 um over each state macro
+(x = 1,175 to 1,960 um and 1,998 to 2,785 um):
 between the state macros' NWell and that of the first cell row above
 them, 1.565 um apart. The north and south halo of 1.0 um that every macro
 keeps for its pin edge (floorplan script) is too small there. The decks
-``extra0`` and ``extra4`` gave no result. The floorplan now blocks the two
+``extra0`` and ``extra4`` gave no result. The wells deck of release run 5
+reported the same 2 markers, and its ``front``, ``back``, ``extra1``,
+``extra2`` and ``extra5`` decks none, before the work landed. The floorplan
+now blocks the two
 rows above the state macros (511.9 to 520.5 um), where fill stays out as
 it does from the blocked south band; this has been run only through the
 floorplan stage.
@@ -133,6 +137,6 @@ stopped at once:
    [INFO GRT-0015] Inserted 81 diodes.
    [ERROR DRT-0352] Input route guides are congested.
 
-The ECO is therefore skipped unless ``ECO_SKIP=0`` is given (commit after
-875e40d), and the final database is handed on. Sign-off did not run on the
+The ECO is therefore skipped unless ``ECO_SKIP=0`` is given (commit
+5f773ad), and the final database is handed on. Sign-off did not run on the
 trial's database, which was never completed.
