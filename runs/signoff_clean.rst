@@ -87,8 +87,10 @@ Neither run printed a verdict line.
   kernel's out-of-memory killer about 3 h into the sign-off, while two of
   the drc decks (``extra0`` and ``extra4``) had run for 2 h 35 min. Release run
   5 and a trial of the ECO were running on the same 47 GB machine. Its
-  ``make signoff`` went on with the project's own scripts, and failed on
-  the missing report.
+  ``make signoff`` went on with the project's own scripts, which all
+  passed on its databases (floorplan and slice check, scan shift, four
+  states, clock slew at every tree pin in both corners, grid current), and
+  failed on the missing report.
 - The drc decks of release run 5 started at 04:11 UTC and had not finished
   when this record was written, so its sign-off is given without drc and
   without the project's own scripts, which run after it.
@@ -107,8 +109,8 @@ reported the same 2 markers, and its ``front``, ``back``, ``extra1``,
 ``extra2`` and ``extra5`` decks none, before the work landed. The floorplan
 now blocks the two
 rows above the state macros (511.9 to 520.5 um), where fill stays out as
-it does from the blocked south band; this has been run only through the
-floorplan stage.
+it does from the blocked south band; this has been run only through
+placement and the placement checks (CI trial of commit 875e40d).
 
 A release run therefore needs close to 2 h to reach sign-off and over
 2.5 h in sign-off, and must run alone. The ECO was skipped in both runs.
