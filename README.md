@@ -33,7 +33,8 @@ nets, port skew on 8 of 108 registers, and clock slew at the typical
 corner. Its rtl check passes since the call scheduler's redundant mask
 registers were removed. Commits `3ae90fd` and `6e4aa19` came after it and
 have run only as far as global route and the clock tree (runs z3b and z4,
-`runs/wire_estimates.rst`). Figures below come from the runs named; the
+`runs/wire_estimates.rst`), and the floorplan change of commit `875e40d`
+only through placement. Figures below come from the runs named; the
 README is at commit `14e1ca8` or later.
 
 ## Outline at RTL freeze
