@@ -24,7 +24,8 @@ line: the sign-off process of release run 4 was stopped by the
 out-of-memory killer while two drc decks had run for 2 h 35 min, and the
 drc decks of release run 5 had not finished when this was written. The
 decks of release run 4 that finished reported two NW.b1 markers beside
-the state macros, which the floorplan now keeps clear. Every
+the state macros (release run 5 the same two), where the floorplan now blocks
+the first rows; no drc run has checked that yet. Every
 failing check of release run 5 is in `signoff/pending` with its figure.
 Release run 5 misses setup by 4.43 ns on 50 endpoints (TNS -62.7 ns, where
 release run 4 missed on 1,561 endpoints, TNS -2,763 ns), hold by 0.008 ns
