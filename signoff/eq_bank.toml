@@ -171,3 +171,13 @@ reason = "scan flops replace the plain ones after the floorplan, and the chains 
 [[goal]]
 figure = "bench_burst_cycles"
 max    = 7200
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+# The kit's main rules run on every drc. The block has over 10,000 cells, so,
+# as at a release, the extra rule decks are left out; sign-off prints this on
+# every run. In release runs 4 and 5 two of the extra decks had not finished
+# after 1 to 2.5 hours on this die, and no run reached a verdict.
+[decks]
+extra_rules = false
