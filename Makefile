@@ -88,9 +88,9 @@ route: grt
 
 final: route
 	$(REDO) $(STAMPS)/final \
-	  --in $(COMMON) flow/scripts/finish.tcl flow/scripts/reports.tcl $(BUILD_DIR)/9_route.odb \
+	  --in $(COMMON) flow/scripts/finish.tcl flow/scripts/spef.tcl flow/scripts/reports.tcl $(BUILD_DIR)/9_route.odb \
 	  --out $(BUILD_DIR)/10_final.odb $(BUILD_DIR)/10_final.def $(BUILD_DIR)/10_final.v \
-        $(BUILD_DIR)/10_final.spef \
+        $(BUILD_DIR)/10_final.spef $(BUILD_DIR)/10_final.slow.spef $(BUILD_DIR)/10_final.fast.spef \
 	  -- $(OPENROAD) flow/scripts/finish.tcl
 
 # The ECO stage repairs what the final database still misses, with
@@ -101,8 +101,8 @@ final: route
 # with DRT-0352 (congested guides), so the final database is handed on.
 eco: final
 	$(REDO) $(STAMPS)/eco \
-	  --in $(COMMON) flow/scripts/eco.tcl flow/scripts/reports.tcl $(BUILD_DIR)/10_final.odb \
-       $(BUILD_DIR)/10_final.spef \
+	  --in $(COMMON) flow/scripts/eco.tcl flow/scripts/spef.tcl flow/scripts/reports.tcl $(BUILD_DIR)/10_final.odb \
+       $(BUILD_DIR)/10_final.slow.spef $(BUILD_DIR)/10_final.fast.spef \
 	  --var ECO_SKIP=$(ECO_SKIP) \
 	  --out $(BUILD_DIR)/11_eco.odb $(BUILD_DIR)/11_eco.def $(BUILD_DIR)/11_eco.v \
 	  -- env ECO_SKIP=$(ECO_SKIP) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl

@@ -2,6 +2,7 @@
 # eco.tcl : timing ECO on the routed database with extracted parasitics
 # ============================================================================
 source flow/scripts/common.tcl
+source flow/scripts/spef.tcl
 
 set build   $::env(BUILD_DIR)
 set reports $build/reports
@@ -18,10 +19,11 @@ set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# The parasitics come from the final stage's extraction. Extracting in this
-# session altered the routed wires, and the ECO's detailed route then
-# stopped on 77 nets with DRT-1010 (non-orthogonal wires, release run 3).
-read_spef $build/10_final.spef
+# The parasitics come from the final stage's extraction, with each corner's
+# capacitance scaled as in sign-off. Extracting in this session altered the
+# routed wires, and the ECO's detailed route then stopped on 77 nets with
+# DRT-1010 (non-orthogonal wires, release run 3).
+read_corner_spefs $build/10_final.spef
 
 # ----------------------------------------------------------------------------
 # State before the ECO
@@ -159,20 +161,65 @@ global_connect
 # ----------------------------------------------------------------------------
 # Detailed route of the touched nets
 # ----------------------------------------------------------------------------
+# The incremental global route runs with -allow_congestion, and where it
+# leaves a tile over capacity it flags that net's guides as congested, which
+# the detailed router refuses outright (DRT-0352, in the route after the
+# antenna diodes of the ECO trial on release run 5). The guides of such nets
+# are written again unflagged, so that the detailed router takes them and
+# its own markers decide; the count of flagged guides is printed.
+proc clear_congested_guides {} {
+  set flagged 0
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    set guides [$net getGuides]
+    set congested 0
+    foreach guide $guides {
+      if {[$guide isCongested]} {
+        incr congested
+      }
+    }
+    if {$congested == 0} {
+      continue
+    }
+    incr flagged $congested
+    incr nets
+    set saved {}
+    foreach guide $guides {
+      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isJumper]]
+    }
+    foreach guide $guides {
+      odb::dbGuide_destroy $guide
+    }
+    foreach entry $saved {
+      lassign $entry layer via_layer box jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+      if {$jumper} {
+        $guide setIsJumper 1
+      }
+    }
+  }
+  puts "guides flagged congested: $flagged on $nets nets"
+}
+
+set eco_route_args [list \
+  -droute_end_iter      64 \
+  -or_seed              42 \
+  -output_drc           $reports/11_eco_drc.rpt \
+  -verbose              1]
+
 if {[dict size $touched] > 0} {
-  detailed_route \
-    -droute_end_iter      64 \
-    -or_seed              42 \
-    -output_drc           $reports/11_eco_drc.rpt \
-    -verbose              1
-  if {[check_antennas -report_file $reports/11_eco_antennas.rpt] > 0} {
+  clear_congested_guides
+  detailed_route {*}$eco_route_args
+  # Rerouted long nets can break the antenna rule again; each round of
+  # diodes costs another detailed route, so at most two are made.
+  for {set round 0} {$round < 2} {incr round} {
+    if {[check_antennas -report_file $reports/11_eco_antennas.rpt] == 0} {
+      break
+    }
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     global_connect
-    detailed_route \
-      -droute_end_iter      64 \
-      -or_seed              42 \
-      -output_drc           $reports/11_eco_drc.rpt \
-      -verbose              1
+    clear_congested_guides
+    detailed_route {*}$eco_route_args
   }
 }
 
@@ -209,8 +256,13 @@ if {![design_is_routed]} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+# The reports time the ECO's wires as sign-off does: extracted once, and
+# read back with each corner's capacitance scale.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $build/11_eco.spef
+write_corner_spefs $build/11_eco.spef
+read_corner_spefs $build/11_eco.spef
 stage_reports 11_eco [list \
   setup_before_ns $setup_before hold_before_ns $hold_before \
   touched_nets [dict size $touched] drc_markers $markers antenna_nets $antennas]

@@ -2,6 +2,7 @@
 # finish.tcl : fill cells, supply connections and final database
 # ============================================================================
 source flow/scripts/common.tcl
+source flow/scripts/spef.tcl
 
 set build   $::env(BUILD_DIR)
 set reports $build/reports
@@ -35,9 +36,12 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build/10_final.v
 # ----------------------------------------------------------------------------
 # Extraction changes the database's wires, so it runs after the database is
 # written, and its parasitics are written for the ECO, which times the
-# database as it was routed.
+# database as it was routed. The reports read each corner's scaled copy,
+# as sign-off does.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $build/10_final.spef
+write_corner_spefs $build/10_final.spef
+read_corner_spefs $build/10_final.spef
 source flow/scripts/reports.tcl
 stage_reports 10_final
