@@ -37,3 +37,4 @@ z2b,62d8871+buffering,1,grt,-2.646,-21.3,,0,,,,z2 tree; setup repair at global r
 z3,3ae90fd without the electrical round,1,grt,-1.289,-18.5,0.085,0,,1388531,,z2 placement; 539 early registers delayed; tree -0.846 ns; global route repair -1.660 to -1.230 ns; 4 threads
 z3b,3ae90fd,1,grt,-1.289,-17.9,,0,,,,z3 tree; second incremental round of electrical repair; no electrical miss in the stage report; 4 threads
 z4,6e4aa19,1,cts,-0.867,-4.28,0.062,,,1390382,58.4,z3 placement; leaves over 400 um split (405 nets; 626 buffers); port registers delayed from 0.1 ns early; 74051 cells; 4 threads
+z5,a6eb7f8+clock_repair,1,grt,-2.330,-22.8,0.079,0,,1399062,,release run 6 placement; of 501 registers over 0.6 ns early only 15 delayed (the others launch paths short of slack); tree repair -2.846 to -2.384 ns; release run 6 at global route -2.956 (TNS -30.5); 8 threads

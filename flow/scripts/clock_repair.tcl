@@ -271,6 +271,37 @@ proc port_registers {} {
   return [dict values $found]
 }
 
+# Worst setup slack at a register's data pins and at its output, at the
+# slow corner; a pin that no constrained path reaches reads as 1e9.
+proc register_slacks {inst} {
+  set capture 1e9
+  foreach name {D SCD} {
+    set pin [sta::find_pin "[$inst getName]/$name"]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set value [get_property $pin slack_max]
+      if {[string is double -strict $value]} {
+        set capture [expr {min($capture, $value)}]
+      }
+    }
+  }
+  set launch 1e9
+  foreach name {Q Q_N} {
+    set pin [sta::find_pin "[$inst getName]/$name"]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set value [get_property $pin slack_max]
+      if {[string is double -strict $value]} {
+        set launch [expr {min($launch, $value)}]
+      }
+    }
+  }
+  return [list $capture $launch]
+}
+
+proc delay_helps {inst delay} {
+  lassign [register_slacks $inst] capture launch
+  return [expr {$capture < 0.5 && $launch - $delay > $capture}]
+}
+
 # Port registers clocked earlier than the mean register arrival by more
 # than the tolerance are moved, in clusters, onto buffers of their own
 # whose clock is delayed by a chain of delay cells until the cluster sits
@@ -279,6 +310,7 @@ proc delay_port_registers {clock_name tolerance {scope ports}} {
   set block [ord::get_db_block]
   lassign [clock_pin_figures $clock_name] count low high mean slew
   set late {}
+  set kept 0
   if {$scope eq "ports"} {
     set candidates [port_registers]
   } else {
@@ -294,9 +326,24 @@ proc delay_port_registers {clock_name tolerance {scope ports}} {
       continue
     }
     set pin [sta::find_pin "[$inst getName]/CLK"]
-    if {[get_property $pin arrival_max_rise] < $mean - $tolerance} {
-      lappend late [$inst findITerm CLK]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival >= $mean - $tolerance} {
+      continue
     }
+    # Beyond the port registers, a register is delayed only where that
+    # helps: its capture paths are short of slack, and its launch paths
+    # keep more slack after the delay than the capture paths have before
+    # it. Delaying every early register put the sample port's decision
+    # register, which launches the block's worst path, on a 0.8 ns delay
+    # chain after the tree of release run 6 (setup -2.85 ns there).
+    if {$scope ne "ports" && ![delay_helps $inst [expr {$mean - $arrival}]]} {
+      incr kept
+      continue
+    }
+    lappend late [$inst findITerm CLK]
+  }
+  if {$scope ne "ports"} {
+    puts "$clock_name $scope registers left undelayed, since their launch paths need the slack: $kept"
   }
   puts [format "%s %s registers clocked more than %.2f ns before the mean of %.3f ns: %d" \
     $clock_name $scope $tolerance $mean [llength $late]]

@@ -298,6 +298,9 @@ estimate_parasitics -placement
 # other registers clocked far ahead of the mean, which capture paths
 # launched late: in the sample port of release run 5 a path from a gated
 # register at 3.44 ns to one at 2.20 ns missed by 2.63 ns after the tree.
+# Only registers whose capture paths gain more than their launch paths lose
+# are delayed (run z5: 15 of 501, the tree's repair -2.846 to -2.384 ns and
+# global route -2.956 to -2.330 ns on the placement of release run 6).
 delay_port_registers core_clk 0.1
 delay_port_registers core_clk 0.6 all
 legalize 7_cts_ports
