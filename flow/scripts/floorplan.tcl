@@ -196,9 +196,12 @@ block_core [expr {$state_x + $state_width}] $state_y [expr {$state_x + $pair_pit
 # The first rows above the state macros stay empty, fill included. The cells'
 # NWell in the row next to a state macro came 1.565 um from the macro's own,
 # against the PWell width of 1.8 um between NWells of different nets (NW.b1,
-# release run 4), where the pin halo is only 1 um.
-block_core $state_x [expr {$state_y + $state_height}] \
-  [expr {$state_x + $pair_pitch + $state_width}] \
+# release run 4), where the pin halo is only 1 um. With the band only as
+# wide as the macros, the fill cells just past their outer corners still
+# stood 1.565 um from the macros' NWell corners (release run 6, markers at
+# x 1175.16 and 2783.72 um), so the band reaches a side halo past each end.
+block_core [expr {$state_x - $side_halo}] [expr {$state_y + $state_height}] \
+  [expr {$state_x + $pair_pitch + $state_width + $side_halo}] \
   [expr {$state_y + $state_height + $pin_halo + 2 * $row_height}]
 
 # The band under the state macros, from the inner edge of one south tap
