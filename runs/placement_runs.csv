@@ -37,4 +37,9 @@ z2b,62d8871+buffering,1,grt,-2.646,-21.3,,0,,,,z2 tree; setup repair at global r
 z3,3ae90fd without the electrical round,1,grt,-1.289,-18.5,0.085,0,,1388531,,z2 placement; 539 early registers delayed; tree -0.846 ns; global route repair -1.660 to -1.230 ns; 4 threads
 z3b,3ae90fd,1,grt,-1.289,-17.9,,0,,,,z3 tree; second incremental round of electrical repair; no electrical miss in the stage report; 4 threads
 z4,6e4aa19,1,cts,-0.867,-4.28,0.062,,,1390382,58.4,z3 placement; leaves over 400 um split (405 nets; 626 buffers); port registers delayed from 0.1 ns early; 74051 cells; 4 threads
+release4,7ee2a91,1,signoff (no verdict),-7.132,-2763,-0.010,0,,,,clean checkout; ECO skipped; sign-off stopped by the out-of-memory killer while drc decks extra0 and extra4 ran; wells deck 2 NW.b1 markers; 8 threads
+release5,62d8871,1,signoff (no verdict),-4.426,-62.7,-0.008,0,,,,clean checkout; ECO skipped; 75233 cells routed; drc extra decks unfinished at landing; wells deck 2 NW.b1 markers; 8 threads
 z5,a6eb7f8+clock_repair,1,grt,-2.330,-22.8,0.079,0,,1399062,,release run 6 placement; of 501 registers over 0.6 ns early only 15 delayed (the others launch paths short of slack); tree repair -2.846 to -2.384 ns; release run 6 at global route -2.956 (TNS -30.5); 8 threads
+release6,437e4c5,1,signoff,-3.139,-41.8,-0.030,0,2,1408646,58.6,clean checkout; make signoff with ECO skipped; verdict SIGNOFF FAIL (drc 2 NW.b1 markers at the state macros' outer corners; record not yet written); open slack electrical (65 slew and 12 capacitance pins) antenna (8 nets) clocks (typical clock slew 382 ps) goals; 8 threads
+eco1,a6eb7f8,1,eco (signoff timing),-5.964,-127.4,,,0,,,release run 5 final database; scaled SPEFs; 286 electrical buffers (211 fanout nets); 517 nets rerouted to 0 markers; antenna 8 to 1 net; sign-off slew 716 pins and capacitance 114 (fanout buffers at up to 1.87 pF); 4 threads
+eco2,a6eb7f8+placement estimates,1,eco,-7.911,,-0.007,,0,1394377,,eco1 with repair on placement estimates; 285 buffers; 496 nets rerouted; 1 antenna net; own scaled extraction; fanout buffers at 1.1 and 1.3 pF; not signed off; 4 threads
