@@ -10,33 +10,31 @@ is hardened flat with one MAC lane (`LANES = 1`).
 
 ![Routed block](doc/images/eq_bank_routed.png)
 
-The picture is the routed and filled block of release run 5 (commit
-`62d8871`, written by `make picture`): six tap macros around the central
+The picture is the routed and filled block of release run 6 (commit
+`437e4c5`, written by `make picture`): six tap macros around the central
 channel, the two state macros above the blocked band along the south
 edge, and the signal wiring, Metal5 in the channel. The placed block is
 in `doc/images/eq_bank_placed.png`.
 
-**Status: not signed off.** Two uninterrupted `make signoff` runs from
-clean checkouts have reached sign-off (`runs/signoff_clean.rst`):
-release run 4 at commit `7ee2a91` and release run 5 at commit `62d8871`,
-both with the ECO skipped (`ECO_SKIP=1`). Neither printed a verdict
-line: the sign-off process of release run 4 was stopped by the
-out-of-memory killer while two drc decks had run for 2 h 35 min, and the
-drc decks of release run 5 had not finished when this was written. The
-decks of release run 4 that finished reported two NW.b1 markers beside
-the state macros (release run 5 the same two), where the floorplan now blocks
-the first rows; no drc run has checked that yet. Every
-failing check of release run 5 is in `signoff/pending` with its figure.
-Release run 5 misses setup by 4.43 ns on 50 endpoints (TNS -62.7 ns, where
-release run 4 missed on 1,561 endpoints, TNS -2,763 ns), hold by 0.008 ns
-on one endpoint, slew on 31 pins and capacitance on 11, eight antenna
-nets, port skew on 8 of 108 registers, and clock slew at the typical
-corner. Its rtl check passes since the call scheduler's redundant mask
-registers were removed. Commits `3ae90fd` and `6e4aa19` came after it and
-have run only as far as global route and the clock tree (runs z3b and z4,
-`runs/wire_estimates.rst`), and the floorplan change of commit `875e40d`
-only through placement. Figures below come from the runs named; the
-README is at commit `14e1ca8` or later.
+**Status: not signed off.** Release run 6, one uninterrupted `make
+signoff` of a clean checkout at commit `437e4c5` with the ECO skipped,
+completed to the verdict `SIGNOFF FAIL` (`runs/signoff_release6.rst`):
+drc found 2 NW.b1 markers at the outer corners of the state macros, and
+the record check found no `runs/signoff.csv`; antenna, slack, clocks,
+electrical and the burst goal were open on the pending list, and the other
+22 checks passed, LVS and DRC's main decks included. It misses setup by
+3.139 ns on 34 endpoints (TNS -41.8 ns; release run 5: -4.426 ns on 50),
+hold by 0.030 ns on 5 scan paths, slew on 65 pins and capacitance on 12,
+and leaves 8 antenna nets and the configuration table's clock slew at the
+typical corner (382 ps against 150 ps); port skew now passes. The kit's
+extra drc decks are left out, as sign-off does at a release of over 10,000
+cells (they had run over 2.5 h unfinished in release runs 4 and 5).
+Commits after it, not yet signed off: `a6eb7f8` (the flow's parasitics
+scaled per corner as sign-off's are; the ECO's antenna rounds route),
+`40fc8e4` (early registers delayed only where that helps: run z5, -2.330 ns
+at global route against -2.956 ns) and `d3027dd` (the blocked band above
+the state macros carried past their corners, against NW.b1). Figures below
+come from the runs named; the README is at commit `291f44c` or later.
 
 ## Outline at RTL freeze
 
@@ -56,24 +54,24 @@ the rtl check could not match after synthesis had merged them.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
-| Lane cycles per symbol | at most 60 (59 planned) | 53 | bench `+test=workload`, release run 5 | met |
+| Lane cycles per symbol | at most 60 (59 planned) | 53 | bench `+test=workload`, release run 6 | met |
 | Burst of 240 calls | within 7,200 cycles | 12,733 | same | missed, one lane |
 | Symbol latency | at most 64 cycles | 64 | same | met |
-| Results bit-exact against the model | every symbol and timing step | bench 16 of 16 items, gate-level 24 of 24 | release run 5 | met |
-| Coverage | 90 % lines and branches | passes (3 of 3 items) | release run 5 | met |
-| Mutants | 85 % all, 70 % control | passes (2 of 2 items); one survivor in each draw, both argued equivalent in `doc/verification.rst`, section 6 | release run 5 | met |
-| Cell count | about 32,000 (estimate) | 55,976 at synthesis; 75,233 routed | release run 5 | over the estimate |
+| Results bit-exact against the model | every symbol and timing step | bench 16 of 16 items, gate-level 24 of 24 | release run 6 | met |
+| Coverage | 90 % lines and branches | 99.7 % lines, 98.5 % branches | release run 6 | met |
+| Mutants | 85 % all, 70 % control | 96.7 % and 95.0 %; one survivor in each draw, both argued equivalent in `doc/verification.rst`, section 6 | release run 6 | met |
+| Cell count | about 32,000 (estimate) | 55,978 at synthesis; 76,020 routed | release run 6 | over the estimate |
 | Utilization at floorplan | 52 % | 52.03 % | release run 5 | met |
-| Global-route overflow | none | 0 | release runs 4 and 5 | met |
-| Detailed route | no markers | 0 markers; 8 antenna nets after two rounds of diodes | release run 5 | antennas open |
-| Setup at sign-off, slow | met | -4.426 ns, 50 endpoints, TNS -62.7 ns | release run 5 | open |
-| Hold at sign-off, fast | met | -0.008 ns, 1 endpoint | same | open |
-| Electrical limits at sign-off | none over | slew 31 pins, capacitance 11, fanout none (slow) | same | open |
-| Port skew at sign-off | 0.5 ns | 0.677 ns at the slow corner (8 of 108 registers); met at the typical corner | same | open |
-| Clock slew at sign-off | 150 ps at the typical corner | 403.9 ps on 250 of 9,349 pins | same | open |
-| LVS, IR, grid, routing, crossings, equivalence, rtl | pass | pass | same | met |
-| DRC | clean | not finished; the decks that finished in release run 4 gave 2 NW.b1 markers beside the state macros | release runs 4 and 5 | open |
-| Sign-off at both corners | SIGNOFF PASS | failing checks above | release runs 4 and 5 | open |
+| Global-route overflow | none | 0 | release runs 4 to 6 | met |
+| Detailed route | no markers | 0 markers; 8 antenna nets after two rounds of diodes | release run 6 | antennas open |
+| Setup at sign-off, slow | met | -3.139 ns, 34 endpoints, TNS -41.8 ns | release run 6 | open |
+| Hold at sign-off, fast | met | -0.030 ns, 5 endpoints | same | open |
+| Electrical limits at sign-off | none over | slew 65 pins, capacitance 12, fanout none (slow) | same | open |
+| Port skew at sign-off | 0.5 ns | passes at every corner | same | met |
+| Clock slew at sign-off | 150 ps at the typical corner | 382.2 ps on 194 of 9,349 pins | same | open |
+| LVS, IR, grid, routing, crossings, equivalence, rtl, power | pass | pass (IR drop 0.07 %, 37.7 mW on the workload) | same | met |
+| DRC, the kit's main decks | clean | 2 NW.b1 markers at the state macros' outer corners | same | open |
+| Sign-off at both corners | SIGNOFF PASS | SIGNOFF FAIL (drc, record) | same | open |
 
 ## Closed and open
 
@@ -86,18 +84,19 @@ shift, four states, grid current, clock report); RTL freeze with the
 outline; wire estimates fitted to sign-off's extraction; a clock tree
 whose fanout, tap macro lead and typical-corner port skew meet their
 limits; global route without overflow; detailed route without markers;
-GDS and views; sign-off's LVS, IR, grid, routing, rtl, equivalence and
-gate-level bench on the routed block; uninterrupted `make signoff` runs
-from clean checkouts.
+GDS and views; sign-off's LVS, IR, grid, routing, rtl, equivalence,
+port skew and gate-level bench on the routed block; a `make signoff` of a
+clean checkout that completed to a verdict (release run 6).
 
 Open, each listed in `signoff/pending` with its figure: the frame burst
 at one lane; setup, hold and the electrical limits at sign-off; eight
-antenna nets; port skew at the slow corner and the configuration table's
-clock slew; an ECO that completes (with the cells that it leaves alone
-locked, its trial on release run 5 routed clean, then stopped on its
-antenna round with DRT-0352, so `make signoff` skips it unless
-`ECO_SKIP=0`); the cell count
-against the locked limits; SIGNOFF PASS.
+antenna nets; the configuration table's clock slew; NW.b1 at the state
+macros' corners (commit `d3027dd`, not yet checked by drc); the record of
+sign-off's figures; an ECO that helps (it routes clean with its antenna
+rounds since commit `a6eb7f8`, but its electrical repair made setup
+worse in both trials on release run 5, by sign-off on the first and by its
+own extraction on the second, so `make signoff` skips it unless
+`ECO_SKIP=0`); the cell count against the locked limits; SIGNOFF PASS.
 
 ## Building and testing
 
