@@ -8,7 +8,7 @@ export BUILD_DIR ?= build/eq_bank
 export LANES     ?= 1
 
 THREADS       ?= 4
-ECO_SKIP      ?= 1
+ECO_SKIP      ?= 0
 ROUTE_THREADS ?= 8
 SIGNOFF_CORES ?= 4
 CONFIG        := signoff/eq_bank.toml
@@ -95,10 +95,11 @@ final: route
 
 # The ECO stage repairs what the final database still misses, with
 # extracted parasitics, and reroutes only the nets that it touched. Its
-# database is the one that is streamed, handed off and signed off. It is
-# skipped unless ECO_SKIP=0: on the final database of release run 5 its
-# detailed route converged, but the route after its antenna diodes stopped
-# with DRT-0352 (congested guides), so the final database is handed on.
+# database is the one that is streamed, handed off and signed off.
+# ECO_SKIP=1 hands the final database on unchanged. Its third trial on
+# release run 5's final database took sign-off's setup from -4.426 to
+# -2.836 ns, hold to met, slew misses from 31 to 14 pins and antenna nets
+# from 8 to 0 (runs/signoff_release6.rst, section 3).
 eco: final
 	$(REDO) $(STAMPS)/eco \
 	  --in $(COMMON) flow/scripts/eco.tcl flow/scripts/spef.tcl flow/scripts/reports.tcl $(BUILD_DIR)/10_final.odb \

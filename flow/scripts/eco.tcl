@@ -78,7 +78,39 @@ foreach inst [$block getInsts] {
 # fresh global route of release run 3 the read register tap_rd_q[46], a
 # slice register held at its size, drove 0.59 pF over 1.1 mm at a slew of
 # 3.51 ns, and its path missed setup by 3.035 ns.
+# The route stage's antenna diodes count as loads in the resizer's fanout
+# check, and not in sign-off's. On release run 5's final database all 242
+# nets over 8 loads were within 8 without their diodes, and the ECO's
+# fanout repair of them (286 buffers in trial 1) left buffers driving up to
+# 1.87 pF, with 716 slew and 114 capacitance misses at sign-off. Those nets
+# are held as dont-touch while the design is repaired.
+set diode_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
+      }
+    }
+  }
+  if {$loads > 8 && $loads - $diodes <= 8} {
+    lappend diode_nets [$net getName]
+  }
+}
+puts "nets over the fanout limit only by their diodes, held: [llength $diode_nets]"
+foreach name $diode_nets {
+  set_dont_touch [get_nets $name]
+}
 repair_design
+foreach name $diode_nets {
+  unset_dont_touch [get_nets $name]
+}
 set setup_electrical [worst_slack_at max slow]
 puts [format "setup after electrical repair: %.3f ns" $setup_electrical]
 set repair_setup [expr {![info exists ::env(ECO_REPAIR_SETUP)] || $::env(ECO_REPAIR_SETUP)}]
