@@ -119,7 +119,11 @@ foreach inst $slices {
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
-detailed_placement
+# Repair buffers along long wires can lie over the macros or the south band,
+# further from a free row than the legalizer's default reach of 500 sites and
+# 100 rows: release run 8 stopped here with DPL-0036 on one such cell, as
+# global route did in run y2 and release run 3.
+detailed_placement -max_displacement 1000
 check_placement -verbose -report_file_name $reports/6_place_check.rpt
 
 # Repair buffers join the supplies by the rules that pdn.tcl stored.
