@@ -43,3 +43,5 @@ z5,a6eb7f8+clock_repair,1,grt,-2.330,-22.8,0.079,0,,1399062,,release run 6 place
 release6,437e4c5,1,signoff,-3.139,-41.8,-0.030,0,2,1408646,58.6,clean checkout; make signoff with ECO skipped; verdict SIGNOFF FAIL (drc 2 NW.b1 markers at the state macros' outer corners; record not yet written); open slack electrical (65 slew and 12 capacitance pins) antenna (8 nets) clocks (typical clock slew 382 ps) goals; 8 threads
 eco1,a6eb7f8,1,eco (signoff timing),-5.964,-127.4,,,0,,,release run 5 final database; scaled SPEFs; 286 electrical buffers (211 fanout nets); 517 nets rerouted to 0 markers; antenna 8 to 1 net; sign-off slew 716 pins and capacitance 114 (fanout buffers at up to 1.87 pF); 4 threads
 eco2,a6eb7f8+placement estimates,1,eco,-7.911,,-0.007,,0,1394377,,eco1 with repair on placement estimates; 285 buffers; 496 nets rerouted; 1 antenna net; own scaled extraction; fanout buffers at 1.1 and 1.3 pF; not signed off; 4 threads
+eco3,2b6797a,1,eco (signoff timing),-2.836,-43.7,,,0,,,release run 5 final database; nets over the fanout limit only by diodes held (242); 3 resized 1 buffer 2 hold buffers; 21 nets rerouted; antenna 8 to 0; sign-off hold met slew 14 capacitance 7 port buffers 79; 4 threads
+release8,d3027dd,1,place (stopped),,,,,,,,clean checkout; DPL-0036 on one cell beyond the default legalizer reach after setup repair; 8 threads

@@ -148,8 +148,37 @@ Trial 2 repaired on placement estimates (the fitted wire values) instead:
 its own scaled extraction read setup -7.911 ns, through fanout buffers at
 1.1 and 1.3 pF and slews up to 10.3 ns. Sign-off did not run on it. Which
 of the two causes (the count of diodes as loads, or legalization far from
-the loads) gives the distant buffers was not settled, so the ECO stays
-skipped (``ECO_SKIP=1``) and the estimate change was not committed.
+the loads) gives the distant buffers was not settled then, and the
+estimate change was not committed.
+
+A count on release run 5's final database settled the first: all 242
+nets over 8 loads were within 8 without their antenna diodes, so every
+fanout repair of the ECO served only the diodes. Trial 3 (commit 2b6797a)
+holds those nets as dont-touch while it repairs, on the extracted wires as
+in trial 1. Repair then resized 3 cells and added 1 buffer and 2 hold
+buffers; 21 nets were rerouted to 0 markers, and the two antenna rounds
+cleared the 8 antenna nets of the route stage. Sign-off on its database
+(``--only slack,electrical,antenna,clocks``):
+
+======================= ========================= =========================
+Check                   Release run 5             Trial 3
+======================= ========================= =========================
+Setup, slow             -4.426 ns, 50 endpoints,  -2.836 ns, 50 endpoints,
+                        TNS -62.7 ns              TNS -43.7 ns
+Hold, fast              -0.008 ns, 1 endpoint     passes
+Slew, slow              31 pins                   14 pins (worst 2.941 ns)
+Capacitance, slow       11 pins                   7 pins (worst 730.7 fF)
+Antenna                 8 nets                    none
+Port buffers            not read (8 of 19 items   79 ports without a buffer
+                        passed, as in run 6)
+Port skew, clock slew   fail                      fail (unchanged)
+======================= ========================= =========================
+
+The port buffer item had failed in release run 6 too (68 ports, such as
+``core_rst_n`` and ``sample_q[10]``, meet registers with no buffer), unnoticed under the electrical row until this trial. Its
+worst setup path is still the sample port's, from ``dec_high_q[5]`` to
+``count_q[1]``. The ECO now runs in ``make signoff`` (``ECO_SKIP`` defaults
+to 0).
 
 4. Run z5: early registers delayed only where it helps
 ======================================================
@@ -179,3 +208,23 @@ decision clock (3.44 ns) to the clock gate ``u_gate_skid0`` (2.23 ns)
 through three ``sg13g2_nand4_1`` cells, each driving about 0.1 pF at 1.7
 to 1.8 ns: the sample port's per-call lookups over registers spread across
 the die, for which the kit has no stronger NAND4.
+
+5. Release run 8
+================
+
+A fresh clone of commit d3027dd, started at 07:42:08 UTC with the same
+command, stopped in the placement stage at about 08:05:
+
+::
+
+   [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+   [INFO DPL-0035]  _174395_
+   [ERROR DPL-0036] Detailed placement failed.
+
+The wider band changed global placement, and after setup repair one cell
+lay beyond the legalizer's default reach (500 sites, 100 rows), the fault
+that global route had met in run y2 and release run 3. Commit bd34451
+gives the placement stage's legalizer the same reach of 1,000 as global
+route. No release run of the wider band has yet reached sign-off, so its
+effect on NW.b1 is unchecked. Release run 7 (commit 40fc8e4) was stopped
+by hand in its tree stage to make room for it.
