@@ -176,9 +176,9 @@ Port skew, clock slew   fail                      fail (unchanged)
 
 The port buffer item had failed in release run 6 too (68 ports, such as
 ``core_rst_n`` and ``sample_q[10]``, meet registers with no buffer),
-unnoticed under the electrical row until this trial. Its worst setup path is still the sample port's, from ``dec_high_q[5]`` to
-``count_q[1]``. The ECO now runs in ``make signoff`` (``ECO_SKIP`` defaults
-to 0).
+unnoticed under the electrical row until this trial. Its worst setup path
+is still the sample port's, from ``dec_high_q[5]`` to ``count_q[1]``. The
+ECO now runs in ``make signoff`` (``ECO_SKIP`` defaults to 0).
 
 4. Run z5: early registers delayed only where it helps
 ======================================================
