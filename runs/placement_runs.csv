@@ -45,3 +45,4 @@ eco1,a6eb7f8,1,eco (signoff timing),-5.964,-127.4,,,0,,,release run 5 final data
 eco2,a6eb7f8+placement estimates,1,eco,-7.911,,-0.007,,0,1394377,,eco1 with repair on placement estimates; 285 buffers; 496 nets rerouted; 1 antenna net; own scaled extraction; fanout buffers at 1.1 and 1.3 pF; not signed off; 4 threads
 eco3,2b6797a,1,eco (signoff timing),-2.836,-43.7,,,0,,,release run 5 final database; nets over the fanout limit only by diodes held (242); 3 resized 1 buffer 2 hold buffers; 21 nets rerouted; antenna 8 to 0; sign-off hold met slew 14 capacitance 7 port buffers 79; 4 threads
 release8,d3027dd,1,place (stopped),,,,,,,,clean checkout; DPL-0036 on one cell beyond the default legalizer reach after setup repair; 8 threads
+release6+eco,437e4c5 routed + 2b6797a eco,1,signoff,-3.139,-40.4,0.034,0,2,1408922,58.6,release run 6 tree through the final stage and ECO of 2b6797a; 199 diode-only fanout nets held; 5 resized 3 buffers 9 hold buffers; 42 nets rerouted; antenna 0; verdict SIGNOFF OPEN (24 passed; open drc slack clocks electrical goals); 8 threads

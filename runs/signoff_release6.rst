@@ -228,3 +228,68 @@ gives the placement stage's legalizer the same reach of 1,000 as global
 route. No release run of the wider band has yet reached sign-off, so its
 effect on NW.b1 is unchecked. Release run 7 (commit 40fc8e4) was stopped
 by hand in its tree stage to make room for it.
+
+6. Release run 6 with the ECO
+=============================
+
+The tree of release run 6, copied after its final stage, took the final
+stage, ECO, Makefile, ``runs/signoff.csv`` and ``signoff/pending`` of
+commit 2b6797a, and ran ``make
+signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8`` from 08:37 UTC. Every
+stage through the route was kept; the final stage ran again for its scaled
+SPEFs, and the ECO ran with 8 threads. It read sign-off's figures before
+it started (setup -3.139 ns, hold -0.030 ns), held 199 nets that only
+their diodes take over the fanout limit, resized 5 cells, added 3 buffers
+and 9 hold buffers, rerouted 42 nets to 0 markers, and one antenna round
+(13 diodes on 9 nets) left no antenna net. The ECO's database was written
+at 08:50.
+
+======================= ========================= =========================
+Check                   Release run 6             With the ECO
+======================= ========================= =========================
+Setup, slow             -3.139 ns, 34 endpoints,  -3.139 ns, 33 endpoints,
+                        TNS -41.8 ns              TNS -40.4 ns
+Hold, fast              -0.030 ns, 5 endpoints    passes
+Slew, slow              65 pins                   43 pins (worst 4.889 ns)
+Capacitance, slow       12 pins                   10 pins (worst 776.7 fF)
+Port buffers            68 ports                  68 ports
+Antenna                 8 nets                    passes
+Clock slew, typical     382.2 ps, 194 pins        382.2 ps, 197 pins
+drc                     2 NW.b1 markers           the same 2 markers
+record                  no ``runs/signoff.csv``   passes, within 2 % of
+                                                  release run 6's figures
+======================= ========================= =========================
+
+The worst slew pin is still ``_184660_/C`` on the net of ``ANTENNA_146``:
+the diode takes that net over the fanout limit, so the ECO held it out of
+repair. The setup paths are untouched: the worst runs from
+``u_sample_in.dec_valid_q`` on its 0.8 ns clock delay chain (section 4).
+
+Its verdict::
+
+   SIGNOFF FAIL eq_bank (not signed off): 22 passed; failed: antenna,
+   record; open: drc, slack, clocks, electrical, goals
+
+Both failures were pending rows under which nothing failed any more
+(``remove the row``); the project's own scripts passed. With the rows
+that this database calls for, the same ``make signoff`` ran again in that
+tree from 09:26, every stage kept:
+
+::
+
+   SIGNOFF OPEN eq_bank (not signed off): 24 passed; open: drc, slack,
+   clocks, electrical, goals; not applicable: lock, frozen, rebuilt,
+   levels, faults
+
+The make target then ran the project's own scripts, which all passed
+(floorplan and slice check, scan shift, four states, clock slew at every
+tree pin at both corners, grid current), and ended with exit status 0 at
+10:00. Sign-off's figures: 76,045 cells (1,408,922 um2, 58.6 % of the
+core), 10.41 m of wire, 37.7 mW on the workload, IR drop 0.07 %, hold
++0.034 ns, drc 2 markers (main decks, 1,830 s). The open items are the
+rows of ``signoff/pending``.
+
+This is the ECO of commit 2b6797a on release run 6's routing, not a clean
+run of one commit: commits 40fc8e4, d3027dd and bd34451 change the
+floorplan, the tree and placement, and have run only through placement
+(CI trial of commit bd34451, which passed).

@@ -19,22 +19,25 @@ in `doc/images/eq_bank_placed.png`.
 **Status: not signed off.** Release run 6, one uninterrupted `make
 signoff` of a clean checkout at commit `437e4c5` with the ECO skipped,
 completed to the verdict `SIGNOFF FAIL` (`runs/signoff_release6.rst`):
-drc found 2 NW.b1 markers at the outer corners of the state macros, and
-the record check found no `runs/signoff.csv`; antenna, slack, clocks,
-electrical and the burst goal were open on the pending list, and the other
-22 checks passed, LVS and DRC's main decks included. It misses setup by
-3.139 ns on 34 endpoints (TNS -41.8 ns; release run 5: -4.426 ns on 50),
-hold by 0.030 ns on 5 scan paths, slew on 65 pins and capacitance on 12,
-and leaves 8 antenna nets and the configuration table's clock slew at the
-typical corner (382 ps against 150 ps); port skew now passes. The kit's
-extra drc decks are left out, as sign-off does at a release of over 10,000
-cells (they had run over 2.5 h unfinished in release runs 4 and 5).
-Commits after it, not yet signed off: `a6eb7f8` (the flow's parasitics
-scaled per corner as sign-off's are; the ECO's antenna rounds route),
+drc found 2 NW.b1 markers at the outer corners of the state macros and
+the record check found no `runs/signoff.csv`, with antenna, slack, clocks,
+electrical and the burst goal open on the pending list and the other 22
+checks passing. Its routed database then went through the final stage and
+ECO of commit `2b6797a` and a whole `make signoff` in the same tree
+(section 6 of that record), which printed `SIGNOFF OPEN` with the
+pending rows of this commit: antenna, hold and record pass there, and
+setup misses by 3.139 ns on 33 endpoints (TNS -40.4 ns; release run 5:
+-4.426 ns on 50), slew on 43 pins and capacitance on 10, 68 ports have no
+buffer, the configuration table's clock slew is 382 ps against 150 ps at
+the typical corner, and the 2 NW.b1 markers stand. The kit's extra drc
+decks are left out, as sign-off does at a release of over 10,000 cells
+(they had run over 2.5 h unfinished in release runs 4 and 5). Commits
 `40fc8e4` (early registers delayed only where that helps: run z5, -2.330 ns
-at global route against -2.956 ns) and `d3027dd` (the blocked band above
-the state macros carried past their corners, against NW.b1). Figures below
-come from the runs named; the README is at commit `291f44c` or later.
+at global route against -2.956 ns), `d3027dd` (the blocked band above the
+state macros carried past their corners, against NW.b1) and `bd34451`
+(the placement legalizer's reach, after release run 8 stopped there) have
+run only through placement (CI trial of `bd34451`). Figures below come
+from the runs named; the README is at commit `87115e9` or later.
 
 ## Outline at RTL freeze
 
@@ -63,15 +66,15 @@ the rtl check could not match after synthesis had merged them.
 | Cell count | about 32,000 (estimate) | 55,978 at synthesis; 76,020 routed | release run 6 | over the estimate |
 | Utilization at floorplan | 52 % | 52.03 % | release run 5 | met |
 | Global-route overflow | none | 0 | release runs 4 to 6 | met |
-| Detailed route | no markers | 0 markers; 8 antenna nets after two rounds of diodes | release run 6 | antennas open |
-| Setup at sign-off, slow | met | -3.139 ns, 34 endpoints, TNS -41.8 ns | release run 6 | open |
-| Hold at sign-off, fast | met | -0.030 ns, 5 endpoints | same | open |
-| Electrical limits at sign-off | none over | slew 65 pins, capacitance 12, fanout none (slow) | same | open |
+| Detailed route | no markers, no antenna net | 0 markers; no antenna net after the ECO's round (8 in release run 6) | release run 6 with the ECO | met |
+| Setup at sign-off, slow | met | -3.139 ns, 33 endpoints, TNS -40.4 ns | release run 6 with the ECO | open |
+| Hold at sign-off, fast | met | passes (release run 6: -0.030 ns on 5 endpoints) | same | met |
+| Electrical limits at sign-off | none over, every port buffered | slew 43 pins, capacitance 10, fanout none (slow); 68 ports unbuffered | same | open |
 | Port skew at sign-off | 0.5 ns | passes at every corner | same | met |
-| Clock slew at sign-off | 150 ps at the typical corner | 382.2 ps on 194 of 9,349 pins | same | open |
-| LVS, IR, grid, routing, crossings, equivalence, rtl, power | pass | pass (IR drop 0.07 %, 37.7 mW on the workload) | same | met |
+| Clock slew at sign-off | 150 ps at the typical corner | 382.2 ps on 197 of 9,349 pins | same | open |
+| LVS, IR, grid, routing, crossings, equivalence, rtl, power, antenna, record | pass | pass (IR drop 0.07 %, 37.7 mW on the workload, release run 6) | same | met |
 | DRC, the kit's main decks | clean | 2 NW.b1 markers at the state macros' outer corners | same | open |
-| Sign-off at both corners | SIGNOFF PASS | SIGNOFF FAIL (drc, record) | same | open |
+| Sign-off at both corners | SIGNOFF PASS | SIGNOFF OPEN (24 passed; open: drc, slack, clocks, electrical, goals); release run 6 itself SIGNOFF FAIL (drc, record) | same | open |
 
 ## Closed and open
 
@@ -85,18 +88,20 @@ outline; wire estimates fitted to sign-off's extraction; a clock tree
 whose fanout, tap macro lead and typical-corner port skew meet their
 limits; global route without overflow; detailed route without markers;
 GDS and views; sign-off's LVS, IR, grid, routing, rtl, equivalence,
-port skew and gate-level bench on the routed block; a `make signoff` of a
-clean checkout that completed to a verdict (release run 6).
+antenna, hold, port skew, record and gate-level bench on the routed block;
+a `make signoff` of a clean checkout that completed to a verdict (release
+run 6); an ECO stage that routes clean and clears the antenna nets.
 
 Open, each listed in `signoff/pending` with its figure: the frame burst
-at one lane; setup, hold and the electrical limits at sign-off; eight
-antenna nets; the configuration table's clock slew; NW.b1 at the state
-macros' corners (commit `d3027dd`, not yet checked by drc); the record of
-sign-off's figures; an ECO that helps (it routes clean with its antenna
-rounds since commit `a6eb7f8`, but its electrical repair made setup
-worse in both trials on release run 5, by sign-off on the first and by its
-own extraction on the second, so `make signoff` skips it unless
-`ECO_SKIP=0`); the cell count against the locked limits; SIGNOFF PASS.
+at one lane; setup and the electrical limits at sign-off, with 68
+unbuffered ports; the configuration table's clock slew; NW.b1 at the state
+macros' corners (commit `d3027dd`, not yet checked by drc); the cell count
+against the locked limits; a clean `make signoff` of the current commit;
+SIGNOFF PASS. The ECO (`flow/scripts/eco.tcl`, run by `make signoff`
+unless `ECO_SKIP=1`) now repairs on extracted parasitics scaled per corner
+as sign-off's, leaves alone the nets that only their antenna diodes take
+over the fanout limit, and clears the antenna nets; it does not yet repair
+setup.
 
 ## Building and testing
 
