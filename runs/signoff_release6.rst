@@ -77,8 +77,10 @@ the west end of ``u_state_ram0`` and the east end of ``u_state_ram1``. The
 blocked band of commit 875e40d ran from x = 1,175.04 to 2,783.68 um, as
 wide as the macros, and fill cells stood just past its ends in the first
 row (``FILLER_133_2426`` at 1,174.56 to 1,175.04 um, ``FILLER_133_5779``
-at 2,784.00 um), 1.565 um from the macros' NWell corners. Commit d3027dd
-carries the band a side halo (10.08 um) past each end.
+at 2,784.00 um), 1.565 um from the macros' NWell corners; inside the band
+the final database holds no cell, fill included (counted on the ECO's
+database of section 6). Commit d3027dd carries the band a side halo
+(10.08 um) past each end.
 
 record. Sign-off compares its main figures with ``runs/signoff.csv``,
 which the project had not yet written (``signoff run --record``).
