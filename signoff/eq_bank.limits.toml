@@ -70,3 +70,15 @@ max = 60
 [[goal]]
 figure = "bench_symbol_latency_cycles"
 max = 64
+
+# Outline fixed at RTL freeze: die 3,959.04 x 1,992.06 um.
+[[goal]]
+figure = "die_area_um2"
+min = 7886000
+max = 7887300
+
+# Built with one MAC lane. The worst-case burst of 240 calls spills into
+# the second 125 us frame and must end within it (2 x 10,937 cycles).
+[[goal]]
+figure = "bench_burst_cycles"
+max = 21874

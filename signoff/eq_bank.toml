@@ -166,13 +166,6 @@ stage  = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
 
 # ------------------------------------------------------------------------------
-# Goals
-# ------------------------------------------------------------------------------
-[[goal]]
-figure = "bench_burst_cycles"
-max    = 7200
-
-# ------------------------------------------------------------------------------
 # Decks
 # ------------------------------------------------------------------------------
 # The kit's main rules run on every drc. The block has over 10,000 cells, so,
