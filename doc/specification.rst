@@ -527,9 +527,12 @@ A packet addressed to the block enters a four-entry FIFO of whole packets
 into the core domain. The core drains one entry each cycle of ``core_clk``,
 so the FIFO cannot fill while reads can be answered. A read is answered by a
 response packet that waits in a four-entry response FIFO into the ring
-domain and is sent in the first two consecutive idle output slots. While
-the response FIFO is full the core stops draining read packets, and a packet
-that then arrives at a full ring FIFO is dropped.
+domain and is sent in the first two consecutive idle output slots. The
+configuration table writes the response into that FIFO two ``core_clk``
+cycles after it takes the read. Reads that are taken but not yet written
+count against the free entries. While no entry is left for one more read,
+the core stops draining read packets, and a packet that then arrives at a
+full ring FIFO is dropped.
 
 9. Ports
 ========
@@ -577,6 +580,32 @@ about 0.8 ns ahead of the lane registers, which widens the read window and
 covers most of the macro inputs' hold time at the slow corner. The control
 and address inputs need at most 0.85 ns of setup, so the early clock still
 leaves over 9 ns for them. The state macros read in about 5.2 ns.
+
+The per-call registers of the scheduler and the configuration table spread
+over 1 to 1.5 mm of the core, so a read over all 240 calls takes most of a
+cycle by itself. Such a read is followed by a register or by a few gates
+only, as follows.
+
+* The configuration table reads the launch word and a ring read in two
+  stages. A register for each group of 16 calls takes the group's word at
+  the edge that ends the launch or request cycle, and the groups are ORed in
+  the next cycle. A write in the following cycle is therefore not seen by
+  the read. The lane takes the launch word in pass cycle 0 and uses it from
+  cycle 1.
+* Each call forms two decision bits next to its own registers. The first is
+  set when a sample of the call is kept (the call is enabled and has no
+  initialization pending), the second when it must wait (kept, at phase 0,
+  with both staging halves waiting). The sample port ORs each bit over the
+  selected call and adds only the enable event and the lane's request
+  entries. For this the scheduler keeps its own copy of every call's enable
+  bit. The copy follows the table one cycle late, in the cycle of the call's
+  enable event, in which every sample of the call is dropped.
+* The skid buffer and the staging request entries write every offered
+  sample into a free entry and move their write side only for a sample that
+  is pushed or taken, so that their clock gates are enabled from registers.
+  The decision register loads by enable rather than through a clock gate,
+  because its enable settles late in the cycle and a clock gate's enable is
+  checked against the gate's early clock.
 
 11. Floorplan
 =============

@@ -10,13 +10,15 @@ module call_scheduler #(
     input                         rst_n,
     input                         scan_en,
 
-    input  [239:0]                dec_select,
-    output [479:0]                call_phase,
-    output [239:0]                call_half,
-    output [239:0]                call_full,
+    input                         dec_valid,
+    input  [14:0]                 dec_high,
+    input  [15:0]                 dec_low,
+    output                        dec_take,
+    output                        dec_block,
+    output [1:0]                  dec_phase,
+    output                        dec_half,
     output [239:0]                init_pending,
 
-    input  [239:0]                cfg_enable,
     input  [LANES-1:0]            stg_valid,
     input  [LANES-1:0]            stg_full,
     input  [LANES-1:0]            stg_final,
@@ -112,6 +114,12 @@ module call_scheduler #(
     wire [CALLS-1:0] call_ready;
     wire [CALLS-1:0] call_init;
     wire [CALLS-1:0] read_half;
+    wire [CALLS-1:0] call_select;
+    wire [CALLS-1:0] call_take;
+    wire [CALLS-1:0] call_block;
+    wire [CALLS-1:0] phase_low;
+    wire [CALLS-1:0] phase_high;
+    wire [CALLS-1:0] call_half;
 
     genvar c;
     generate
@@ -128,6 +136,7 @@ module call_scheduler #(
             wire done   = st_wr_done_valid & done_high[c/16] & done_low[c%16];
             wire change = event_valid & event_high[c/16] & event_low[c%16];
 
+            reg       enable_q;
             reg [1:0] phase_q;
             reg       half_q;
             reg [1:0] waiting_q;
@@ -135,10 +144,16 @@ module call_scheduler #(
             reg       init_request_q;
             reg       init_wait_q;
 
-            // The sample port takes the same decision for the sample under
-            // decision, from the same register outputs.
+            // Each call forms its own drop and stall terms, so that the
+            // sample port decides from two reductions over the calls.
+            // enable_q copies the table's enable bit to keep the table off
+            // this path. It lags the table in the cycle of the call's enable
+            // event, in which every sample of the call is dropped.
+            wire select = dec_high[c/16] & dec_low[c%16];
             wire held   = init_request_q | init_wait_q;
-            wire accept = dec_select[c] & cfg_enable[c] & ~held & ~change & ~((phase_q == 2'd0) & (waiting_q == 2'd2)) & ~stg_full[LANE];
+            wire take   = enable_q & ~held;
+            wire block  = take & (phase_q == 2'd0) & (waiting_q == 2'd2);
+            wire accept = dec_valid & select & take & ~block & ~change & ~stg_full[LANE];
 
             wire call_clk;
 
@@ -158,6 +173,7 @@ module call_scheduler #(
             // its interlock until its state write.
             always @(posedge call_clk or negedge rst_n) begin
                 if (!rst_n) begin
+                    enable_q       <= 1'b0;
                     phase_q        <= 2'd0;
                     half_q         <= 1'b0;
                     waiting_q      <= 2'd0;
@@ -166,6 +182,7 @@ module call_scheduler #(
                     init_wait_q    <= 1'b0;
                 end else begin
                     if (change) begin
+                        enable_q       <= event_enable;
                         phase_q        <= 2'd0;
                         half_q         <= 1'b0;
                         waiting_q      <= 2'd0;
@@ -185,16 +202,28 @@ module call_scheduler #(
             wire symbol_ready = ~init_request_q & (waiting_q != 2'd0) & ~lock_q;
             wire init_ready   = init_request_q & ~lock_q;
 
-            assign call_ready[c]        = init_ready | (symbol_ready & credit_ok);
-            assign call_init[c]         = init_request_q;
-            assign read_half[c]         = half_q ^ (waiting_q == 2'd1);
-            assign call_phase[c*2 +: 2] = phase_q;
-            assign call_half[c]         = half_q;
-            assign call_full[c]         = waiting_q == 2'd2;
-            assign init_pending[c]      = held;
-            assign launch_select[c]     = pick;
+            assign call_ready[c]    = init_ready | (symbol_ready & credit_ok);
+            assign call_init[c]     = init_request_q;
+            assign read_half[c]     = half_q ^ (waiting_q == 2'd1);
+            assign call_select[c]   = select;
+            assign call_take[c]     = take;
+            assign call_block[c]    = block;
+            assign phase_low[c]     = phase_q[0];
+            assign phase_high[c]    = phase_q[1];
+            assign call_half[c]     = half_q;
+            assign init_pending[c]  = held;
+            assign launch_select[c] = pick;
         end
     endgenerate
+
+    // ========================================================================
+    // Terms of the sample under decision
+    // ========================================================================
+
+    assign dec_take  = |(call_select & call_take);
+    assign dec_block = |(call_select & call_block);
+    assign dec_phase = {|(call_select & phase_high), |(call_select & phase_low)};
+    assign dec_half  = |(call_select & call_half);
 
     // ========================================================================
     // Ready search

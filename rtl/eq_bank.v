@@ -68,23 +68,24 @@ module eq_bank #(
     // Ring and configuration
     // ========================================================================
 
-    wire         req_valid;
-    wire         req_write;
-    wire [7:0]   req_call;
-    wire [14:0]  req_high;
-    wire [15:0]  req_low;
-    wire [11:0]  req_data;
-    wire         rsp_valid;
-    wire [7:0]   rsp_call;
-    wire [12:0]  rsp_data;
-    wire [239:0] init_pending;
-    wire [239:0] cfg_enable;
-    wire [7:0]   launch_call;
-    wire [239:0] launch_select;
-    wire [11:0]  launch_cfg;
-    wire         event_valid;
-    wire [7:0]   event_call;
-    wire         event_enable;
+    wire                  req_valid;
+    wire                  req_write;
+    wire [7:0]            req_call;
+    wire [14:0]           req_high;
+    wire [15:0]           req_low;
+    wire [11:0]           req_data;
+    wire                  rsp_busy;
+    wire                  rsp_valid;
+    wire [7:0]            rsp_call;
+    wire [12:0]           rsp_data;
+    wire [239:0]          init_pending;
+    wire [7:0]            launch_call;
+    wire [LANES-1:0]      launch_valid;
+    wire [239:0]          launch_select;
+    wire [11:0]           launch_cfg;
+    wire                  event_valid;
+    wire [7:0]            event_call;
+    wire                  event_enable;
 
     ring_node #(
         .RING_ADDRESS (RING_ADDRESS)
@@ -107,41 +108,46 @@ module eq_bank #(
         .req_high        (req_high),
         .req_low         (req_low),
         .req_data        (req_data),
+        .rsp_busy        (rsp_busy),
         .rsp_valid       (rsp_valid),
         .rsp_call        (rsp_call),
         .rsp_data        (rsp_data)
     );
 
     config_table u_config_table (
-        .clk          (core_clk),
-        .rst_n        (core_rst_sync_n),
-        .scan_en      (scan_en),
-        .req_valid    (req_valid),
-        .req_write    (req_write),
-        .req_call     (req_call),
-        .req_high     (req_high),
-        .req_low      (req_low),
-        .req_data     (req_data),
-        .rsp_valid    (rsp_valid),
-        .rsp_call     (rsp_call),
-        .rsp_data     (rsp_data),
-        .init_pending (init_pending),
-        .cfg_enable   (cfg_enable),
+        .clk           (core_clk),
+        .rst_n         (core_rst_sync_n),
+        .scan_en       (scan_en),
+        .req_valid     (req_valid),
+        .req_write     (req_write),
+        .req_call      (req_call),
+        .req_high      (req_high),
+        .req_low       (req_low),
+        .req_data      (req_data),
+        .rsp_busy      (rsp_busy),
+        .rsp_valid     (rsp_valid),
+        .rsp_call      (rsp_call),
+        .rsp_data      (rsp_data),
+        .init_pending  (init_pending),
+        .launch_load   (|launch_valid),
         .launch_select (launch_select),
-        .launch_cfg   (launch_cfg),
-        .event_valid  (event_valid),
-        .event_call   (event_call),
-        .event_enable (event_enable)
+        .launch_cfg    (launch_cfg),
+        .event_valid   (event_valid),
+        .event_call    (event_call),
+        .event_enable  (event_enable)
     );
 
     // ========================================================================
     // Sample port and scheduler
     // ========================================================================
 
-    wire [239:0]                dec_select;
-    wire [479:0]                call_phase;
-    wire [239:0]                call_half;
-    wire [239:0]                call_full;
+    wire                        dec_valid;
+    wire [14:0]                 dec_high;
+    wire [15:0]                 dec_low;
+    wire                        dec_take;
+    wire                        dec_block;
+    wire [1:0]                  dec_phase;
+    wire                        dec_half;
     wire [LANES-1:0]            stg_valid;
     wire [LANES-1:0]            stg_full;
     wire [LANES-1:0]            stg_final;
@@ -163,14 +169,15 @@ module eq_bank #(
         .sample_call  (sample_call),
         .sample_i     (sample_i),
         .sample_q     (sample_q),
-        .cfg_enable   (cfg_enable),
         .event_valid  (event_valid),
         .event_call   (event_call),
-        .call_phase   (call_phase),
-        .call_half    (call_half),
-        .call_full    (call_full),
-        .init_pending (init_pending),
-        .dec_select   (dec_select),
+        .dec_valid    (dec_valid),
+        .dec_high     (dec_high),
+        .dec_low      (dec_low),
+        .dec_take     (dec_take),
+        .dec_block    (dec_block),
+        .dec_phase    (dec_phase),
+        .dec_half     (dec_half),
         .stg_valid    (stg_valid),
         .stg_full     (stg_full),
         .stg_final    (stg_final),
@@ -187,7 +194,6 @@ module eq_bank #(
     wire                  st_rd_valid;
     wire [7:0]            st_rd_call;
     wire [LANES-1:0]      lane_idle;
-    wire [LANES-1:0]      launch_valid;
     wire                  launch_init;
     wire                  launch_half;
     wire [SLOT_WIDTH-1:0] launch_slot;
@@ -199,12 +205,14 @@ module eq_bank #(
         .clk              (core_clk),
         .rst_n            (core_rst_sync_n),
         .scan_en          (scan_en),
-        .dec_select       (dec_select),
-        .call_phase       (call_phase),
-        .call_half        (call_half),
-        .call_full        (call_full),
+        .dec_valid        (dec_valid),
+        .dec_high         (dec_high),
+        .dec_low          (dec_low),
+        .dec_take         (dec_take),
+        .dec_block        (dec_block),
+        .dec_phase        (dec_phase),
+        .dec_half         (dec_half),
         .init_pending     (init_pending),
-        .cfg_enable       (cfg_enable),
         .stg_valid        (stg_valid),
         .stg_full         (stg_full),
         .stg_final        (stg_final),

@@ -240,7 +240,6 @@ module mac_lane #(
     reg        pass_init_q;
     reg        pass_half_q;
     reg [7:0]  pass_call_q;
-    reg [11:0] pass_cfg_q;
     reg [10:0] base0_q;
     reg [10:0] base1_q;
 
@@ -249,17 +248,36 @@ module mac_lane #(
             pass_init_q <= 1'b0;
             pass_half_q <= 1'b0;
             pass_call_q <= 8'd0;
-            pass_cfg_q  <= 12'd0;
             base0_q     <= 11'd0;
             base1_q     <= 11'd0;
         end else begin
             pass_init_q <= launch_init;
             pass_half_q <= launch_half;
             pass_call_q <= launch_call;
-            pass_cfg_q  <= launch_cfg;
             base0_q     <= tap_base(launch_slot, 1'b0);
             base1_q     <= tap_base(launch_slot, 1'b1);
         end
+    end
+
+    // The configuration table registers the word it read at the launch, so
+    // the word arrives in pass cycle 0. It is first used in cycle 1.
+    wire cfg_load = run_q & (cycle_q == 6'd0);
+    wire cfg_clk;
+
+    clock_gate u_gate_cfg (
+        .clk         (clk),
+        .enable      (cfg_load),
+        .test_enable (scan_en),
+        .gated_clk   (cfg_clk)
+    );
+
+    reg [11:0] pass_cfg_q;
+
+    always @(posedge cfg_clk or negedge rst_n) begin
+        if (!rst_n)
+            pass_cfg_q <= 12'd0;
+        else
+            pass_cfg_q <= launch_cfg;
     end
 
     // ------------------------------------------------------------------------

@@ -26,6 +26,7 @@ module ring_node #(
     output [15:0] req_low,
     output [11:0] req_data,
 
+    input         rsp_busy,
     input         rsp_valid,
     input  [7:0]  rsp_call,
     input  [12:0] rsp_data
@@ -153,10 +154,10 @@ module ring_node #(
 
     wire [2:0] response_count;
 
-    // Reads in the request register and in the table's response register
+    // Reads in the request register and in the table's two read stages
     // have no response entry yet, so they count against the free entries.
     // The table's response therefore always finds a free entry.
-    wire [2:0] reads_in_flight = {2'd0, req_valid_q & ~req_write_q} + {2'd0, rsp_valid};
+    wire [2:0] reads_in_flight = {2'd0, req_valid_q & ~req_write_q} + {2'd0, rsp_busy} + {2'd0, rsp_valid};
     wire [2:0] response_claim  = response_count + reads_in_flight;
 
     assign request_pop = request_ready & (request_head[20] | (response_claim < 3'd4));

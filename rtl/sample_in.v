@@ -16,14 +16,15 @@ module sample_in #(
     input  [11:0]                 sample_i,
     input  [11:0]                 sample_q,
 
-    input  [239:0]                cfg_enable,
     input                         event_valid,
     input  [7:0]                  event_call,
-    input  [479:0]                call_phase,
-    input  [239:0]                call_half,
-    input  [239:0]                call_full,
-    input  [239:0]                init_pending,
-    output [239:0]                dec_select,
+    output                        dec_valid,
+    output [14:0]                 dec_high,
+    output [15:0]                 dec_low,
+    input                         dec_take,
+    input                         dec_block,
+    input  [1:0]                  dec_phase,
+    input                         dec_half,
 
     output [LANES-1:0]            stg_valid,
     output [LANES-1:0]            stg_full,
@@ -69,6 +70,8 @@ module sample_in #(
     // ========================================================================
 
     reg [1:0]  count_q;
+    reg        skid_read_q;
+    reg        skid_write_q;
     reg [31:0] skid0_q;
     reg [31:0] skid1_q;
 
@@ -77,45 +80,25 @@ module sample_in #(
     // ========================================================================
 
     // The sample under decision waits in a register with its call index
-    // decoded, so that every per-call lookup below is an AND-OR on register
-    // outputs and the scheduler takes the same decision for its own call.
+    // decoded. The scheduler selects the call from the decoded index and
+    // returns the call's terms reduced over the calls, so that the rules
+    // below see only a few bits and the scheduler takes the same decision
+    // for its own call.
     reg        dec_valid_q;
     reg [31:0] dec_word_q;
     reg [14:0] dec_high_q;
     reg [15:0] dec_low_q;
 
-    wire [7:0]   call = dec_word_q[31:24];
-    wire [239:0] select;
-
-    genvar c;
-    generate
-        for (c = 0; c < 240; c = c + 1) begin : g_select
-            assign select[c] = dec_valid_q & dec_high_q[c/16] & dec_low_q[c%16];
-        end
-    endgenerate
+    wire [7:0] call = dec_word_q[31:24];
 
     // ------------------------------------------------------------------------
     // Drop and stall rules
     // ------------------------------------------------------------------------
 
-    wire [239:0] phase_low;
-    wire [239:0] phase_high;
-
-    generate
-        for (c = 0; c < 240; c = c + 1) begin : g_phase
-            assign phase_low[c]  = call_phase[c*2];
-            assign phase_high[c] = call_phase[c*2+1];
-        end
-    endgenerate
-
-    wire       enable   = |(select & cfg_enable);
-    wire       pending  = |(select & init_pending);
-    wire       full     = |(select & call_full);
-    wire       half     = |(select & call_half);
-    wire [1:0] phase    = {|(select & phase_high), |(select & phase_low)};
-    wire       in_range = ~&call[7:4];
-    wire       changing = event_valid & (event_call == call);
-    wire       drop     = ~in_range | ~enable | pending | changing;
+    // A call of 240 or above selects nothing, so its take term is low and
+    // the sample is dropped.
+    wire changing = event_valid & (event_call == call);
+    wire drop     = ~dec_take | changing;
 
     // ------------------------------------------------------------------------
     // Lane and slot, lane = call mod LANES and slot = call div LANES
@@ -150,14 +133,14 @@ module sample_in #(
     endgenerate
 
     // A new symbol stalls while both staging halves of its call wait for
-    // their passes. Any sample stalls while both request entries of its
-    // lane are taken at the start of the cycle, so that the scheduler can
-    // take the same decision from register outputs alone.
+    // their passes (dec_block). Any sample stalls while both request
+    // entries of its lane are taken at the start of the cycle, so that the
+    // scheduler can take the same decision from register outputs alone.
     wire [LANES-1:0] lane_full;
     wire             lane_busy = |(lane & lane_full);
-    wire stall     = ~drop & (((phase == 2'd0) & full) | lane_busy);
-    wire go        = dec_valid_q & ~stall;
-    wire accept    = go & ~drop;
+    wire             stall     = ~changing & (dec_block | (dec_take & lane_busy));
+    wire             go        = dec_valid_q & ~stall;
+    wire             accept    = go & ~drop;
 
     // ------------------------------------------------------------------------
     // Buffer update
@@ -172,39 +155,32 @@ module sample_in #(
     wire       dec_next   = dec_load | (dec_valid_q & ~go);
     wire [2:0] held_next  = {1'b0, count_next} + {2'b00, dec_next};
 
-    wire skid0_load = (push & ((count_q == 2'd0) | ((count_q == 2'd1) & pop))) | ((count_q == 2'd2) & pop);
-    wire skid1_load = push & (((count_q == 2'd1) & ~pop) | ((count_q == 2'd2) & pop));
-
+    // The skid buffer is a two-entry ring. Every transfer is written into
+    // the free entry, and only push moves the write side, so that the
+    // entry clocks do not wait for the decision. A word that goes straight
+    // to the decision register leaves a copy in a free entry.
     wire skid0_clk;
     wire skid1_clk;
-    wire dec_clk;
 
     clock_gate u_gate_skid0 (
         .clk         (clk),
-        .enable      (skid0_load),
+        .enable      (transfer & ~skid_write_q),
         .test_enable (scan_en),
         .gated_clk   (skid0_clk)
     );
 
     clock_gate u_gate_skid1 (
         .clk         (clk),
-        .enable      (skid1_load),
+        .enable      (transfer & skid_write_q),
         .test_enable (scan_en),
         .gated_clk   (skid1_clk)
-    );
-
-    clock_gate u_gate_dec (
-        .clk         (clk),
-        .enable      (dec_load),
-        .test_enable (scan_en),
-        .gated_clk   (dec_clk)
     );
 
     always @(posedge skid0_clk or negedge rst_n) begin
         if (!rst_n)
             skid0_q <= 32'd0;
         else
-            skid0_q <= (count_q == 2'd2) ? skid1_q : port_word;
+            skid0_q <= port_word;
     end
 
     always @(posedge skid1_clk or negedge rst_n) begin
@@ -214,14 +190,18 @@ module sample_in #(
             skid1_q <= port_word;
     end
 
-    wire [31:0] dec_word_next = skid_any ? skid0_q : port_word;
+    wire [31:0] skid_head     = skid_read_q ? skid1_q : skid0_q;
+    wire [31:0] dec_word_next = skid_any ? skid_head : port_word;
 
-    always @(posedge dec_clk or negedge rst_n) begin
+    // The decision register loads by enable, not through a clock gate,
+    // because its enable comes late in the cycle from the decision and a
+    // gate's enable is checked against the gate's early clock.
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dec_word_q <= 32'd0;
             dec_high_q <= 15'd0;
             dec_low_q  <= 16'd0;
-        end else begin
+        end else if (dec_load) begin
             dec_word_q <= dec_word_next;
             dec_high_q <= 15'd1 << dec_word_next[31:28];
             dec_low_q  <= 16'd1 << dec_word_next[27:24];
@@ -234,11 +214,15 @@ module sample_in #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count_q      <= 2'd0;
+            skid_read_q  <= 1'b0;
+            skid_write_q <= 1'b0;
             dec_valid_q  <= 1'b0;
             ready_q      <= 1'b0;
             ready_seen_q <= 1'b0;
         end else begin
             count_q      <= count_next;
+            skid_read_q  <= skid_read_q ^ pop;
+            skid_write_q <= skid_write_q ^ push;
             dec_valid_q  <= dec_next;
             ready_q      <= (held_next < 3'd2) | ((held_next == 3'd2) & ~ready_q);
             ready_seen_q <= ready_q;
@@ -247,7 +231,9 @@ module sample_in #(
 
     assign sample_ready = ready_q;
     assign stg_full     = lane_full;
-    assign dec_select   = select;
+    assign dec_valid    = dec_valid_q;
+    assign dec_high     = dec_high_q;
+    assign dec_low      = dec_low_q;
 
     // ========================================================================
     // Staging write requests, two held per lane
@@ -283,13 +269,18 @@ module sample_in #(
             wire [1:0]              half_all;
             wire [47:0]             data_all;
 
+            // The free entry takes every sample of the lane under decision,
+            // and only an accepted one moves the write side, so that the
+            // entry clocks do not wait for the decision.
+            wire offer = dec_valid_q & lane[l] & ~held_q[1];
+
             genvar e;
             for (e = 0; e < 2; e = e + 1) begin : g_entry
                 wire request_clk;
 
                 clock_gate u_gate_request (
                     .clk         (clk),
-                    .enable      (load & (write_q == e)),
+                    .enable      (offer & (write_q == e)),
                     .test_enable (scan_en),
                     .gated_clk   (request_clk)
                 );
@@ -307,8 +298,8 @@ module sample_in #(
                         data_q  <= 24'd0;
                     end else begin
                         slot_q  <= slot;
-                        phase_q <= phase;
-                        half_q  <= half;
+                        phase_q <= dec_phase;
+                        half_q  <= dec_half;
                         data_q  <= dec_word_q[23:0];
                     end
                 end
