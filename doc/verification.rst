@@ -180,6 +180,81 @@ its data word. A junk sample transferred later than 40 cycles after that
 data word is a bench error, so every junk sample falls where it must be
 dropped, and the call's stream that follows must be exact from symbol 0.
 
+2.6 Sample port
+---------------
+
+For each call the bench counts the samples of its current stream that the
+block has accepted and the symbols that it has delivered, a symbol counting
+as delivered once the symbol or its timing step has appeared. Symbol ``n``
+of a call can be written only after the pass of symbol ``n - 2`` has read
+its staging half (interface, section 2), which is certain once symbol
+``n - 2`` has been delivered. A call can therefore hold a sample that cannot
+be written only while it has accepted at least ``3 D + 7`` samples, where
+``D`` is the number of its symbols delivered. Such a call is said to hold.
+
+The following rules are checked on every core edge from the fourth after a
+core reset.
+
+======================================= ========================================
+Rule                                    Check
+======================================= ========================================
+``sample_ready`` falls only while a     With no call that holds, ``sample_ready``
+sample that cannot be written is held   is low for at most 3 cycles in a row,
+(interface, section 2)                  and never more than 6 cycles after the
+                                        last sample transfer
+A disabling write drops the held        The call stops holding at the ring edge
+sample of its call (specification,      of the write's data word, and
+section 4.2)                            ``sample_ready`` must be high 24 cycles
+                                        later unless another call holds
+A disabling write drops the samples of  A symbol whose third sample transfers
+its call from the next cycle            more than 16 cycles after the data word
+(specification, section 4.2)            of its call's disabling write must
+                                        never appear
+======================================= ========================================
+
+The short dips allowed with no call holding stand for a staging write that
+waits for its bank (interface, section 6), which the ports do not show. On
+the RTL at ``LANES = 1`` every such dip in the runs for seed 1 lasts one
+cycle.
+
+Each run ends with two lines of counts: transfers of one call on
+consecutive edges and the longest such stretch, cycles low while a call
+holds, rises of ``sample_ready`` that end such a stall, cycles low
+otherwise, and samples dropped for a call of 240 or above, for a disabled
+call, during an initialization and after a disabling write.
+
+2.7 Sample port cases
+---------------------
+
+The cases of the sample port and of the interface document, section 6,
+that touch the sample decision are covered as given in the following
+table. The counts are those of the runs for seed 1.
+
+=========================================== ================ ==================================
+Case                                        Runs             Evidence
+=========================================== ================ ==================================
+Samples of one call on consecutive edges    ``workload``,    5,979 back-to-back pairs in
+at the full bus rate                        ``reenable``     ``workload``, stretches of 9.
+                                                             Each frame of 720 samples
+                                                             transfers in 728 cycles
+Third symbol while both halves wait, then   ``queue_full``,  28,967 held cycles and 376
+written when a pass reads a half            ``workload``     releases in ``queue_full``,
+                                                             streams exact
+Samples for a call of 240 or above, a       ``stalls``,      60, 240 and 4,320 dropped,
+disabled call and a call initializing       ``double``       and no symbol for them
+Enable change while a sample of the call    ``double``,      Junk samples up to 24 cycles
+is in the block                             ``reenable``     after each enabling write, and
+                                                             14 dropped after a disable
+``sample_ready`` high with no sample held   every run        Section 2.6. A call with free
+                                                             halves takes its samples while
+                                                             the symbol queue is full
+Ring read right behind a write of the       ``ring``         Back to back in the core, word
+same call                                                    and bit 12 checked in 4 rounds
+Configuration write during the call's pass  ``reenable``     Write sent 12 cycles after the
+                                                             third sample, symbol and timing
+                                                             step exact
+=========================================== ================ ==================================
+
 3. Runs
 =======
 
@@ -220,7 +295,13 @@ Run             Case       Checks                                               
                            cycles after a call's last sample, with its pass in
                            flight, once with ``symbol_ready`` low. Configuration
                            changed during a pass and restored before the next.
-                           Every restarted stream exact from symbol 0.
+                           With all 8 queue entries reserved, two symbols of a
+                           call with free halves taken at once, and a third
+                           symbol of another call held until that call is
+                           disabled, none of its waiting symbols delivered.
+                           Two symbols of a call sent 0 to 28 cycles after its
+                           disabling write. Every restarted stream exact from
+                           symbol 0.
 ``extremes``    extremes   Calls 0 to 15, all symbols, full-scale samples that     6
                            saturate the accumulator and coefficients.
 ``converge``    converge   Calls 0 to 5, all symbols. Calls 4 and 5 ramp the       15
@@ -248,7 +329,9 @@ Run             Case       Checks                                               
                            like a header, foreign traffic of every address, and
                            read responses held back by a busy ring. Eight rounds
                            of three packets held in the ring FIFO while
-                           ``core_clk`` is stopped.
+                           ``core_clk`` is stopped, in four of which a read
+                           right behind an enabling write of its call must
+                           report bit 12 set.
 ``test_mode``   random     Power-up in test mode with both clocks stopped, ring    5
                            packets and exact streams. A core reset and a ring
                            reset alone in test mode, then back to mode ``func``
@@ -263,19 +346,19 @@ jobs loading the machine, and vary with its load.
 =============== ============ ========== =======
 Run             Core cycles  Wall time  Result
 =============== ============ ========== =======
-``workload``    178,368      11.1 s     pass
-``stalls``      45,946       2.5 s      pass
-``queue_full``  41,319       2.4 s      pass
-``double``      58,011       3.3 s      pass
-``reenable``    18,543       0.9 s      pass
-``extremes``    23,401       1.8 s      pass
-``converge``    97,927       6.0 s      pass
+``workload``    178,368      10.8 s     pass
+``stalls``      45,946       3.1 s      pass
+``queue_full``  41,319       3.1 s      pass
+``double``      58,011       3.6 s      pass
+``reenable``    24,598       1.2 s      pass
+``extremes``    23,401       1.1 s      pass
+``converge``    97,927       5.7 s      pass
 ``core_reset``  12,442       0.6 s      pass
-``ring_reset``  17,038       1.2 s      pass
-``reset_sweep`` 41,389       2.7 s      pass
-``ring``        12,383       0.7 s      pass
-``test_mode``   14,047       0.9 s      pass
-Total           560,814      34.1 s
+``ring_reset``  17,038       0.8 s      pass
+``reset_sweep`` 41,389       2.5 s      pass
+``ring``        12,411       0.7 s      pass
+``test_mode``   14,047       1.9 s      pass
+Total           566,897      35.2 s
 =============== ============ ========== =======
 
 4. Figures
@@ -335,18 +418,18 @@ The following are not checked by the bench.
 * The order of launches between calls and lanes, and the rotating priority,
   beyond what the burst figures show.
 * Port values while their valid is low, ``scan_out``, and scan shift.
-* The exact cycle at which a write takes effect, beyond ring order. Samples
-  of a call are never sent in the 40 cycles after its disabling write.
+* The exact cycle at which a write takes effect, beyond ring order. A
+  sample transferred within 16 cycles after the data word of its call's
+  disabling write may be written or dropped.
+* How often ``sample_ready`` dips for a cycle with no sample held. A block
+  whose ready fell after every sample for a cycle or two would pass
+  section 2.6, and at one lane the burst figure does not show the lost
+  bus cycles.
 * Reset behaviour in test mode beyond the rules of section 2.4, such as a
   reset released while a clock runs.
 * Saturation of the timing loop's frequency and step. The converge case
   saturates the carrier loop's frequency both ways, but the timing detector
   cannot be driven hard enough for long enough within its 300 symbols.
-* Bit 12 of a read that reaches the core in the cycle after an enabling
-  write of its call. The initialization request is then not yet visible,
-  and the read reports bit 12 clear. This takes two packets waiting in the
-  ring FIFO, which the bench makes only with the core clock stopped, and
-  there it keeps the enable bit of its writes clear.
 
 6. Mutants
 ==========

@@ -53,6 +53,15 @@ module eq_bank_tb;
   localparam int  SOLO_SYMBOLS    = 3;
   localparam int  SOLO_GAP        = 16;
 
+  // A disabling write takes effect within DROP_GRACE core cycles of its data
+  // word, so a sample of the call transferred later must be dropped. Once it
+  // has taken effect, a held sample of the call is dropped and sample_ready
+  // must be high again within STALL_GRACE cycles of the data word.
+  localparam int  DROP_GRACE      = 16;
+  localparam int  STALL_GRACE     = 24;
+  localparam int  FREE_STALL_MAX  = 3;
+  localparam int  IDLE_EDGES      = 6;
+
   // ==========================================================================
   // Ports and design
   // ==========================================================================
@@ -276,17 +285,112 @@ module eq_bank_tb;
     cur_sent[call]  = 0;
     cur_sym[call]   = 0;
     cur_tim[call]   = 0;
+    cur_taken[call] = 0;
     next_send[call] = 0;
+    held_update(call);
   endtask
 
+  // A held sample of the call stays counted until its disabling write is taken.
   task automatic life_disable(input int call);
-    old_open[call] = cur_open[call];
-    old_sent[call] = cur_sent[call];
-    old_sym[call]  = cur_sym[call];
-    old_tim[call]  = cur_tim[call];
-    cur_open[call] = 1'b0;
+    old_open[call]      = cur_open[call];
+    old_sent[call]      = cur_sent[call];
+    old_sym[call]       = cur_sym[call];
+    old_tim[call]       = cur_tim[call];
+    old_tag[call]       = life_tag[call];
+    disable_cycle[call] = FOREVER;
+    cur_open[call]      = 1'b0;
     life_tag[call]++;
   endtask
+
+  // ==========================================================================
+  // Sample port: held samples
+  // ==========================================================================
+
+  // Symbol n of a call can be written only after the pass of symbol n - 2 has
+  // read its staging half, which is certain once that symbol or its timing
+  // step has appeared. A call may hold a sample that cannot be written while
+  // it has more accepted samples than fill the halves of two symbols beyond
+  // those delivered.
+  int         cur_taken     [0:NCALL-1];
+  int         old_tag       [0:NCALL-1];
+  longint     disable_cycle [0:NCALL-1];
+  bit         may_hold      [0:NCALL-1];
+  int         holding_calls;
+  longint     stall_excuse_until;
+  int         free_stall_run;
+  bit         free_stall_failed;
+  int         free_stall_longest;
+  longint     free_stall_cycles;
+  longint     last_transfer_cycle;
+  longint     held_stall_cycles;
+  longint     held_releases;
+  bit         prev_ready;
+  bit         prev_held_stall;
+  bit         prev_taken;
+  logic [7:0] prev_taken_call;
+  int         same_call_run;
+  int         same_call_longest;
+  longint     same_call_pairs;
+  longint     dropped_high;
+  longint     dropped_disabled;
+  longint     dropped_initializing;
+  longint     dropped_in_flight;
+
+  function automatic void held_update(input int call);
+    int delivered;
+    bit now;
+    delivered = cur_sym[call] > cur_tim[call] ? cur_sym[call] : cur_tim[call];
+    now = cur_open[call] && cur_taken[call] >= 3 * delivered + 7;
+    if (now != may_hold[call]) begin
+      may_hold[call] = now;
+      if (now) holding_calls++;
+      else holding_calls--;
+    end
+  endfunction
+
+  // called for the ring edge that takes the data word of an applied write
+  function automatic void held_disable(input int call);
+    disable_cycle[call] = core_cycle;
+    if (may_hold[call]) begin
+      may_hold[call] = 1'b0;
+      holding_calls--;
+      if (core_cycle + longint'(STALL_GRACE) > stall_excuse_until)
+        stall_excuse_until = core_cycle + longint'(STALL_GRACE);
+    end
+  endfunction
+
+  function automatic void held_clear();
+    for (int c = 0; c < NCALL; c++) may_hold[c] = 1'b0;
+    holding_calls = 0;
+  endfunction
+
+  // sample_ready as sampled on this edge, against the samples taken before it
+  function automatic void ready_check();
+    bit held_stall;
+    held_stall = !sample_ready && (holding_calls > 0 || core_cycle <= stall_excuse_until);
+    if (!sample_ready && !held_stall) begin
+      free_stall_run++;
+      free_stall_cycles++;
+      if (free_stall_run > free_stall_longest) free_stall_longest = free_stall_run;
+      if (!free_stall_failed && core_cycle - last_transfer_cycle > longint'(IDLE_EDGES)) begin
+        fail($sformatf("sample_ready low %0d cycles after the last sample transfer, with no call able to hold a sample",
+                       core_cycle - last_transfer_cycle));
+        free_stall_failed = 1'b1;
+      end
+      if (!free_stall_failed && free_stall_run > FREE_STALL_MAX) begin
+        fail($sformatf("sample_ready low for %0d cycles while no call can hold a sample that cannot be written",
+                       free_stall_run));
+        free_stall_failed = 1'b1;
+      end
+    end else begin
+      free_stall_run    = 0;
+      free_stall_failed = 1'b0;
+    end
+    if (held_stall) held_stall_cycles++;
+    if (sample_ready && !prev_ready && prev_held_stall) held_releases++;
+    prev_ready      = sample_ready;
+    prev_held_stall = held_stall;
+  endfunction
 
   // returns the number of symbols that the closed life delivered after its disable
   function automatic int life_close(input int call, input int delivered_before);
@@ -319,6 +423,7 @@ module eq_bank_tb;
     end else if (cur_open[call] && cur_sym[call] < cur_sent[call]) begin
       n = cur_sym[call];
       cur_sym[call]++;
+      held_update(call);
       sym_time[call * MAXSYM + n] = core_cycle;
       latency = present - third_time[call * MAXSYM + n];
       last_latency[call] = latency;
@@ -356,6 +461,7 @@ module eq_bank_tb;
     end else if (cur_open[call] && cur_tim[call] < cur_sent[call]) begin
       n = cur_tim[call];
       cur_tim[call]++;
+      held_update(call);
     end else begin
       fail($sformatf("call %0d: unexpected timing step %h (%0d received of %0d sent)",
                      call, step, cur_tim[call], cur_sent[call]));
@@ -403,6 +509,7 @@ module eq_bank_tb;
       old_open[c] = 1'b0;
       life_tag[c]++;
     end
+    held_clear();
     keep = sample_valid && sample_fifo.size() > 0;
     if (keep) begin
       head = sample_fifo[0];
@@ -430,12 +537,33 @@ module eq_bank_tb;
       burst_start = core_cycle;
       burst_mark = 1'b0;
     end
+    if (s.tag == life_tag[s.call] && cur_open[s.call]) begin
+      cur_taken[s.call]++;
+      held_update(int'(s.call));
+    end
     if (s.third && s.tag == life_tag[s.call] && cur_open[s.call]) begin
       if (int'(s.index) != cur_sent[s.call])
         fail($sformatf("bench: call %0d symbol %0d sent out of order", s.call, s.index));
       third_time[int'(s.call) * MAXSYM + int'(s.index)] = core_cycle;
       cur_sent[s.call]++;
     end
+
+    // A symbol completed around its call's disabling write may still be
+    // delivered, one completed later may not.
+    if (s.tag != JUNK && s.tag != POISON && s.tag != life_tag[s.call]) begin
+      if (old_open[s.call] && s.tag == old_tag[s.call] && core_cycle <= disable_cycle[s.call] + DROP_GRACE) begin
+        if (s.third) begin
+          if (int'(s.index) != old_sent[s.call])
+            fail($sformatf("bench: call %0d symbol %0d sent out of order", s.call, s.index));
+          old_sent[s.call]++;
+        end
+      end else begin
+        dropped_in_flight++;
+      end
+    end
+    if (s.call >= NCALL) dropped_high++;
+    else if (s.tag == POISON) dropped_initializing++;
+    else if (s.tag == JUNK && cfg_disabled(int'(s.call))) dropped_disabled++;
   endtask
 
   always @(posedge core_clk) begin
@@ -456,12 +584,28 @@ module eq_bank_tb;
         fail("symbol or timing port active during core reset");
     end
 
-    // sample transfer
+    // sample_ready against the samples held, then the transfer
+    if (checks_on && core_rst_n && core_since > 3) ready_check();
+    else begin
+      free_stall_run  = 0;
+      prev_ready      = sample_ready;
+      prev_held_stall = 1'b0;
+    end
     if (sample_valid && !sample_ready) stall_run++;
     else stall_run = 0;
     if (stall_run > stall_longest) stall_longest = stall_run;
     taken = sample_valid && sample_ready;
+    if (taken && prev_taken && sample_call == prev_taken_call) begin
+      same_call_pairs++;
+      same_call_run++;
+    end else begin
+      same_call_run = taken ? 1 : 0;
+    end
+    if (same_call_run > same_call_longest) same_call_longest = same_call_run;
+    prev_taken      = taken;
+    prev_taken_call = sample_call;
     if (taken) begin
+      last_transfer_cycle = core_cycle;
       if (sample_fifo.size() > 0 &&
           (sample_call != sample_fifo[0].call || {sample_q, sample_i} != sample_fifo[0].data))
         fail("bench: presented sample differs from the source head");
@@ -678,6 +822,7 @@ module eq_bank_tb;
   longint      responses_seen;
   longint      responses_reset;
   longint      maybe_headers;
+  longint      pending_reads;
 
   function automatic bit cfg_holds(input int call, input logic [11:0] value);
     for (int k = 0; k < cfg_count[call]; k++)
@@ -791,6 +936,7 @@ module eq_bank_tb;
       recent_writes.push_back(r);
       while (recent_writes.size() > 16) void'(recent_writes.pop_front());
       write_sequence[call]++;
+      if (!data[0]) held_disable(call);
       if (status == APPLY) cfg_set(call, data[11:0]);
       else cfg_add(call, data[11:0]);
     end else if (opcode == 1) begin
@@ -836,6 +982,7 @@ module eq_bank_tb;
       if (word != 16'h0000) fail($sformatf("read of call %0d returned %h, expected zero", call, word));
       return;
     end
+    if (response_now.pending) pending_reads++;
     found = 1'b0;
     for (int k = 0; k < int'(response_now.count); k++)
       if (response_now.values[k * 12 +: 12] == word[11:0]) found = 1'b1;
@@ -1339,6 +1486,7 @@ module eq_bank_tb;
       stall_longest = 0;
       send_frame(all);
       wait_quiet(100000);
+      note($sformatf("frame %0d: %0d samples in %0d cycles", n, 3 * NCALL, last_transfer_cycle - burst_start + 1));
       if (stall_longest > SHORT_STALL)
         fail($sformatf("sample_ready low for %0d cycles with every staging half free", stall_longest));
       begin
@@ -1640,7 +1788,104 @@ module eq_bank_tb;
       send_symbol(call);
       wait_quiet(4000);
     end
+
+    held_then_disabled();
+    disable_sweep();
     read_calls(calls);
+  endtask
+
+  // With every queue entry reserved, a call with a free staging half still
+  // takes its samples, and the third symbol of another call waits inside the
+  // block. Disabling that call drops the held sample and raises
+  // sample_ready, and none of its waiting symbols is delivered.
+  task automatic held_then_disabled();
+    int fillers [$];
+    int held;
+    int free_call;
+    int prior;
+    int delivered;
+
+    fillers   = '{0, 1, 2, 3, 6, 7, 8, 9};
+    held      = 28;
+    free_call = 29;
+    ready_pct = 0;
+    core_wait(4);
+    send_frame(fillers);
+    core_wait(800);
+    if (tim_total - sym_total != longint'(QUEUE_DEPTH))
+      fail($sformatf("%0d timing steps with the decoder stopped, expected a full queue of %0d",
+                     tim_total - sym_total, QUEUE_DEPTH));
+
+    send_symbol(free_call);
+    send_symbol(free_call);
+    core_wait(20);
+    if (sample_fifo.size() != 0 || !sample_ready)
+      fail($sformatf("call %0d with free staging halves stalled behind the full symbol queue", free_call));
+
+    for (int n = 0; n < 3; n++) send_symbol(held);
+    core_wait(100);
+    if (sample_ready) fail($sformatf("sample_ready high with the third symbol of call %0d held", held));
+    if (!may_hold[held]) fail($sformatf("bench: call %0d took too few samples to hold one", held));
+    note($sformatf("call %0d held: sample_ready low, %0d samples waiting at the source",
+                   held, sample_fifo.size()));
+
+    prior = cur_sym[held];
+    life_disable(held);
+    ring_write(held, case_word(held) & 12'hFFE);
+    ring_flush();
+    core_wait(STALL_GRACE);
+    if (!sample_ready || sample_fifo.size() != 0)
+      fail($sformatf("sample_ready %0d and %0d samples waiting after call %0d was disabled",
+                     sample_ready, sample_fifo.size(), held));
+
+    ring_write(held, case_word(held));
+    poll_init('{held});
+    ready_pct = 100;
+    core_wait(1000);
+    delivered = life_close(held, prior);
+    if (delivered != 0)
+      fail($sformatf("call %0d delivered %0d symbols that were waiting in staging at its disable",
+                     held, delivered));
+    life_start(held);
+    send_symbol(held);
+    send_symbol(held);
+    wait_quiet(4000);
+  endtask
+
+  // Two symbols of a call sent from 0 to 28 cycles after its disabling write
+  // is queued, so that they meet the write at every point of its way in.
+  // Those completed after the write has taken effect are dropped, and the
+  // stream after the enable starts at symbol 0.
+  task automatic disable_sweep();
+    sample_t pending [$];
+    int      call;
+    int      prior;
+    int      delivered;
+
+    for (int k = 0; k < 8; k++) begin
+      call = 30 + (k % 2);
+      pending.delete();
+      for (int n = 0; n < 2; n++) begin
+        for (int p = 0; p < 3; p++) pending.push_back(make_sample(call, next_send[call], p));
+        next_send[call]++;
+      end
+      prior = cur_sym[call];
+      life_disable(call);
+      ring_write(call, case_word(call) & 12'hFFE);
+      core_wait(4 * k);
+      foreach (pending[j]) sample_fifo.push_back(pending[j]);
+      ring_flush();
+      while (sample_fifo.size() != 0) core_wait(1);
+      core_wait(200);
+      delivered = life_close(call, prior);
+      note($sformatf("call %0d: samples %0d cycles after its disabling write, %0d of %0d symbols delivered",
+                     call, 4 * k, delivered, old_sent[call] - prior));
+      ring_write(call, case_word(call));
+      poll_init('{call});
+      life_start(call);
+      send_symbol(call);
+      wait_quiet(4000);
+    end
   endtask
 
   // ==========================================================================
@@ -1990,18 +2235,23 @@ module eq_bank_tb;
 
     // Packets wait in the ring FIFO while the core clock is stopped, and are
     // applied in ring order once it runs again. Rounds of three move the
-    // FIFO's entries through every position. The writes keep enable clear,
-    // because a read popped in the cycle after an enabling write of its call
-    // does not yet see the initialization pending.
+    // FIFO's entries through every position. In even rounds the write
+    // enables its disabled call and the read of that call is taken in the
+    // next core cycle, so it must report the initialization pending.
     for (int round = 0; round < 8; round++) begin
       int call;
       call = 40 + 2 * round;
       foreign_pause();
+      ring_write(call, 12'h000);
       wait_responses();
       clocks_stop(1'b1, 1'b0);
-      ring_write(call, 12'($urandom) & 12'hFFE);
-      if (round % 2 == 0) ring_read(call);
-      else ring_read(call + 1);
+      if (round % 2 == 0) begin
+        ring_write(call, 12'($urandom) | 12'h001);
+        ring_read(call);
+      end else begin
+        ring_write(call, 12'($urandom) & 12'hFFE);
+        ring_read(call + 1);
+      end
       ring_write(call + 1, 12'($urandom) & 12'hFFE);
       ring_flush();
       clocks_start();
@@ -2125,6 +2375,26 @@ module eq_bank_tb;
     symbol_present    = 0;
     stall_run         = 0;
     stall_longest     = 0;
+    holding_calls     = 0;
+    stall_excuse_until = 0;
+    free_stall_run    = 0;
+    free_stall_failed = 1'b0;
+    free_stall_longest = 0;
+    free_stall_cycles = 0;
+    last_transfer_cycle = 0;
+    held_stall_cycles = 0;
+    held_releases     = 0;
+    prev_ready        = 1'b0;
+    prev_held_stall   = 1'b0;
+    prev_taken        = 1'b0;
+    prev_taken_call   = 8'h00;
+    same_call_run     = 0;
+    same_call_longest = 0;
+    same_call_pairs   = 0;
+    dropped_high      = 0;
+    dropped_disabled  = 0;
+    dropped_initializing = 0;
+    dropped_in_flight = 0;
     settled           = 1'b0;
     poison_deadline   = 0.0;
     max_latency       = 0;
@@ -2151,6 +2421,7 @@ module eq_bank_tb;
     responses_seen    = 0;
     responses_reset   = 0;
     maybe_headers     = 0;
+    pending_reads     = 0;
     foreign_on        = 1'b0;
     ring_pushed       = 0;
     ring_sent         = 0;
@@ -2169,6 +2440,10 @@ module eq_bank_tb;
       cur_sent[c]       = 0;
       cur_sym[c]        = 0;
       cur_tim[c]        = 0;
+      cur_taken[c]      = 0;
+      old_tag[c]        = 0;
+      disable_cycle[c]  = FOREVER;
+      may_hold[c]       = 1'b0;
       next_send[c]      = 0;
       old_open[c]       = 1'b0;
       old_sent[c]       = 0;
@@ -2270,7 +2545,12 @@ module eq_bank_tb;
     note($sformatf("%0d core cycles, %0d samples, max latency %0d", core_cycle, sample_transfers, max_latency));
     note($sformatf("ring: %0d block packets applied, %0d dropped, %0d undecided, %0d words forwarded, %0d undecided headers",
                    block_applied, block_dropped, block_maybe, foreign_forwarded, maybe_headers));
-    note($sformatf("ring: %0d read responses, %0d finished during a core reset", responses_seen, responses_reset));
+    note($sformatf("ring: %0d read responses, %0d finished during a core reset, %0d right after an enabling write",
+                   responses_seen, responses_reset, pending_reads));
+    note($sformatf("sample port: %0d back-to-back transfers of one call (longest run %0d), %0d cycles held, %0d releases, %0d cycles low otherwise (longest %0d)",
+                   same_call_pairs, same_call_longest, held_stall_cycles, held_releases, free_stall_cycles, free_stall_longest));
+    note($sformatf("sample port: dropped %0d above 239, %0d of disabled calls, %0d during initialization, %0d after a disable",
+                   dropped_high, dropped_disabled, dropped_initializing, dropped_in_flight));
     finished = 1'b1;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
