@@ -21,7 +21,7 @@ VERDICT       := python3 scripts/check_verdict.py
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 COMMON    := flow/scripts/common.tcl flow/constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn slices place cts grt route final eco gds views picture \
+.PHONY: all synth floorplan scan pdn slices place cts grt route final eco gds views views-check pin-order picture \
         synth-lanes check-floorplan early layout-checks ci-function ci-flow test signoff clean
 
 all: place
@@ -119,24 +119,62 @@ gds: eco
 picture: eco
 	$(OPENROAD) flow/scripts/picture.tcl
 
-# Hand-off views. Each timing model is written in a session of its own.
-VIEWS := $(BUILD_DIR)/views
+# Hand-off views of the database that is signed off, and their read-back.
+# Each session has its own stamp, and each timing model is written in a
+# session with its corner alone loaded. On a database that this checkout
+# did not build, `make -o eco -o gds views` writes the views without
+# bringing the stages up to date.
+PYTHON_EXE ?= /opt/eda/bin/python3
+VIEWS      := $(BUILD_DIR)/views
+VIEWS_WORK := $(BUILD_DIR)/views_work
+VIEW_STAGE := $(BUILD_DIR)/11_eco
+VIEW_TCL   := flow/scripts/views.tcl
 
-views: eco
+views: gds
 	$(REDO) $(STAMPS)/views-abstract \
-	  --in flow/scripts/views.tcl $(BUILD_DIR)/11_eco.odb \
-	  --out $(VIEWS)/eq_bank.lef $(VIEWS)/eq_bank.spef \
-	  -- env VIEW=abstract $(OPENROAD) flow/scripts/views.tcl
+	  --in $(VIEW_TCL) $(VIEW_STAGE).odb \
+	  --out $(VIEWS)/eq_bank.lef $(VIEWS)/eq_bank.v $(VIEWS)/eq_bank_physical.v \
+	  -- env VIEW=abstract $(OPENROAD) $(VIEW_TCL)
 	$(REDO) $(STAMPS)/views-slow \
-	  --in flow/scripts/views.tcl flow/constraints/func.sdc $(BUILD_DIR)/11_eco.odb \
+	  --in $(VIEW_TCL) flow/constraints/func.sdc $(VIEW_STAGE).odb $(VIEW_STAGE).slow.spef \
 	  --out $(VIEWS)/eq_bank_slow.lib \
-	  -- env VIEW=liberty VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl
+	  -- env VIEW=liberty VIEW_CORNER=slow $(OPENROAD) $(VIEW_TCL)
 	$(REDO) $(STAMPS)/views-fast \
-	  --in flow/scripts/views.tcl flow/constraints/func.sdc $(BUILD_DIR)/11_eco.odb \
+	  --in $(VIEW_TCL) flow/constraints/func.sdc $(VIEW_STAGE).odb $(VIEW_STAGE).fast.spef \
 	  --out $(VIEWS)/eq_bank_fast.lib \
-	  -- env VIEW=liberty VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl
-	cp $(BUILD_DIR)/11_eco.v   $(VIEWS)/eq_bank.v
-	cp $(BUILD_DIR)/11_eco.sdc $(VIEWS)/eq_bank.sdc
+	  -- env VIEW=liberty VIEW_CORNER=fast $(OPENROAD) $(VIEW_TCL)
+	$(REDO) $(STAMPS)/views-constraints \
+	  --in $(VIEW_TCL) flow/constraints/shift.sdc $(VIEW_STAGE).odb $(VIEW_STAGE).slow.spef \
+	  --out $(VIEWS)/eq_bank_shift.sdc \
+	  -- env VIEW=constraints $(OPENROAD) $(VIEW_TCL)
+	cp $(VIEW_STAGE).gds       $(VIEWS)/eq_bank.gds
+	cp $(VIEW_STAGE).slow.spef $(VIEWS)/eq_bank.slow.spef
+	cp $(VIEW_STAGE).fast.spef $(VIEWS)/eq_bank.fast.spef
+	cp $(VIEW_STAGE).sdc       $(VIEWS)/eq_bank_func.sdc
+	$(MAKE) --no-print-directory views-check
+
+# Every view is read back by a tool, and the block's own port timing is
+# set beside the models'. Any view that is missing or does not load fails.
+views-check:
+	$(PYTHON_EXE) scripts/views_check.py --views $(VIEWS) --def $(VIEW_STAGE).def
+	for check in model physical logical; do \
+	  env VIEW_CHECK=$$check VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/scripts/views_check.tcl || exit 1; \
+	done
+	for corner in slow fast; do \
+	  for sdc in model signoff; do \
+	    env VIEW_CORNER=$$corner PORTS_SDC=$$sdc $(OPENROAD) flow/scripts/views_ports.tcl || exit 1; \
+	  done; \
+	done
+	python3 scripts/views_ports.py --views $(VIEWS) --figures $(VIEWS_WORK) \
+	  --report $(VIEWS)/port_timing.rpt
+
+# The pin order alone, on a floorplan database with its macros placed. The
+# pin table is written to $(BUILD_DIR)/pin_order.txt, and a pin that lands
+# elsewhere than in the database fails.
+PIN_DATABASE ?= $(BUILD_DIR)/2_floorplan.odb
+
+pin-order:
+	env PIN_DATABASE=$(PIN_DATABASE) $(OPENROAD) flow/scripts/pin_order.tcl
 
 # The first synthesis at every lane count, side by side.
 synth-lanes:

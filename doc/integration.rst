@@ -1,5 +1,5 @@
 .. ============================================================================
-.. integration.rst : notes for integrating the equalizer bank
+.. integration.rst : integration notes of the equalizer bank
 .. ============================================================================
 
 ==============================================
@@ -9,69 +9,306 @@ Fougeres-EQ equalizer bank: integration notes
 1. Block
 ========
 
-``eq_bank`` is a hard block with one lane (``LANES = 1``), six tap macros
-and two state macros inside. It is built from this repository by ``make``
-and handed over as the views listed below. The ports, their transfers and
-their ordering rules are given in the interface document. The numbers,
-algorithm and memory maps are given in the specification.
+``eq_bank`` is a hard block on IHP SG13G2 that holds the 240-call equalizer
+bank with one MAC lane (``LANES = 1``), six 2048x64 tap macros and two
+256x64 state macros. It is built from this repository by ``make`` and
+handed over as the views of section 8, all written from the database that
+sign-off judges (``11_eco.odb``). The ports and their transfer rules are
+given in the interface document, and the function in the specification.
 
-2. Views
-========
+The block is not signed off. The open items of the release run are listed
+in section 11.
 
-The hand-off views are built by ``make views`` and are given in the
-following table. None of them is kept in the repository.
+2. Outline and pins
+===================
 
-=============== ================================== ==========================
-View            File                               Notes
-=============== ================================== ==========================
-GDS             ``build/eq_bank/eq_bank.gds``      Streamed from the final
-                                                   database
-LEF abstract    ``build/eq_bank/eq_bank.lef``      Pins and obstructions up
-                                                   to TopMetal1
-Liberty, slow   ``build/eq_bank/eq_bank_slow.lib`` 1.08 V, 125 C, written in
-                                                   a session of its own
-Liberty, fast   ``build/eq_bank/eq_bank_fast.lib`` 1.32 V, -40 C, written in
-                                                   a session of its own
-Netlist         ``build/eq_bank/eq_bank.v``        Final, with scan
-SPEF            ``build/eq_bank/eq_bank_*.spef``   One per corner
-SDC             ``flow/constraints/func.sdc``,     By mode
-                ``flow/constraints/shift.sdc``
-Scripts         ``flow/scripts/pins.tcl``,         Pin order and slices
-                ``flow/scripts/slices.tcl``
-=============== ================================== ==========================
+The outline is a rectangle of 3,959.04 x 1,992.06 um with its origin at the
+lower left corner and its long edge south. Every signal pin lies on the die
+edge. South pins are 0.3 x 1.2 um on Metal2 at a pitch of 22.08 um, and
+west and east pins are 1.2 x 0.3 um on Metal3 at a pitch of 10.08 um. Bus
+bits ascend from west to east on the south edge and from north to south on
+the west and east edges.
 
-3. Placement in the chip
-========================
+The pin groups are given in the following table, with the centre
+coordinates of their first and last pins.
 
-The outline is a 2:1 rectangle with its long edge south. The wide buses
-leave on the south edge in the order sample bus, timing-step bus, symbol
-bus, bits ascending west to east, so the resampler abuts the sample and
-timing-step pins and the decoder is reached across a channel. The ring
-enters at the west and leaves at the east at the same heights, so the ring
-continues to the next block. Clocks, resets and scan pins are on the west
-edge.
+================ ==== ====== ======= ===============================
+Pins             Bits Edge   Layer   Position (um)
+================ ==== ====== ======= ===============================
+sample_valid     1    south  Metal2  x 830.88
+sample_ready     1    south  Metal2  x 852.96
+sample_call      8    south  Metal2  x 875.04 to 1,029.60
+sample_i         12   south  Metal2  x 1,051.68 to 1,294.56
+sample_q         12   south  Metal2  x 1,316.64 to 1,559.52
+timing_valid     1    south  Metal2  x 1,625.76
+timing_call      8    south  Metal2  x 1,647.84 to 1,802.40
+timing_step      16   south  Metal2  x 1,824.48 to 2,155.68
+symbol_valid     1    south  Metal2  x 2,221.92
+symbol_ready     1    south  Metal2  x 2,244.00
+symbol_call      8    south  Metal2  x 2,266.08 to 2,420.64
+symbol_i         16   south  Metal2  x 2,442.72 to 2,773.92
+symbol_q         16   south  Metal2  x 2,796.00 to 3,127.20
+ring_in_valid    1    west   Metal3  y 1,186.92
+ring_in_data     16   west   Metal3  y 1,176.84 to 1,025.64
+core_clk         1    west   Metal3  y 1,015.56
+ring_clk         1    west   Metal3  y 1,005.48
+core_rst_n       1    west   Metal3  y 995.40
+ring_rst_n       1    west   Metal3  y 985.32
+scan_en          1    west   Metal3  y 975.24
+test_mode        1    west   Metal3  y 965.16
+scan_in          8    west   Metal3  y 955.08 to 884.52
+scan_out         8    west   Metal3  y 874.44 to 803.88
+ring_out_valid   1    east   Metal3  y 1,186.92
+ring_out_data    16   east   Metal3  y 1,176.84 to 1,025.64
+================ ==== ====== ======= ===============================
 
-Signal routing inside the block uses Metal1 to Metal5. The supply pins are
-the TopMetal1 straps that run north to south across the block. TopMetal2 is
-free for the chip's grid, which joins the straps by vias. The block's own
-static IR drop must stay within the share of the 3 % rail budget that the
-chip gives it, since the drops of the levels add.
+Each ring output sits at the height of the ring input of the same bit, so a
+ring that passes through several blocks in a row runs straight. The pin
+order is written by ``flow/scripts/pins.tcl`` from the port table of the
+interface document, and ``make pin-order`` (section 9) reproduces it on a
+floorplan database.
+
+3. Power connection
+===================
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The
+SRAM array supply is joined to ``VDD`` inside the block. The grid layers
+are given in the following table.
+
+========== =============================== ================================
+Layer      Shapes                          Role
+========== =============================== ================================
+Metal1     0.44 um rails on every row      Standard cells
+Metal5     2.0 um straps at 30 um pitch,   Macro supply pins (Metal4)
+           east to west over each macro
+TopMetal1  3.2 um straps at 75.6 um pitch  Block supply pins
+           per net, north to south over
+           the whole height
+TopMetal2  none                            Left to the chip
+========== =============================== ================================
+
+The TopMetal1 straps are the pins of the abstract, 52 for each net. The
+first ``VSS`` strap starts at x = 27.38 um and the first ``VDD`` strap at
+x = 65.18 um, and the nets alternate every 37.8 um. The chip's grid must
+run on TopMetal2 across the block and join every strap by TopVia2 where it
+crosses, so that each strap is fed along its length. The block draws no
+TopMetal2 shape.
+
+The static IR drop limit is 3 % of the supply on each rail, and the drops
+of the chip and the block add. The block's own drop with each strap fed
+only at its two ends is derived in the floorplan document (section 3.3) as
+7.2 mV, 0.6 % of the supply. Sign-off read 0.07 % with every strap fed over
+its full length, the case that a TopMetal2 grid across every strap comes
+close to. The chip's grid may therefore take up to 2.4 % (29 mV) from the
+supply to the block's straps. The block's current is 31 mA on the
+testbench's workload at the typical corner (37.7 mW in sign-off), and the
+floorplan document's estimate of the worst case is 150 mA.
 
 4. Clocks and resets
 ====================
 
-``core_clk`` (87.5 MHz) and ``ring_clk`` (25 MHz) are asynchronous and need
-no phase relation. Each reset is asserted asynchronously and must be held
-low for at least 120 ns. The ring master must not start a packet in the
-first two ``ring_clk`` cycles after ``ring_rst_n`` rises, since such a
-packet is dropped whole. After ``core_rst_n`` every call is disabled and
-must be configured again over the ring.
+The two clocks are asynchronous to each other. Both clock pins drive the
+block's own clock trees, whose latency is given in the timing models as
+clock tree path arcs. The clocks are given in the following table.
 
-5. Test
-=======
+========== =========== ============= ================ ======================
+Clock      Period      Uncertainty   Pin capacitance  Tree latency, slow
+                       (setup, hold) (slow)           (min, max)
+========== =========== ============= ================ ======================
+core_clk   11.428 ns   0.34, 0.05 ns 155 fF           1.33 ns, 2.96 ns
+ring_clk   40 ns       1.0, 0.05 ns  56 fF            0.42 ns, 0.95 ns
+========== =========== ============= ================ ======================
 
-Scan is full, with eight chains. Chains 0 to 6 hold the ``core_clk``
-registers and chain 7 the ``ring_clk`` registers. In shift mode
-``scan_en`` and ``test_mode`` are 1 and both clocks run at 20 MHz, with a
-budget of 20 ns on the scan ports. The SRAM BIST ports are tied inactive
-inside the block.
+The early end of the ``core_clk`` tree is the tap macros' clock, which is
+driven about 0.8 ns ahead of the registers on purpose. Port timing counts
+from the registers at the interfaces, not from the macros.
+
+``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously, low, and
+released through a synchronizer in their own domain. Each must be held low
+for at least 120 ns. What a reset of one domain alone does, and when each
+port accepts transfers again, is given in the specification (section 7.3).
+
+5. Scan and test
+================
+
+Scan is full, with muxed-D scan flops in eight chains. Chains 0 to 6 run on
+``core_clk`` and chain 7 on ``ring_clk``, from ``scan_in[n]`` to
+``scan_out[n]``. In shift mode ``scan_en`` and ``test_mode`` are held at 1
+and both clocks run at 20 MHz, with 20 ns budgets on the scan ports. In
+function both are held at 0, and the chip must set them so by case
+analysis. ``test_mode`` also takes both resets past their synchronizers.
+The SRAM BIST ports are tied inactive inside the block and are not pins.
+
+6. Port budgets
+===============
+
+The budgets that the chip must meet at the pins are given in the following
+table. They are counted from the mean clock arrival at the block's
+registers, as in the SDC of each mode.
+
+=============== ============ ============= ============== ==========
+Interface       Input delay  Output delay  Driver         Load
+=============== ============ ============= ============== ==========
+Sample bus      4.6 ns       4.6 ns        sg13g2_buf_2   5 fF
+Timing-step bus              4.6 ns        sg13g2_buf_2   5 fF
+Symbol bus      5.7 ns       5.7 ns        sg13g2_buf_4   20 fF
+Ring in         18 ns                      sg13g2_buf_2   10 fF
+Ring out                     18 ns         sg13g2_buf_2   10 fF
+Scan ports      20 ns        20 ns         sg13g2_buf_2   10 fF
+=============== ============ ============= ============== ==========
+
+The minimum input and output delay is 0 ns for every port. The resets have
+no clock and are bounded at 11 ns from the pin to every register that they
+clear. ``scan_en`` and ``test_mode`` are static.
+
+7. Keep-outs and halos
+======================
+
+The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole outline,
+so the chip routes over the block on TopMetal2 alone. Inside the outline
+the cells keep 10.08 um from the west and east die edges and 11.34 um from
+the south and north edges, so the chip needs no halo of its own beyond its
+spacing rules. The south pins must be reached from the south on Metal2 and
+the side pins from the west and east on Metal3.
+
+8. Views
+========
+
+The views are built by ``make views`` into ``$(BUILD_DIR)/views`` and are
+given in the following table. None of them is kept in the repository.
+
+======================== ======================================================
+File                     Content
+======================== ======================================================
+``eq_bank.gds``          Layout, streamed from the final DEF with the cells' and
+                         the SRAM macros' full layout merged in
+``eq_bank.lef``          Abstract: outline, signal pins, supply straps,
+                         obstructions on Metal1 to Metal5 and TopMetal1
+``eq_bank.v``            Netlist without fill, decap and antenna diodes, for
+                         simulation and timing
+``eq_bank_physical.v``   Netlist with every cell of the layout and the supply
+                         connections, for LVS
+``eq_bank_slow.lib``     Timing model, slow corner (1.08 V, 125 C)
+``eq_bank_fast.lib``     Timing model, fast corner (1.32 V, -40 C)
+``eq_bank.slow.spef``    Parasitics for the slow corner
+``eq_bank.fast.spef``    Parasitics for the fast corner
+``eq_bank_func.sdc``     Constraints of mode func, as the flow wrote them
+``eq_bank_shift.sdc``    Constraints of mode shift
+``port_timing.rpt``      Port timing of the models against the block
+======================== ======================================================
+
+Each timing model is written in an OpenROAD session with its corner alone
+loaded, from the corner's SPEF and the func constraints with ``scan_en`` and
+``test_mode`` held at 0. The input drivers of the constraints are left out,
+since the model generator would count each driver's delay into every arc of
+its port. The models carry no derate and no clock uncertainty, which the
+chip adds. Setup and hold are scalar checks against the clock pin, and
+clock to output is a table over the load. Note that an output pin's
+capacitance in the model is the block's own net, which the timer adds to
+the chip's load.
+
+Both SPEF files come from one extraction with the platform's rules. The
+slow one is scaled by ``*C_UNIT 1.12 PF`` and the fast one by
+``*C_UNIT 0.88 PF``, which is the capacitance scale of sign-off's
+corners, so a reader that honours the unit gets the scaled values. The SDC
+files name the block's own register pins as references of the port
+budgets, so they apply to the netlist views and not to the abstract.
+
+The views are read back by ``make views-check``, which ``make views`` runs
+last, and any view that is missing or does not load fails it. The checks
+are given in the following table.
+
+============================ ==================================================
+Read-back                    Check
+============================ ==================================================
+LEF against the DEF          Size equals the die, every pin on its edge, layer
+                             and shape as placed, supply pins on TopMetal1,
+                             obstructions exactly on Metal1 to TopMetal1
+GDS in KLayout               One top cell ``eq_bank``, bounding box equal to the
+                             die, six tap and two state macros with layout
+LEF and Liberty in OpenROAD  A small top that instantiates ``eq_bank`` links to
+                             the abstract, every pin is a port of both models
+                             with its direction, and both corners time paths
+Netlists, SPEF and SDC       Physical netlist with both SPEF files, in which
+                             only drivers without load stay unannotated, and
+                             the func SDC read without a warning; logical
+                             netlist with the shift SDC
+Port timing                  Model arcs against the routed block at each
+                             corner, written to ``port_timing.rpt``
+============================ ==================================================
+
+On a database that the current checkout did not build,
+``make -o eco -o gds views`` writes and checks the views without bringing
+the earlier stages up to date.
+
+8.1 Model accuracy
+------------------
+
+The port timing of the models was compared with the routed block at both
+corners on release run 6 with the ECO. A sample of the results is given in
+the following table, in ns from the clock pin. Block is the same figure on
+the database without input drivers or derates, and sign-off adds the func
+SDC's drivers and 5 % derates.
+
+====== ================ ========== ======= ======= ========
+Corner Port             Figure     Model   Block   Sign-off
+====== ================ ========== ======= ======= ========
+slow   sample_i[0]      setup      -1.242  -1.242  -1.342
+slow   sample_i[0]      hold       1.353   1.353   1.817
+slow   symbol_ready     setup      1.538   1.538   1.650
+slow   symbol_i[0]      clock max  3.208   3.165   3.834
+slow   timing_step[15]  clock max  3.567   3.545   4.234
+slow   ring_in_data[0]  setup      0.489   0.489   0.389
+slow   ring_out_data[0] clock max  2.422   2.418   2.775
+fast   sample_i[0]      hold       0.636   0.636   0.794
+fast   symbol_i[0]      clock min  1.383   1.368   1.439
+fast   ring_in_data[0]  hold       -0.146  -0.146  -0.065
+fast   ring_out_data[0] clock min  1.076   1.074   1.094
+====== ================ ========== ======= ======= ========
+
+Setup and hold agree with the block exactly at the eight compared inputs,
+and clock to output within 0.09 ns at the twelve compared outputs, at both
+corners. Sign-off's figures differ
+from the model by up to 0.67 ns (``timing_step[15]`` at the slow corner),
+because the func SDC puts an ``sg13g2_buf_2`` driver on each clock port and
+derates the block's clock tree by 5 %. At the chip that delay is the chip's
+own tree driving the clock pin's 155 fF, and the chip's derates apply to
+the model's arcs.
+
+9. Pin-order and slice scripts
+==============================
+
+Both scripts run alone. ``make pin-order PIN_DATABASE=FILE`` runs
+``flow/scripts/pins.tcl`` through ``flow/scripts/pin_order.tcl`` on a
+floorplan database whose macros are placed, writes the pin table to
+``$(BUILD_DIR)/pin_order.txt``, and fails where a pin lands elsewhere than
+the database holds it. On the floorplan of release run 6 it placed every
+pin as the flow did.
+
+``flow/scripts/slices.tcl`` reads ``$(BUILD_DIR)/4_pdn.odb`` and writes
+``5_slices.odb`` and ``reports/slice_plan.txt`` in the same folder:
+
+``BUILD_DIR=FOLDER openroad -exit -no_init -threads 4 flow/scripts/slices.tcl``
+
+Run in a folder of its own on the power grid database of release run 6, it
+placed 890 registers and wrote a database identical to the flow's.
+
+10. Estimates and limits
+========================
+
+The following figures are estimates or rest on an abstract:
+
+* The worst-case current (150 mA) and the IR drop split of section 3.
+* The parasitics near the macros, which are extracted against the macros'
+  LEF obstructions, not their layout.
+* The timing models, which are single-mode (func) and hold one clock to
+  output value for both the early and the late path.
+
+11. Open items
+==============
+
+* Sign-off verdict of the release run:
+* Setup and hold at each corner:
+* Electrical and clock slew misses:
+* DRC markers:
+* Views of the release database built and read back:
