@@ -151,3 +151,21 @@ flow run that shows the change. Runs of the testbench are named by their
      - The initialization pass sends its state words through the same write
        buffer, in order, after any buffered write of the call.
      - run ``reenable``
+   * - 17
+     - Review of the split per-call lookups (sample port decision, launch
+       and ring reads in two stages). No case failed. Worked by hand on the
+       RTL: enable and disable writes while a sample of the call is in the
+       skid buffer or under decision; a ring read right behind an enabling
+       write and right before a write of the same call; back-to-back reads
+       with three responses claimed; launches in consecutive cycles at
+       ``LANES`` = 2 and 3; a configuration write in the launch cycle and
+       the cycle after; the skid buffer at two held entries with a transfer;
+       a core reset alone in mid-traffic; ``scan_en`` on the new clock gates.
+     - none
+     - None needed. The scheduler's enable copy differs from the table only
+       in the event cycle, where the sample is dropped; every group register
+       samples at the edge of the former single-stage read; the response
+       claim counts all three read stages.
+     - runs ``reenable``, ``stalls``, ``double``, ``ring`` and
+       ``core_reset``; a lockstep simulation against the previous RTL was
+       not completed
