@@ -218,6 +218,66 @@ proc split_clock_nets {slew_limit span_limit diameter} {
 }
 
 # ----------------------------------------------------------------------------
+# Wide leaves
+# ----------------------------------------------------------------------------
+# A net below the builder's tree, one that drives none of the builder's
+# buffers, none of the halves' own buffers, no macro and no delay cell,
+# whose pins spread over more than span_limit um is cut in two along its
+# longer side, at the median pin, and each half gets a buffer at its
+# centre. Halves that are still too wide are cut again in the next pass.
+proc bisect_wide_leaves {span_limit} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set added 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set cut 0
+    foreach net [clock_network_nets] {
+      set loads [net_loads $net]
+      if {[llength $loads] < 2 || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set leaf 1
+      set points {}
+      foreach pin $loads {
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(clkbuf|clkload|wire|clock_leaf)} [$inst getName]] || [[$inst getMaster] isBlock] ||
+            [string match sg13g2_dlygate* $master] || [string match sg13g2_inv_* $master]} {
+          set leaf 0
+          break
+        }
+        lappend points [concat [iterm_xy $pin] [list $pin]]
+      }
+      if {!$leaf} {
+        continue
+      }
+      set xs [lmap point $points {lindex $point 0}]
+      set ys [lmap point $points {lindex $point 1}]
+      set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$width + $height <= $span_limit * $dbu} {
+        continue
+      }
+      set axis [expr {$width >= $height ? 0 : 1}]
+      set sorted [lsort -integer -index $axis $points]
+      set half [expr {[llength $sorted] / 2}]
+      set base clock_leaf_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]
+      set number 0
+      foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        buffer_pins $net [lmap point $part {lindex $point 2}] sg13g2_buf_8 ${base}_$pass$number
+        incr number
+        incr added
+      }
+      incr cut
+    }
+    puts "wide clock leaves cut in pass $pass: $cut"
+    if {$cut == 0} {
+      break
+    }
+  }
+  return $added
+}
+
+# ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
 # Registers that take an input port through buffers alone, or drive an

@@ -9,6 +9,7 @@ load_design $build/6_place.odb
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+source flow/scripts/clock_repair.tcl
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
@@ -50,6 +51,82 @@ proc restore_slice_masters {slices} {
 # global routing. Each pin gets a tie cell of its own beside it.
 repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+
+# A tie cell for each pin put 1,459 tie cells in the block (release run 6):
+# 1,146 under the macros' test inputs, which sit side by side along each
+# macro's edge, and 313 on the reset pins of flops that have no reset.
+# Pins within 40 um of each other share one tie cell, up to the fanout
+# limit of 8, placed at their centre.
+proc pin_xy {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  } else {
+    set box [[$iterm getInst] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set tie_pins [dict create]
+foreach tie [$block getInsts] {
+  set master [[$tie getMaster] getName]
+  if {$master ni {sg13g2_tielo sg13g2_tiehi}} {
+    continue
+  }
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          dict lappend tie_pins $master [concat [pin_xy $load] [list $load]]
+        }
+      }
+    }
+  }
+}
+set reach [expr {40 * $dbu}]
+set ties_removed 0
+dict for {master members} $tie_pins {
+  set members [lsort -integer -index 0 [lsort -integer -index 1 $members]]
+  while {[llength $members] > 0} {
+    lassign [lindex $members 0] first_x first_y keeper_pin
+    set cluster {}
+    set rest {}
+    foreach member $members {
+      lassign $member x y pin
+      if {[llength $cluster] < 8 && abs($x - $first_x) + abs($y - $first_y) <= $reach} {
+        lappend cluster $member
+      } else {
+        lappend rest $member
+      }
+    }
+    set members $rest
+    set keeper_net [$keeper_pin getNet]
+    set sum_x 0
+    set sum_y 0
+    foreach member $cluster {
+      lassign $member x y pin
+      incr sum_x $x
+      incr sum_y $y
+      set net [$pin getNet]
+      if {$net eq $keeper_net} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      $pin disconnect
+      odb::dbNet_destroy $net
+      $pin connect $keeper_net
+      incr ties_removed
+    }
+    foreach iterm [$keeper_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+      }
+    }
+  }
+}
+puts "tie cells shared away: $ties_removed"
 
 # ----------------------------------------------------------------------------
 # Clock gates
@@ -270,6 +347,21 @@ for {set pass 0} {$pass < 6} {incr pass} {
   }
 }
 
+# A clock gate is a sg13g2_slgcp_1, too weak for a wire: drawn to the
+# centroid, the root buffer of a gated tree stood 80 to 300 um from its gate,
+# and 27 such wires broke the clock slew limit at the typical corner, up to
+# 293 ps (release run 6 with the ECO). Each such buffer goes back beside its
+# gate and drives the long wire itself.
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set loads [net_loads [[$gate findITerm GCLK] getNet]]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    [[lindex $loads 0] getInst] setLocation {*}[$gate getLocation]
+  }
+}
+
 # A failed legalization leaves its database for inspection.
 proc legalize {stage} {
   if {[catch {detailed_placement -max_displacement 1000} message]} {
@@ -286,8 +378,17 @@ estimate_parasitics -placement
 # Leaves and port registers
 # ----------------------------------------------------------------------------
 source flow/scripts/reports.tcl
-source flow/scripts/clock_repair.tcl
 puts "clock split buffers: [split_clock_nets 0.18 400 120]"
+
+# The registers of one configuration word sit beside the read logic of
+# their own bits, so that each word's gated leaves reach over 600 to 900 um
+# (520 leaf nets over 400 um after the tree of release run 6). After
+# routing, 100 of the 408 clock nets wider than 600 um broke the clock slew
+# limit of 150 ps at the typical corner, and 1 of the 243 between 400 and
+# 600 um (release run 6 with the ECO, up to 382 ps). Leaves wider than
+# 400 um are therefore cut into buffered halves.
+puts "wide clock leaf buffers: [bisect_wide_leaves 400]"
+estimate_parasitics -placement
 estimate_parasitics -placement
 
 # The registers on port paths sit at the west edge, near the root, and were
