@@ -179,6 +179,38 @@ foreach macro $tap_macros clock $tap_clocks {
   }
 }
 
+# Every core_clk register by unit, gated or not, macros aside. The spread
+# is reported, not judged: the sign-off clocks check judges port registers.
+say ""
+say [format "%-24s %6s %8s %8s %8s %8s" "core_clk registers (ns)" count min mean max spread]
+set unit_arrivals [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![get_property $pin is_register_clock]} {
+    continue
+  }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0 || [get_full_name [lindex $clocks 0]] ne "core_clk"} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set unit [lindex [split $name .] 0]
+  if {[string match {g_lane*} $unit]} {
+    set unit "[lindex [split $name .] 0].[lindex [split $name .] 1]"
+  } elseif {![string match u_* $unit]} {
+    set unit other
+  }
+  dict lappend unit_arrivals $unit [get_property $pin arrival_max_rise]
+}
+if {[dict size $unit_arrivals] == 0} {
+  exception "no core_clk register clock pins found"
+}
+set all_arrivals {}
+foreach unit [lsort [dict keys $unit_arrivals]] {
+  group_line $unit [dict get $unit_arrivals $unit]
+  lappend all_arrivals {*}[dict get $unit_arrivals $unit]
+}
+group_line "all registers" $all_arrivals
+
 say ""
 say "Port register spreads are judged by the sign-off clocks check and are given here for reference."
 
