@@ -122,13 +122,13 @@ the other (run x5) it was 591, and setup after the tree -1.233 ns against
 The band stays blocked, although it takes about 1,600 x 380 um, near 8 % of
 the core. The south pins run from x 826.56 to 3,222.72 um, and the state
 macros cover x 1,175 to 2,784 um of that range, so the macros cannot move
-onto the south edge without standing over about 70 of the pins, which lie
-on Metal2 below the macros' Metal1 to Metal4 blockage. Opening the band
-brought back the overflow of runs r6 and c8, while the port paths meet
-their budgets across it: in sign-off of release run 6 with the ECO the
-worst sample input path had 4.31 ns of slack and ``symbol_ready`` 0.76 ns,
-and port skew passed at every corner. The cost is the density elsewhere,
-which the closing runs measure as overflow and setup.
+onto the south edge without standing over 69 of the 101 south pins, which
+lie on Metal2 below the macros' Metal1 to Metal4 blockage. Opening the band
+brought back the overflow of runs r6 and c8, while the port paths meet their
+budgets across it: in sign-off of release run 6 with the ECO the worst
+sample input path had 4.31 ns of slack and ``symbol_ready`` 0.76 ns, and
+port skew passed at every corner. The cost is the density elsewhere, which
+the closing runs measure as overflow and setup.
 
 2. Pins
 =======
