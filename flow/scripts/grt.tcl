@@ -153,6 +153,63 @@ set first_overflow  [total_overflow $reports/8_grt_route.rpt]
 set repair_overflow [total_overflow $reports/8_grt_incremental.rpt]
 set overflow        [total_overflow $reports/8_grt_incremental_electrical.rpt]
 
+# The incremental route reroutes only the nets that the repair touched, so
+# an overflow that it leaves stays where it is: one edge over by a single
+# track stopped release run 8's stage (release run 9). The nets through
+# each overflowed edge, listed in the congestion report, are touched by
+# moving one of their cells a site aside and legalizing, since the
+# incremental route takes only nets whose pins moved, and are routed once
+# more, up to three times.
+# The incremental rounds write their congestion into the first route's
+# report file.
+proc congested_nets {paths} {
+  set names {}
+  foreach path $paths {
+    if {![file exists $path]} {
+      continue
+    }
+    set report [open $path r]
+    foreach line [split [read $report] "\n"] {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+          if {[string match net:* $source]} {
+            lappend names [string range $source 4 end]
+          }
+        }
+      }
+    }
+    close $report
+  }
+  return [lsort -unique $names]
+}
+for {set round 1} {$round <= 3 && $overflow > 0} {incr round} {
+  set names [congested_nets [list $reports/8_grt_congestion.rpt $reports/8_grt_congestion_electrical.rpt]]
+  if {[llength $names] == 0} {
+    error "global route overflows by $overflow and names no net in its congestion report"
+  }
+  global_route -start_incremental -allow_congestion
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
+        break
+      }
+    }
+  }
+  detailed_placement -max_displacement 1000
+  tee -file $reports/8_grt_incremental_electrical.rpt [list \
+    global_route -end_incremental -allow_congestion -verbose \
+      -congestion_report_file $reports/8_grt_congestion_electrical.rpt]
+  set overflow [total_overflow $reports/8_grt_incremental_electrical.rpt]
+  puts "overflow after rerouting [llength $names] congested nets (round $round): $overflow"
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
