@@ -43,6 +43,54 @@ if {[file exists flow/scripts/scan_stitch.tcl]} {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every signal port gets a buffer, inserted at its pin before electrical
+# repair, so that the pin sees one cell and the wire to the logic is
+# repaired below as an inner net. A slice register on a port keeps its
+# place, with the buffer between it and the pin. The clock ports are left
+# to the tree. The resets and the scan and test ports are buffered as well,
+# since they switch (the resets at any time, the scan ports in shift mode)
+# and their registers lie far from the west pins. The chains are stitched
+# above, so scan_in and scan_out reach their flops. Note that the band under
+# the state macros is blocked, so legalization takes the buffer of a south
+# pin there to the first free row above it, up to about 540 um away.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
+# buffer_ports skips a port whose loads are all buffers and an input held by
+# case analysis, so any port still without its own buffer gets one here.
+set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} ||
+      [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 &&
+      [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  incr port_buffers
+}
+puts "ports buffered by insert_buffer: $port_buffers"
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 # Repair may size a slice register up but must never move one. Sizing a
