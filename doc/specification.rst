@@ -700,7 +700,45 @@ across the whole block and carry the block's supply pins. TopMetal2 is left
 to the chip. Static IR drop is held within 3% per rail, and the grid within
 the technology LEF's DC current limits. Signal routing uses Metal1 to Metal5.
 
-``core_clk`` enters at the west and is taken by a trunk to the centre before
-it branches. The tap macros hang on early branches, about 0.8 ns ahead of the
-lane registers. ``ring_clk`` stays in the west, since every ring register
-sits in the ring node.
+12.1 Clock tree
+---------------
+
+``core_clk`` enters at the middle of the west edge. The tree is built in the
+following order, and each step is a query on the placed netlist, so the same
+script serves any netlist with the instance names of this specification.
+
+1. The read registers of each tap macro get a clock gate of their own, a
+   clone of the lane's read gate placed at the group's centre, so that no
+   gated tree spans the whole channel.
+2. The tap macros' clock pins are taken off the net while the tree is
+   built, so that the builder does not balance them with the registers.
+3. The builder runs a ``sg13g2_buf_16`` trunk from the west pin to the
+   centre of the sinks and branches from there, with a buffer at most every
+   500 um, leaf clusters of at most 8 sinks (the library's fanout limit)
+   within 60 um, and no insertion delay added to balance the gated branches
+   against the free ones. Every clock gate is a sink of this tree and has a
+   local tree of its own below it.
+4. The tree cells are drawn to the centroid of the pins they connect, to
+   keep the trunk off the state macros, and the root buffer of each gated
+   tree then goes back beside its gate, because a ``sg13g2_slgcp_1`` cannot
+   drive a long wire within the slew limit.
+5. Leaves with more than 8 sinks, or whose slew or spread is too large, are
+   split into clusters, and any leaf below the builder's tree that spans
+   more than 400 um is cut into buffered halves. The configuration table
+   needs this most: the 13 registers of a word sit beside the read logic of
+   their own bits, 600 to 900 um apart.
+6. The port registers are clocked within 0.1 ns of the mean register
+   arrival, by delay cells on their own cluster buffers, and registers
+   clocked more than 0.6 ns ahead of the mean are delayed where their
+   capture paths gain more than their launch paths lose.
+7. Each tap macro gets a buffer beside its clock pin, driven through delay
+   cells from a nearby ungated net, so that it switches a planned 0.8 ns
+   ahead of its read registers.
+
+``ring_clk`` reaches only the ring node at the west edge and gets a small
+local tree.
+
+The gated registers arrive later than the free ones by the gate and its local
+tree, since no insertion delay balances them. The clock report gives the
+arrival of every register by unit, and of the port registers and macros, at
+each corner.

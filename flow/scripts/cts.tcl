@@ -606,6 +606,15 @@ puts [format "tree built: core_clk latency %.3f to %.3f ns, setup %.3f ns (slow)
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+# Gates without a strong size, such as sg13g2_nand4_1 and sg13g2_a22oi_1,
+# stay within the slew limit of 2.5 ns on wires of 0.1 pF and lose 1 to 2 ns
+# each there. The per-call reductions of the sample port passed six such
+# stages, 7.4 ns of a path that missed by 0.849 ns at global route (trial
+# 10a), and setup repair left them. Those nets are repaired first to 30 %
+# of the slew limit.
+repair_design -slew_margin 70
+puts [format "setup after repair to 30 %% of the slew limit: %.3f ns" [worst_slack_at max slow]]
+
 # Both corners are loaded, so setup is repaired at the slow corner and hold
 # at both. The hold margin covers the gap between placement estimates and
 # extracted parasitics. CTS_REPAIR_TNS sets the share of failing setup
