@@ -19,12 +19,6 @@ set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# The parasitics come from the final stage's extraction, with each corner's
-# capacitance scaled as in sign-off. Extracting in this session altered the
-# routed wires, and the ECO's detailed route then stopped on 77 nets with
-# DRT-1010 (non-orthogonal wires, release run 3).
-read_corner_spefs $build/10_final.spef
-
 # ----------------------------------------------------------------------------
 # State before the ECO
 # ----------------------------------------------------------------------------
@@ -40,14 +34,42 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   set terminals([$net getName]) [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
-set setup_before [worst_slack_at max slow]
-set hold_before  [worst_slack_at min fast]
-puts [format "before the ECO: setup %.3f ns (slow), hold %.3f ns (fast)" $setup_before $hold_before]
 
 # ECO_SKIP=1 hands the final database on unchanged, with fill, so that a
 # run whose ECO cannot complete still reaches sign-off; the ECO's misses
 # then stand in the sign-off report.
 set skip_eco [expr {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP)}]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Fill is taken out so that new buffers find room, and put back at the end.
+# It is taken out before the parasitics are estimated, since the estimator
+# refuses to repair once cells have changed under it (EST-0104).
+if {!$skip_eco} {
+  remove_fillers
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The parasitics come from the final stage's extraction, with each corner's
+# capacitance scaled as in sign-off. Extracting in this session altered the
+# routed wires, and the ECO's detailed route then stopped on 77 nets with
+# DRT-1010 (non-orthogonal wires, release run 3).
+# Placement estimates are made first and the extracted parasitics then
+# replace them on every routed net, so that the resizer estimates the nets
+# that it makes or changes. With the extracted parasitics alone it has no
+# wire model (EST-0027) and repairs a long net by sizing its driver only:
+# release run 6's ECO left a sg13g2_a22oi_1 with two loads at a slew of
+# 4.889 ns, on a net that it had not held.
+estimate_parasitics -placement
+read_corner_spefs $build/10_final.spef
+
+set setup_before [worst_slack_at max slow]
+set hold_before  [worst_slack_at min fast]
+puts [format "before the ECO: setup %.3f ns (slow), hold %.3f ns (fast)" $setup_before $hold_before]
+
 set touched [dict create]
 if {$skip_eco} {
   puts "the ECO is skipped (ECO_SKIP=1)"
@@ -55,9 +77,7 @@ if {$skip_eco} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Fill is taken out so that new buffers find room, and put back at the end.
 # Slice registers stay locked, so legalization moves only other cells.
-remove_fillers
 global_route -start_incremental -allow_congestion
 
 # Setup is repaired first, by sizing, pin swaps, buffer removal and
@@ -77,13 +97,18 @@ foreach inst [$block getInsts] {
 # Slew and capacitance are repaired first, on the extracted wires: on the
 # fresh global route of release run 3 the read register tap_rd_q[46], a
 # slice register held at its size, drove 0.59 pF over 1.1 mm at a slew of
-# 3.51 ns, and its path missed setup by 3.035 ns.
+# 3.51 ns, and its path missed setup by 3.035 ns. The margins leave room
+# for the step from a new net's estimate to its routed wire.
 # The route stage's antenna diodes count as loads in the resizer's fanout
 # check, and not in sign-off's. On release run 5's final database all 242
 # nets over 8 loads were within 8 without their diodes, and the ECO's
 # fanout repair of them (286 buffers in trial 1) left buffers driving up to
 # 1.87 pF, with 716 slew and 114 capacitance misses at sign-off. Those nets
-# are held as dont-touch while the design is repaired.
+# are held as dont-touch while the design is repaired, which left three of
+# them over the capacitance limit in release run 6 (776.7 fF at fanout2934).
+# Removing their diodes for the repair instead stopped the later antenna
+# round with a segmentation fault: repair_antennas numbers its new diodes on
+# from the first free ANTENNA_ name, which was then already taken.
 set diode_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -107,7 +132,7 @@ puts "nets over the fanout limit only by their diodes, held: [llength $diode_net
 foreach name $diode_nets {
   set_dont_touch [get_nets $name]
 }
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 foreach name $diode_nets {
   unset_dont_touch [get_nets $name]
 }
@@ -127,6 +152,50 @@ if {$repair_setup && $setup_electrical < 0.0 && $setup_electrical > -1.0} {
   puts "the ECO repairs no setup"
 }
 repair_timing -hold -hold_margin 0.03
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# A port whose buffer was taken out by timing repair, or whose database
+# predates the placement stage's port buffers, gets one at its pin here. A
+# hold repair delay cell at the pin serves as its buffer. The clock ports
+# are left to the tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} ||
+      [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] ne "sg13g2_antennanp"} {
+      lappend cells [$master getName]
+    }
+  }
+  if {[llength $cells] == 1 &&
+      [get_property [lindex [get_lib_cells */[lindex $cells 0]] 0] is_buffer]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+  incr port_buffers
+}
+puts "ports given a buffer: $port_buffers"
+
 # Hold repair cannot buffer a dont-touch driver (RSZ-3009), so repair
 # runs free and any slice register that it resized gets its master back.
 set restored 0
@@ -137,6 +206,7 @@ foreach inst $slices {
   }
 }
 puts "slice registers given their masters back: $restored"
+
 # Cells that the repair left alone are locked while the new and resized
 # ones are legalized, so that only those move and few wires need a new
 # route: free, legalization moved cells by up to 202 um, and the detailed
