@@ -136,6 +136,43 @@ repair_design -slew_margin 10 -cap_margin 10
 foreach name $diode_nets {
   unset_dont_touch [get_nets $name]
 }
+
+# A routed wire can detour far beyond its pins' box, which no estimate
+# sees: release run 6's ECO left a sg13g2_a22oi_1 at a slew of 4.889 ns on
+# a net of two loads 333 um apart, routed out to 556 um and back, and
+# repair found nothing to size it to. Every net whose extracted slew still
+# passes 80 % of the limit (2.0 of 2.507 ns at the slow corner) gets a
+# sg13g2_buf_8 beside its driver, which then drives the routed wire.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set strong_buffers 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver "NULL"
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "" || $pin eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$driver eq "NULL" || $worst <= 2.0 || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_strong_buffer_$strong_buffers -net_name eco_strong_net_$strong_buffers
+  incr strong_buffers
+}
+puts "nets given a strong buffer at their driver: $strong_buffers"
+
 set setup_electrical [worst_slack_at max slow]
 puts [format "setup after electrical repair: %.3f ns" $setup_electrical]
 set repair_setup [expr {![info exists ::env(ECO_REPAIR_SETUP)] || $::env(ECO_REPAIR_SETUP)}]
@@ -166,7 +203,6 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
-set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -250,6 +286,16 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# A net can lose its wire with its pins and cells unchanged: release run
+# 10's ECO touched no net by the counts above and left the net
+# g_lane[0].u_mac_lane.base0_q[10] without a wire. Every net of two or more
+# pins without a wire is routed as well.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set touched [$net getName] $net
+  }
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -312,19 +358,27 @@ set eco_route_args [list \
 if {[dict size $touched] > 0} {
   clear_congested_guides
   detailed_route {*}$eco_route_args
-  # Rerouted long nets can break the antenna rule again; each round of
-  # diodes costs another detailed route, so at most two are made.
-  for {set round 0} {$round < 2} {incr round} {
-    if {[check_antennas -report_file $reports/11_eco_antennas.rpt] == 0} {
-      break
-    }
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    global_connect
-    clear_congested_guides
-    detailed_route {*}$eco_route_args
-  }
 }
 
+# Rerouted long nets can break the antenna rule again, and the route stage
+# can leave a few nets over it: release run 10's route left 4, and its ECO,
+# which touched no net, passed them on. Each round of diodes costs another
+# detailed route, so at most two are made.
+for {set round 0} {$round < 2} {incr round} {
+  if {[check_antennas -report_file $reports/11_eco_antennas.rpt] == 0} {
+    break
+  }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  global_connect
+  clear_congested_guides
+  detailed_route {*}$eco_route_args
+}
+
+}
+
+if {!$skip_eco && ![design_is_routed]} {
+  puts "nets without a wire after the ECO's route: routed once more"
+  detailed_route {*}$eco_route_args
 }
 
 # ----------------------------------------------------------------------------
