@@ -70,13 +70,15 @@ if {[llength $tap_macros] != 6 || [llength $state_macros] != 2} {
   error "expected 6 tap and 2 state macros, found [llength $tap_macros] and [llength $state_macros]"
 }
 
-# The core holds cells and macros at 52 % utilization, twice as wide as it is
-# tall, in whole rows and whole sites.
-set target_utilization 0.52
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_rows   [expr {round(sqrt($core_target / 2.0) / $row_height)}]
+# The outline is the one fixed at RTL freeze: the core of the synthesis of
+# commit c881b19 (55,886 logic cells) at 52 % utilization, twice as wide as
+# it is tall, in 521 whole rows and 8,206 whole sites. It no longer follows
+# the netlist: release run 10 still sized the core from its own synthesis,
+# 2.2 % larger after the lookup split of commit 652b341, and came out at
+# 3,981.6 x 2,003.4 um against the locked 3,959.04 x 1,992.06 um.
+set core_rows   521
+set core_sites  8206
 set core_height [expr {$core_rows * $row_height}]
-set core_sites  [expr {round(2.0 * $core_height / $site_width)}]
 set core_width  [expr {$core_sites * $site_width}]
 
 # No core ring is used, since the TopMetal1 straps carry the supply pins to
