@@ -307,8 +307,28 @@ The following figures are estimates or rest on an abstract:
 11. Open items
 ==============
 
-* Sign-off verdict of the release run:
-* Setup and hold at each corner:
-* Electrical and clock slew misses:
-* DRC markers:
-* Views of the release database built and read back:
+The block is not signed off, and no release 1.0 has been cut. The latest
+routed database, that of release run 10, is open on the items given in the
+following table.
+
+================================ ==============================================
+Item                             State in release run 10
+================================ ==============================================
+Sign-off verdict                 ``SIGNOFF FAIL``, 24 checks passed
+Setup and hold                   met at every corner and mode: setup +0.417 ns
+                                 at the slow corner, hold +0.028 ns at the fast
+Electrical limits                none over at any corner, every port buffered
+Clock slew                       316.86 ps against 150 ps at the typical corner
+                                 on 2 of 9,961 clock pins
+Antenna                          1 net, into a tap macro data pin
+DRC, the kit's main decks        clean
+Outline                          3,981.6 x 2,003.4 um, larger than the frozen
+                                 outline of section 1; the flow now holds the
+                                 frozen outline, and the block has not yet been
+                                 routed at it
+Views                            every view built and read back, and the port
+                                 comparison passed, on that database
+================================ ==============================================
+
+The views of release run 10 must not be used for integration, since the
+die differs from the outline given in section 1.

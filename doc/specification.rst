@@ -741,4 +741,9 @@ local tree.
 The gated registers arrive later than the free ones by the gate and its local
 tree, since no insertion delay balances them. The clock report gives the
 arrival of every register by unit, and of the port registers and macros, at
-each corner.
+each corner. In release run 10 at the slow corner the 9,776 ``core_clk``
+registers were clocked from 2.250 to 4.076 ns (mean 3.025 ns), the port
+registers within 0.466 ns of their mean, and the tap macros led their read
+registers by 0.694 to 0.910 ns against the planned 0.8 ns. The widest unit
+is the configuration table (2.303 to 4.076 ns), whose launch read group
+registers hang under one gate across the table.

@@ -361,6 +361,13 @@ Run             Core cycles  Wall time  Result
 Total           566,897      35.2 s
 =============== ============ ========== =======
 
+In the sign-off of release run 10, on the RTL of commit 652b341 and the
+bench of commit f963780, the bench passed all 16 items, the gate-level
+bench all 24 (8 runs on the synthesized netlist, each from seeds 1 to 3
+and from all ones), coverage reached 99.7 % of lines and 98.6 % of
+branches, and the mutants check caught 96.7 % of all and 95.0 % of control
+mutants, with the two survivors of section 6.
+
 4. Figures
 ==========
 
@@ -402,6 +409,10 @@ Figure                      Limit             LANES = 1   LANES = 2
 
 The ``LANES = 2`` column was measured with the parameter set in a local copy
 of the bench, outside the project's runs.
+
+Sign-off holds the one-lane burst to the requirements' case, a burst that
+spills into the second frame and ends within it (2 x 10,937 = 21,874
+cycles), which the bench's own limit of 14,165 cycles lies within.
 
 5. Not covered
 ==============

@@ -46,3 +46,8 @@ eco2,a6eb7f8+placement estimates,1,eco,-7.911,,-0.007,,0,1394377,,eco1 with repa
 eco3,2b6797a,1,eco (signoff timing),-2.836,-43.7,,,0,,,release run 5 final database; nets over the fanout limit only by diodes held (242); 3 resized 1 buffer 2 hold buffers; 21 nets rerouted; antenna 8 to 0; sign-off hold met slew 14 capacitance 7 port buffers 79; 4 threads
 release8,d3027dd,1,place (stopped),,,,,,,,clean checkout; DPL-0036 on one cell beyond the default legalizer reach after setup repair; 8 threads
 release6+eco,437e4c5 routed + 2b6797a eco,1,signoff,-3.139,-40.4,0.034,0,2,1408922,58.6,release run 6 tree through the final stage and ECO of 2b6797a; 199 diode-only fanout nets held; 5 resized 3 buffers 9 hold buffers; 42 nets rerouted; antenna 0; verdict SIGNOFF OPEN (24 passed; open drc slack clocks electrical goals); 8 threads
+release9,0a15666,1,grt (stopped),-1.887,-18.592,0.071,1,,1396925,58.44,clean checkout; one Metal3 edge over by a track after the last incremental route; grt stopped on it; 8 threads
+grt9fix,release9 tree + ac5c9cb grt,1,grt,-1.887,-18.606,0.071,0,,1396925,58.44,nets through the overflowed edge moved a site and rerouted; 7 nets rerouted in round 1; 8 threads
+trial10a,652b341 + flow of 8599c1e,1,grt,-0.849,-38.343,0.096,0,,1431215,58.21,lookup split RTL; ties shared (1239 removed); gated roots beside gates; 70 wide-leaf buffers; worst path per-call reduction through nand4_1 and a22oi_1 on 0.1 pF wires; 4 threads
+ctsslew,trial10a placement + 909c2e1 cts + ac5c9cb grt,1,grt,-0.087,-0.151,0.100,0,,1518535,59.32,repair to 30 % of the slew limit before setup repair: 3672 nets 1757 resized 4041 buffers; tree stage +0.037 ns with no failing endpoint; 4 threads
+release10,d87d36a (eco onward 598b9a8),1,signoff,0.417,0,0.028,0,0,1523292,59.38,clean checkout to the final stage; first ECO stopped on a net without a wire; same tree at 598b9a8 redid ECO views and sign-off; die 3981.6 x 2003.4 um (core sized from the synthesis); verdict SIGNOFF FAIL (24 passed; failed antenna 1 net electrical row goals die area; open clocks 2 pins record); 8 threads
