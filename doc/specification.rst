@@ -52,6 +52,36 @@ reset_sync     both    Reset synchronizer with test bypass
 
 The macro wrappers tie the BIST inputs inactive and ``A_DLY`` high.
 
+1.2 Size
+--------
+
+The planned size at one lane is 55,978 logic cells at the synthesis of the
+frozen RTL (release run 6), and 57,226 after the split of the per-call
+lookups (commit 652b341). The requirements estimate about 32,000 cells;
+the locked limits allow twice that, and synthesis stays within it. The
+share of each unit, from a generic mapping of the first full RTL recorded
+in the sizing run record, is given in the following table.
+
+===================== =========== ===============================================
+Unit                  Cells       Main content
+===================== =========== ===============================================
+call_scheduler        14,188      per-call phase, half, waiting and interlock
+                                  state for 240 calls, ready search, priority
+mac_lane              13,427      two complex multipliers, accumulators, tap
+                                  addressing and slices
+loop_unit             11,226      derotation, slicer, two loops, state access
+config_table          7,700       240 words of 12 bits with their read ports
+sample_in             1,409       port, skid buffer, staging requests
+symbol_out            829         eight-entry symbol queue
+ring_node, FIFOs      about 500   packet decode and clock crossing
+===================== =========== ===============================================
+
+The block without its lane is about 46,000 cells, because every per-call
+value lives in flops: the scheduler and the configuration table alone hold
+5,963 flops in release run 10 (2,689 and 3,274), each a scan flop with its
+reset and load logic. No lane count therefore comes near the estimate, and one lane is
+the nearest.
+
 2. Number formats
 =================
 
