@@ -256,14 +256,32 @@ utilization, so the 2.2 % larger netlist of the lookup split gave a larger
 die than the outline fixed at RTL freeze and locked as a goal. Commit
 1426b0b holds the core to the frozen 521 rows and 8,206 sites: on release
 run 10's synthesis the floorplan gives 3,959.04 x 1,992.06 um at 52.51 %
-utilization. The placed block at that outline has run only in CI (trial
-of commit 1426b0b); routing and sign-off at it have not been run.
+utilization. The CI trial of commit 1426b0b placed it at that outline
+(52.51 % at the floorplan, 56.49 % placed, slice check passing). Trial 11,
+a fresh clone of commit 8adf7dd (the flow of 1426b0b) run with ``make grt``
+and then ``make final`` at 8 threads, gave the figures in the following
+table; its ECO, sign-off and views have not been run.
+
+=========================== =========================== ===========================
+Stage (slow corner)         Release run 10              Trial 11
+=========================== =========================== ===========================
+Die                         3,981.6 x 2,003.4 um        3,959.04 x 1,992.06 um
+Placement                   -0.709 ns                   -0.201 ns
+Tree                        +0.036 ns, TNS 0            -0.084 ns, TNS -0.341 ns
+Global route                -0.101 ns, TNS -0.252 ns    -0.086 ns, TNS -0.278 ns
+Overflow                    0                           0
+Cells at global route       78,786                      79,355
+Utilization at global route 59.32 %                     60.09 %
+Detailed route              0 markers, 4 antenna nets   0 markers, 2 antenna nets
+Final, scaled extraction    +0.407 ns, hold +0.029 ns   +0.323 ns, TNS 0, hold
+                                                        +0.041 ns, 80,140 cells
+=========================== =========================== ===========================
 
 9. Not run or not closed
 ========================
 
-* No run has routed or signed off the block at the frozen outline with
-  the changes of this record.
+* No run has signed off the block at the frozen outline with the changes
+  of this record; trial 11 reached the stages given in section 8.
 * The antenna net of section 7 and the launch read's gated clock tree
   stand in ``signoff/pending``.
 * ``runs/signoff.csv`` was not written again, since release run 10's die

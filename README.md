@@ -29,9 +29,12 @@ one antenna net into a tap macro pin, on the die area goal, and on a pending
 row under which nothing failed any more, and left open the clock slew of 2
 pins and the run record. The die came out at 3,981.6 x 2,003.4 um, larger
 than the outline fixed at RTL freeze, because the floorplan still sized the
-core from each synthesis; commit `1426b0b` holds it to the frozen outline
-and has run only through placement (CI trial). Figures below come from the
-runs named; the README is at commit `1426b0b` or later.
+core from each synthesis; commit `1426b0b` holds it to the frozen outline.
+At that outline trial 11 (the flow of `1426b0b`, not signed off) routed
+with no overflow and 0 markers, 2 antenna nets before the ECO, and setup
++0.323 ns and hold +0.041 ns on the final stage's scaled extraction. Figures below come from the
+runs named; the README is at commit `1426b0b` or later, and the CI trial of
+`1426b0b` passed.
 
 ## Outline at RTL freeze
 
@@ -65,7 +68,7 @@ The figures are those of release run 10 unless another run is named.
 | Coverage | 90 % lines and branches | 99.7 % lines, 98.6 % branches | sign-off | met |
 | Mutants | 85 % all, 70 % control | 96.7 % and 95.0 %; one survivor in each draw, both argued equivalent in `doc/verification.rst`, section 6 | sign-off | met |
 | Cell count | about 32,000 (estimate) | 57,226 at synthesis; 79,641 routed | sign-off | over the estimate |
-| Outline | 3,959.04 x 1,992.06 um (RTL freeze) | 3,981.6 x 2,003.4 um; 3,959.04 x 1,992.06 at commit `1426b0b` (placement only) | release run 10, CI trial of `1426b0b` | missed in the routed run |
+| Outline | 3,959.04 x 1,992.06 um (RTL freeze) | 3,981.6 x 2,003.4 um; 3,959.04 x 1,992.06 at commit `1426b0b` | release run 10; trial 11 (not signed off) | missed in the signed-off run |
 | Utilization at floorplan | 52 % | 52.51 % at the frozen outline | floorplan of commit `1426b0b` | met |
 | Global-route overflow | none | 0 | release run 10 | met |
 | Detailed route | no markers, no antenna net | 0 markers; 1 antenna net | release run 10 | open |
