@@ -278,6 +278,92 @@ proc bisect_wide_leaves {span_limit} {
 }
 
 # ----------------------------------------------------------------------------
+# Far sinks
+# ----------------------------------------------------------------------------
+# A net of the builder's tree can keep a few sinks far from its driver: the
+# leaf clknet_5_19 of the launch read's gated tree drove a clock split
+# buffer beside it and two group registers 1,150 um away, at 316.9 ps of
+# clock slew at the typical corner against 150 ps (release run 10). Neither
+# pass above takes such a net: it has a buffer among its loads and at most
+# 8 loads, so the leaf split leaves it, and the builder's dummy load keeps
+# it from the bisection. Every load of a clock net farther than reach um
+# from its driver is clustered with its neighbours, and each cluster gets
+# a chain of buffers along the straight line from the driver, one every
+# reach um, so that no wire of the chain is longer than reach. Macro clock
+# pins are left to their planned branches, and the builder's dummy loads
+# to their places.
+proc buffer_far_sinks {reach diameter} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set limit [expr {$reach * $dbu}]
+  set chains 0
+  set buffers 0
+  foreach net [clock_network_nets] {
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [iterm_xy $driver] driver_x driver_y
+    set far {}
+    foreach pin [net_loads $net] {
+      if {[[[$pin getInst] getMaster] isBlock] || [string match clkload* [[$pin getInst] getName]]} {
+        continue
+      }
+      lassign [iterm_xy $pin] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        lappend far $pin
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set base clock_far_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]
+    set number 0
+    foreach cluster [cluster_pins $far 8 $diameter] {
+      set sum_x 0
+      set sum_y 0
+      foreach pin $cluster {
+        lassign [iterm_xy $pin] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set centre_x [expr {$sum_x / [llength $cluster]}]
+      set centre_y [expr {$sum_y / [llength $cluster]}]
+      set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+      set segments [expr {max(2, int(ceil(double($distance) / $limit)))}]
+      # The last buffer of the chain takes the cluster; those before it
+      # each drive the next.
+      set head [buffer_pins $net $cluster sg13g2_buf_8 ${base}_${number}_1]
+      set inputs [list $head]
+      for {set step 2} {$step < $segments} {incr step} {
+        set previous [lindex $inputs end]
+        lappend inputs [buffer_pins $net [list [$previous findITerm A]] sg13g2_buf_8 ${base}_${number}_$step]
+      }
+      set count [llength $inputs]
+      for {set index 0} {$index < $count} {incr index} {
+        set fraction [expr {double($segments - 1 - $index) / $segments}]
+        [lindex $inputs $index] setLocation \
+          [expr {int($driver_x + $fraction * ($centre_x - $driver_x))}] \
+          [expr {int($driver_y + $fraction * ($centre_y - $driver_y))}]
+      }
+      incr buffers $count
+      incr number
+      incr chains
+    }
+  }
+  puts "far clock sinks: $chains chains of $buffers buffers"
+  return $buffers
+}
+
+# ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
 # Registers that take an input port through buffers alone, or drive an

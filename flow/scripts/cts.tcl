@@ -388,6 +388,11 @@ puts "clock split buffers: [split_clock_nets 0.18 400 120]"
 # 600 um (release run 6 with the ECO, up to 382 ps). Leaves wider than
 # 400 um are therefore cut into buffered halves.
 puts "wide clock leaf buffers: [bisect_wide_leaves 400]"
+
+# Sinks more than 600 um from their driver get repeater chains (see
+# buffer_far_sinks): release run 6 had 1 of 243 leaves between 400 and
+# 600 um over the slew limit after routing, and 100 of 408 wider ones.
+puts "far clock sink buffers: [buffer_far_sinks 600 120]"
 estimate_parasitics -placement
 estimate_parasitics -placement
 

@@ -30,8 +30,10 @@ detailed_route {*}$route_args
 # Antenna repair
 # ----------------------------------------------------------------------------
 # Each round of diodes reroutes the nets that they join, at the cost of
-# another detailed route, so at most two rounds are made.
-for {set round 0} {$round < 2} {incr round} {
+# another detailed route. Two rounds took trial 11's route from 132 nets
+# over the rule to 16 and then 2, which the ECO inherits; a third round is
+# made for those.
+for {set round 0} {$round < 3} {incr round} {
   if {[check_antennas -report_file $reports/9_route_antennas.rpt] == 0} {
     break
   }

@@ -362,9 +362,11 @@ if {[dict size $touched] > 0} {
 
 # Rerouted long nets can break the antenna rule again, and the route stage
 # can leave a few nets over it: release run 10's route left 4, and its ECO,
-# which touched no net, passed them on. Each round of diodes costs another
-# detailed route, so at most two are made.
-for {set round 0} {$round < 2} {incr round} {
+# which touched no net, passed them on. The reroute around each round's
+# diodes breaks the rule on a few other nets: release run 10's two rounds
+# went from 4 nets to 5 and then 1, which sign-off failed. Each round costs
+# a detailed route of about 4 minutes, and up to four are made.
+for {set round 0} {$round < 4} {incr round} {
   if {[check_antennas -report_file $reports/11_eco_antennas.rpt] == 0} {
     break
   }
