@@ -756,7 +756,12 @@ script serves any netlist with the instance names of this specification.
    split into clusters, and any leaf below the builder's tree that spans
    more than 400 um is cut into buffered halves. The configuration table
    needs this most: the 13 registers of a word sit beside the read logic of
-   their own bits, 600 to 900 um apart.
+   their own bits, 600 to 900 um apart. Last, every sink farther than
+   600 um from the buffer or gate that drives it gets a chain of
+   ``sg13g2_buf_8`` along the straight line from that driver, one every
+   600 um at most, with its neighbours within 120 um: a leaf of the launch
+   read's gated tree drove two group registers 1,150 um away at 316.9 ps
+   of clock slew at the typical corner (release run 10).
 6. The port registers are clocked within 0.1 ns of the mean register
    arrival, by delay cells on their own cluster buffers, and registers
    clocked more than 0.6 ns ahead of the mean are delayed where their

@@ -114,8 +114,14 @@ proc cluster_pins {pins size diameter} {
 }
 
 # A new buffer at the centre of its pins, driven by net, that takes them.
+# Every pin must be on net already, so that the buffer changes no function.
 proc buffer_pins {net pins master name} {
   set block [ord::get_db_block]
+  foreach pin $pins {
+    if {[$pin getNet] ne $net} {
+      error "buffer_pins $name: [[$pin getInst] getName]/[[$pin getMTerm] getName] is not on [$net getName]"
+    }
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_clk]
   $output setSigType CLOCK
@@ -414,6 +420,41 @@ proc port_registers {} {
       }
     }
   }
+  # Registers reached from a data input through logic, or reaching a data
+  # output so, are on port paths too, and sign-off judges their clocks with
+  # the others: the symbol bus's pop register, whose D is the symbol
+  # ready input through one gate, was clocked 0.705 ns before the mean at
+  # the slow corner in release run 12, while the walk above passes only
+  # buffers. The clock, reset, scan and test inputs carry no port path.
+  set control {^(core_clk|ring_clk|core_rst_n|ring_rst_n|scan_en|test_mode|scan_in|scan_out)}
+  foreach port [all_inputs] {
+    if {[regexp $control [get_full_name $port]]} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if {[get_property $pin lib_pin_name] ne "D"} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL" && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        dict set found [$inst getName] $inst
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    if {[regexp $control [get_full_name $port]]} {
+      continue
+    }
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL" && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        dict set found [$inst getName] $inst
+      }
+    }
+  }
   return [dict values $found]
 }
 
@@ -493,12 +534,22 @@ proc delay_port_registers {clock_name tolerance {scope ports}} {
   }
   puts [format "%s %s registers clocked more than %.2f ns before the mean of %.3f ns: %d" \
     $clock_name $scope $tolerance $mean [llength $late]]
+  # Clusters are made within each clock net: a cluster across two nets put
+  # a gated configuration register (u_config_table.g_entry[206].word_q[9],
+  # the end of a scan chain) on a buffer of an ungated net in release run
+  # 12, which sign-off's equivalence and gate-level benches failed.
+  set by_net [dict create]
+  foreach pin $late {
+    dict lappend by_net [[$pin getNet] getName] $pin
+  }
   set groups {}
-  foreach cluster [cluster_pins $late 8 150] {
-    set net [[lindex $cluster 0] getNet]
-    set name ${scope}_clock_[llength $groups]
-    set buffer [buffer_pins $net $cluster sg13g2_buf_4 $name]
-    lappend groups [list $buffer $cluster]
+  dict for {net_name pins} $by_net {
+    set net [[lindex $pins 0] getNet]
+    foreach cluster [cluster_pins $pins 8 150] {
+      set name ${scope}_clock_[llength $groups]
+      set buffer [buffer_pins $net $cluster sg13g2_buf_4 $name]
+      lappend groups [list $buffer $cluster]
+    }
   }
   set delay_cells {
     sg13g2_dlygate4sd3_1 0.62
