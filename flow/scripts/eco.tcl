@@ -173,6 +173,70 @@ foreach net [$block getNets] {
 }
 puts "nets given a strong buffer at their driver: $strong_buffers"
 
+# ----------------------------------------------------------------------------
+# Port register clocks
+# ----------------------------------------------------------------------------
+# The tree stage clocks the port registers within 0.1 ns of the mean on its
+# placement estimates, and the routed clock wires move them apart again:
+# in release run 13 sign-off found 4 of the 108 core_clk port registers
+# more than 0.5 ns before the mean (u_symbol_out.count_q[0] 0.506 ns
+# early, slow corner). On the extracted wires, each port register clocked
+# more than 0.3 ns before its clock's mean register arrival gets delay
+# cells in front of its clock pin, until it is within about 0.1 ns below
+# the mean. The delays are those of the tree stage's delay chains.
+source flow/scripts/clock_repair.tcl
+set port_delay_cells {
+  sg13g2_dlygate4sd3_1 0.62
+  sg13g2_dlygate4sd2_1 0.33
+  sg13g2_dlygate4sd1_1 0.25
+  sg13g2_buf_2         0.12
+}
+set port_clock_cells 0
+set port_clock_registers 0
+foreach clock_name {core_clk ring_clk} {
+  lassign [clock_pin_figures $clock_name] count low high mean slew
+  if {$count == 0} {
+    error "no $clock_name register for the port register clocks"
+  }
+  foreach inst [port_registers] {
+    if {[clock_port_of $inst] ne $clock_name} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    set arrival [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+    if {$arrival >= $mean - 0.3} {
+      continue
+    }
+    set shortfall [expr {$mean - 0.1 - $arrival}]
+    set head $pin
+    set cells {}
+    while {$shortfall >= 0.12 && [llength $cells] < 3} {
+      set chosen sg13g2_buf_2
+      set delay 0.12
+      foreach {master value} $port_delay_cells {
+        if {$value <= $shortfall} {
+          set chosen $master
+          set delay $value
+          break
+        }
+      }
+      set cell [buffer_pins [$head getNet] [list $head] $chosen eco_port_clock_$port_clock_cells]
+      lappend cells $chosen
+      set head [$cell findITerm A]
+      set shortfall [expr {$shortfall - $delay}]
+      incr port_clock_cells
+    }
+    puts [format "port register %s: %s clock at %.3f ns, mean %.3f ns, delayed by %s" \
+      [$inst getName] $clock_name $arrival $mean [join $cells ,]]
+    incr port_clock_registers
+  }
+}
+puts "port registers given clock delay: $port_clock_registers, with $port_clock_cells cells"
+if {$port_clock_cells > 0} {
+  estimate_parasitics -placement
+  read_corner_spefs $build/10_final.spef
+}
+
 set setup_electrical [worst_slack_at max slow]
 puts [format "setup after electrical repair: %.3f ns" $setup_electrical]
 set repair_setup [expr {![info exists ::env(ECO_REPAIR_SETUP)] || $::env(ECO_REPAIR_SETUP)}]
