@@ -185,6 +185,47 @@ puts "nets given a strong buffer at their driver: $strong_buffers"
 # cells in front of its clock pin, until it is within about 0.1 ns below
 # the mean. The delays are those of the tree stage's delay chains.
 source flow/scripts/clock_repair.tcl
+
+# port_registers of clock_repair.tcl looks up the registers found through
+# logic by name, and an instance name with brackets comes back from the
+# timer escaped, so that odb does not find it: the tree stage missed
+# u_symbol_out.count_q[0] to [3], which sign-off judged 0.506 ns early
+# (release run 13). Here the registers are taken from the timer's own
+# objects, in addition to the ones that port_registers finds.
+proc eco_port_registers {} {
+  set found [dict create]
+  foreach inst [port_registers] {
+    dict set found [$inst getName] $inst
+  }
+  set control {^(core_clk|ring_clk|core_rst_n|ring_rst_n|scan_en|test_mode|scan_in|scan_out)}
+  set pins {}
+  foreach port [all_inputs] {
+    if {![regexp $control [get_full_name $port]]} {
+      foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    if {![regexp $control [get_full_name $port]]} {
+      foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        if {![get_property $pin is_port]} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL" && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  return [dict values $found]
+}
+
 set port_delay_cells {
   sg13g2_dlygate4sd3_1 0.62
   sg13g2_dlygate4sd2_1 0.33
@@ -198,7 +239,7 @@ foreach clock_name {core_clk ring_clk} {
   if {$count == 0} {
     error "no $clock_name register for the port register clocks"
   }
-  foreach inst [port_registers] {
+  foreach inst [eco_port_registers] {
     if {[clock_port_of $inst] ne $clock_name} {
       continue
     }
