@@ -16,8 +16,9 @@ handed over as the views of section 8, all written from the database that
 sign-off judges (``11_eco.odb``). The ports and their transfer rules are
 given in the interface document, and the function in the specification.
 
-The block is not signed off. The open items of the release run are listed
-in section 11.
+The block is signed off: release run 13 printed ``SIGNOFF PASS`` at commit
+7d09e74, from ``make signoff`` and from the release bars. What is left open
+is listed in section 11.
 
 2. Outline and pins
 ===================
@@ -245,31 +246,32 @@ the earlier stages up to date.
 ------------------
 
 The port timing of the models was compared with the routed block at both
-corners on release run 6 with the ECO. A sample of the results is given in
-the following table, in ns from the clock pin. Block is the same figure on
-the database without input drivers or derates, and sign-off adds the func
-SDC's drivers and 5 % derates.
+corners on release run 13 (its ECO database at commit 7d09e74, written
+by ``make views`` to ``views/port_timing.rpt``). A sample of the results is
+given in the following table, in ns from the clock pin. Block is the same
+figure on the database without input drivers or derates, and sign-off adds
+the func SDC's drivers and 5 % derates.
 
 ====== ================ ========== ======= ======= ========
 Corner Port             Figure     Model   Block   Sign-off
 ====== ================ ========== ======= ======= ========
-slow   sample_i[0]      setup      -1.242  -1.242  -1.342
-slow   sample_i[0]      hold       1.353   1.353   1.817
-slow   symbol_ready     setup      1.538   1.538   1.650
-slow   symbol_i[0]      clock max  3.208   3.165   3.834
-slow   timing_step[15]  clock max  3.567   3.545   4.234
-slow   ring_in_data[0]  setup      0.489   0.489   0.389
-slow   ring_out_data[0] clock max  2.422   2.418   2.775
-fast   sample_i[0]      hold       0.636   0.636   0.794
-fast   symbol_i[0]      clock min  1.383   1.368   1.439
-fast   ring_in_data[0]  hold       -0.146  -0.146  -0.065
-fast   ring_out_data[0] clock min  1.076   1.074   1.094
+slow   sample_i[0]      setup      -1.271  -1.271  -1.422
+slow   sample_i[0]      hold       1.398   1.398   1.899
+slow   symbol_ready     setup      1.526   1.526   1.668
+slow   symbol_i[0]      clock max  4.149   4.106   4.847
+slow   timing_step[15]  clock max  3.771   3.760   4.484
+slow   ring_in_data[0]  setup      0.592   0.592   0.507
+slow   ring_out_data[0] clock max  2.219   2.195   2.524
+fast   sample_i[0]      hold       0.631   0.631   0.806
+fast   symbol_i[0]      clock min  1.678   1.663   1.727
+fast   ring_in_data[0]  hold       -0.189  -0.189  -0.110
+fast   ring_out_data[0] clock min  0.955   0.945   0.966
 ====== ================ ========== ======= ======= ========
 
-Setup and hold agree with the block exactly at the eight compared inputs,
-and clock to output within 0.09 ns at the twelve compared outputs, at both
-corners. Sign-off's figures differ
-from the model by up to 0.67 ns (``timing_step[15]`` at the slow corner),
+Setup and hold agree with the block exactly at the 32 compared input
+figures, and clock to output within 0.046 ns at the 48 compared output
+figures, at both corners. Sign-off's figures differ
+from the model by up to 0.716 ns (``timing_step[0]`` at the slow corner),
 because the func SDC puts an ``sg13g2_buf_2`` driver on each clock port and
 derates the block's clock tree by 5 %. At the chip that delay is the chip's
 own tree driving the clock pin's 155 fF, and the chip's derates apply to
@@ -307,28 +309,35 @@ The following figures are estimates or rest on an abstract:
 11. Open items
 ==============
 
-The block is not signed off, and no release 1.0 has been cut. The latest
-routed database, that of release run 10, is open on the items given in the
-following table.
+Release 1.0 is the ECO database of release run 13, judged at commit
+7d09e74: sign-off printed ``SIGNOFF PASS`` (29 checks passed) and so did
+its release bars. Its state is given in the following table.
 
 ================================ ==============================================
-Item                             State in release run 10
+Item                             State in release run 13
 ================================ ==============================================
-Sign-off verdict                 ``SIGNOFF FAIL``, 24 checks passed
-Setup and hold                   met at every corner and mode: setup +0.417 ns
-                                 at the slow corner, hold +0.028 ns at the fast
+Sign-off verdict                 ``SIGNOFF PASS``, 29 checks passed; release
+                                 bars ``SIGNOFF PASS``
+Setup and hold                   met at every corner and mode: setup +0.206 ns
+                                 at the slow corner, hold +0.050 ns at the fast
 Electrical limits                none over at any corner, every port buffered
-Clock slew                       316.86 ps against 150 ps at the typical corner
-                                 on 2 of 9,961 clock pins
-Antenna                          1 net, into a tap macro data pin
-DRC, the kit's main decks        clean
-Outline                          3,981.6 x 2,003.4 um, larger than the frozen
-                                 outline of section 1; the flow now holds the
-                                 frozen outline, and the block has not yet been
-                                 routed at it
+Clock slew                       96.1 ps against 150 ps at the typical corner
+Port skew                        0.228 ns against 0.5 ns (core_clk, slow)
+Antenna, DRC (main decks), LVS   clean
+Outline                          3,959.04 x 1,992.06 um, the frozen outline of
+                                 section 1
 Views                            every view built and read back, and the port
                                  comparison passed, on that database
 ================================ ==============================================
 
-The views of release run 10 must not be used for integration, since the
-die differs from the outline given in section 1.
+Open for integration:
+
+* The run was not one clean checkout of a single commit: the stages through
+  the final one ran from commit f99a86e, and the ECO, views and sign-off at
+  7d09e74 in the same tree (the commits between change the ECO stage and documents only).
+* The register clock arrivals spread from 2.152 to 4.222 ns at the slow
+  corner, since the tree balances no gated branch. The port registers sit
+  within 0.228 ns of the mean, which the port budgets of section 6 count
+  from; internal paths are timed with the spread and meet setup and hold.
+* The figures that rest on the SRAMs' abstract views and typical-only data
+  are listed in section 10.

@@ -769,6 +769,11 @@ script serves any netlist with the instance names of this specification.
 7. Each tap macro gets a buffer beside its clock pin, driven through delay
    cells from a nearby ungated net, so that it switches a planned 0.8 ns
    ahead of its read registers.
+8. After routing, the ECO measures the port registers again on the
+   extracted wires, and each one clocked more than 0.3 ns before its
+   clock's mean gets delay cells in front of its clock pin, to about 0.1 ns
+   below the mean: in release run 13, seven registers of the symbol port,
+   each with one ``sg13g2_dlygate4sd2_1``.
 
 ``ring_clk`` reaches only the ring node at the west edge and gets a small
 local tree.
@@ -776,9 +781,11 @@ local tree.
 The gated registers arrive later than the free ones by the gate and its local
 tree, since no insertion delay balances them. The clock report gives the
 arrival of every register by unit, and of the port registers and macros, at
-each corner. In release run 10 at the slow corner the 9,776 ``core_clk``
-registers were clocked from 2.250 to 4.076 ns (mean 3.025 ns), the port
-registers within 0.466 ns of their mean, and the tap macros led their read
-registers by 0.694 to 0.910 ns against the planned 0.8 ns. The widest unit
-is the configuration table (2.303 to 4.076 ns), whose launch read group
-registers hang under one gate across the table.
+each corner. In release run 13 (its ECO database at commit 7d09e74) at the
+slow corner the 9,776 ``core_clk`` registers were clocked from 2.152 to
+4.222 ns (mean 3.045 ns), the 108 port registers from 2.805 to 3.132 ns
+(sign-off: within 0.228 ns of the mean), and the tap macros led their read
+registers by 0.676 to 0.851 ns against the planned 0.8 ns. The widest unit
+is the configuration table (2.223 to 4.222 ns), whose launch read group
+registers hang under one gate across the table. The clock slew at the
+typical corner was at most 96.1 ps.

@@ -53,3 +53,4 @@ ctsslew,trial10a placement + 909c2e1 cts + ac5c9cb grt,1,grt,-0.087,-0.151,0.100
 release10,d87d36a (eco onward 598b9a8),1,signoff,0.417,0,0.028,0,0,1523292,59.38,clean checkout to the final stage; first ECO stopped on a net without a wire; same tree at 598b9a8 redid ECO views and sign-off; die 3981.6 x 2003.4 um (core sized from the synthesis); verdict SIGNOFF FAIL (24 passed; failed antenna 1 net electrical row goals die area; open clocks 2 pins record); 8 threads
 trial11,8adf7dd (flow of 1426b0b),1,final,0.323,0,0.041,0,0,1529583,,frozen outline 3959.04 x 1992.06 um; global route -0.086 ns TNS -0.278; route 0 markers 2 antenna nets; ECO views and sign-off not run; 8 threads
 release12,523eac2,1,signoff,0.273,0,0.050,0,0,1525517,60.10,clean checkout at the frozen outline; far clock sink chains 11; route antenna 148 18 1 0; ECO 4 nets 0 antenna; clock slew 99.4 ps; verdict SIGNOFF FAIL (23 passed; failed equiv rtl gatesim on a port clock cluster across nets; antenna row with nothing under it; open clocks port skew 0.705 ns on sym_pop_q; record); 8 threads
+release13,f99a86e (eco onward 7d09e74),1,signoff,0.206,0,0.050,0,0,1527511,60.12,clean checkout at the frozen outline; route antenna 142 17 2 1; first sign-off SIGNOFF FAIL (27 passed; port skew 0.506 ns on 4 symbol port registers) with --record writing runs/signoff.csv; ECO port register clock delays (7 cells) at 7d09e74 in the same tree; verdict SIGNOFF PASS (29 passed) and --release SIGNOFF PASS; clock slew 96.1 ps; port skew 0.228 ns; 8 threads
