@@ -29,7 +29,7 @@ corner and mode, and the electrical limits, clock slew (96.1 ps against
 150), port skew (0.228 ns against 0.5), antenna, drc (the kit's main decks),
 LVS, IR, routing, equivalence, the benches, coverage, mutants and the run
 record all pass, as did `signoff run signoff/eq_bank.toml --release` on the same database (`SIGNOFF PASS`) and the project's own scripts. Figures below come from the runs named; the README is at
-commit `7d09e74` or later, and the CI trial of `f99a86e` passed.
+commit `7d09e74` or later, and the CI trials of `f99a86e` and `ab5187a` (clean clones, empty HOME) passed.
 
 ## Outline at RTL freeze
 
