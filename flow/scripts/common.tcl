@@ -76,10 +76,13 @@ proc load_design {path} {
 # and 1.0 ohm/um with their vias. Estimates below those figures left
 # buf_1 drivers on 400 fF nets that sign-off failed, so every stage
 # estimates with the fitted values, and the fast corner with sign-off's
-# capacitance scale of 0.88 against 1.12. Clock nets run long on few
-# vias: over the 262 clock nets longer than 300 um of release run 16,
-# sign-off's extraction gives 0.195 fF/um and 0.44 ohm/um with 20 ohm a
-# via, about 0.7 ohm/um for a 600 um tree arm with its vias.
+# capacitance scale of 0.88 against 1.12. Clock nets above the leaves run
+# on Metal4 and Metal5 with no detour: over the 3,647 clock nets of
+# release run 18, sign-off's extraction gives them 0.155 fF/um and
+# 0.44 ohm/um with 20 ohm a via. The clock wire values below put the mean
+# arrival error of every kind of tree pin within 0.013 ns of sign-off's
+# (the clock tree record, section on the estimate), against 0.13 to
+# 0.15 ns late with 0.7 ohm/um and 0.195 fF/um.
 set ::layer_capacitance {Metal2 1.76e-4 Metal3 2.25e-4 Metal4 2.20e-4 Metal5 2.24e-4}
 set ::corner_capacitance_scale {slow 1.0 fast 0.7857}
 
@@ -94,7 +97,7 @@ proc calibrate_wire_rc {} {
       set_layer_rc -corner $corner -via $via -resistance 2.0e-2
     }
     set_wire_rc -corner $corner -signal -resistance 1.0e-3 -capacitance [expr {2.2e-4 * $scale}]
-    set_wire_rc -corner $corner -clock  -resistance 7.0e-4 -capacitance [expr {1.95e-4 * $scale}]
+    set_wire_rc -corner $corner -clock  -resistance 5.5e-4 -capacitance [expr {1.55e-4 * $scale}]
   }
 }
 
