@@ -55,8 +55,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   set clock  [expr {[string match clock_ring_* $name] ? "ring" : "core"}]
   if {[regexp {^clock_(core|ring)_trunk_\d+$} $name]} {
     set stage trunk
-  } elseif {[regexp {^clock_(core|ring)_l(\d+)_\d+_\d+(_pad\d+)?$} $name -> clock level pad]} {
-    set stage [expr {$pad ne "" ? "level $level pad" : "level $level"}]
+  } elseif {[regexp {^clock_(core|ring)_l(\d+)_\d+_\d+(_pad\d+|_twin)?$} $name -> clock level pad]} {
+    set stage [expr {[string match _pad* $pad] ? "level $level pad" : "level $level"}]
   } elseif {[string match clock_early_* $name]} {
     set stage "macro branch"
   } elseif {[regexp {_root$} $name]} {

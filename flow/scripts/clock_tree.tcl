@@ -11,9 +11,12 @@ set ::tree_gap          60.0
 set ::tree_leaf_size    8
 set ::tree_group_size   8
 set ::tree_segment      700.0
-set ::tree_last_segment 900.0
 set ::tree_heavy_segment 450.0
-set ::tree_wire_cap     0.195
+set ::tree_wire_cap     0.155
+set ::tree_reach_res    0.60e-3
+set ::tree_reach_cap    0.22
+set ::tree_slew_budget  0.130
+set ::tree_parent_load  200.0
 set ::tree_pin_margin   10.0
 set ::tree_sizes {sg13g2_buf_4 60.0 sg13g2_buf_8 150.0 sg13g2_buf_16 1e9}
 set ::tree_upper_sizes {sg13g2_buf_16 1e9}
@@ -148,6 +151,17 @@ proc clusters {items size span} {
 }
 
 # Macros and hard blockages, with a margin, as boxes that tree cells avoid.
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
 proc tree_obstacles {} {
   set block [ord::get_db_block]
   set margin [expr {round($::tree_pin_margin * [tree_dbu])}]
@@ -446,39 +460,183 @@ proc plan_nodes {items fanouts level parent} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Reach
+# ----------------------------------------------------------------------------
+# The longest wire that a buffer can drive to a lumped load (fF) and keep
+# the slew at its far end within the budget. The wire's own slew, taken as
+# 2.2 Elmore delays, adds in quadrature to the driver's output slew, which
+# grows with the load from the delay model's 0.1 ns at its limit. The wire
+# values are sign-off's for the worst arms of release run 18: 0.22 fF/um,
+# above 95 % of its clock nets over 300 um (coupling over macros and busy
+# Metal4 reached 0.27), and 0.6 ohm/um with the vias along the path. They
+# give 0.194 ns at the end of its 919 um arm, where sign-off found 0.209.
+proc tree_reach {load {master sg13g2_buf_16}} {
+  set limit [lindex [model_entry $master] 2]
+  set r $::tree_reach_res
+  set c [expr {$::tree_reach_cap / 1000.0}]
+  set lumped [expr {$load / 1000.0}]
+  set low 0.0
+  set high 5000.0
+  while {$high - $low > 1.0} {
+    set length [expr {($low + $high) / 2.0}]
+    set driver [expr {0.1 * ($c * $length + $lumped) / $limit}]
+    set elmore [expr {$r * $length * ($c * $length / 2.0 + $lumped)}]
+    if {hypot($driver, 2.2 * $elmore) <= $::tree_slew_budget} {
+      set low $length
+    } else {
+      set high $length
+    }
+  }
+  return $low
+}
+
 proc manhattan {a b} {
   return [expr {double(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / [tree_dbu]}]
 }
 
-# Points at equal steps along a path that runs first along x, then along y.
+# The point at a distance along a path that runs first along x, then
+# along y, in database units.
+proc path_point {from to distance} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  if {$distance <= abs($x1 - $x0)} {
+    set x [expr {$x0 + ($x1 >= $x0 ? $distance : -$distance)}]
+    set y $y0
+  } else {
+    set x $x1
+    set rest [expr {min($distance - abs($x1 - $x0), abs($y1 - $y0))}]
+    set y [expr {$y0 + ($y1 >= $y0 ? $rest : -$rest)}]
+  }
+  return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+# Points at equal steps along the path.
 proc path_points {from to count} {
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set points {}
   for {set step 1} {$step <= $count} {incr step} {
-    set distance [expr {$length * $step / ($count + 1)}]
-    if {$distance <= abs($x1 - $x0)} {
-      set x [expr {$x0 + ($x1 >= $x0 ? $distance : -$distance)}]
-      set y $y0
-    } else {
-      set x $x1
-      set rest [expr {$distance - abs($x1 - $x0)}]
-      set y [expr {$y0 + ($y1 >= $y0 ? $rest : -$rest)}]
-    }
-    lappend points [list $x $y]
+    lappend points [path_point $from $to [expr {$length * $step / ($count + 1)}]]
   }
   return $points
 }
 
-# A run of buffers from one point to another, each wire at most
-# tree_segment long. Returns the net that arrives at the far end.
-proc buffer_run {net from to repeaters load name {last_sizes {}}} {
+# Metal4, the only upright clock layer, is blocked over the macros, so an
+# upright run across a macro goes round its nearer side. The length of a
+# connection is taken along the better of its two L-shaped routes, with
+# that detour (release run 18 routed 735 um for a 420 um arm beside a tap
+# macro).
+proc upright_detour {x y0 y1} {
+  set low [expr {min($y0, $y1)}]
+  set high [expr {max($y0, $y1)}]
+  set detour 0
+  foreach box $::tree_macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x > $bx0 && $x < $bx1 && $high > $by0 && $low < $by1} {
+      incr detour [expr {2 * min($x - $bx0, $bx1 - $x)}]
+    }
+  }
+  return $detour
+}
+
+# Ends inside a macro, such as a node at the centre of its gates, count
+# from where their buffer will stand.
+proc route_order {a b} {
+  lassign [free_point {*}[lrange $a 0 1]] x0 y0
+  lassign [free_point {*}[lrange $b 0 1]] x1 y1
+  set along_x_first [upright_detour $x1 $y0 $y1]
+  set along_y_first [upright_detour $x0 $y0 $y1]
+  return [expr {$along_y_first < $along_x_first ? "yx" : "xy"}]
+}
+
+proc route_length {a b} {
+  set a [free_point {*}[lrange $a 0 1]]
+  set b [free_point {*}[lrange $b 0 1]]
+  lassign $a x0 y0
+  lassign $b x1 y1
+  set detour [expr {min([upright_detour $x1 $y0 $y1], [upright_detour $x0 $y0 $y1])}]
+  return [expr {[manhattan $a $b] + double($detour) / [tree_dbu]}]
+}
+
+proc farthest {xy items} {
+  set far 0.0
+  foreach item $items {
+    set far [expr {max($far, [route_length $xy $item])}]
+  }
+  return $far
+}
+
+proc pins_load {items} {
+  set pins 0.0
+  foreach item $items {
+    set pins [expr {$pins + [pin_cap [lindex $item 2]]}]
+  }
+  return $pins
+}
+
+# A last-level buffer that cannot reach its gates from the parent node
+# within the slew budget is moved along its arm, in 10 um steps, until it
+# can. The wire behind it joins the parent's net, whose driver has a
+# shift budget set by its load limit.
+# Both ways round the arm are tried, first along x or first along y, and
+# only points clear of the macros count, since a buffer pushed out of a
+# macro would stand back where it started. Of the two the shorter shift is
+# taken.
+proc arm_start {from to items reach budget} {
+  set length [expr {[manhattan $from $to] * [tree_dbu]}]
+  set step [expr {10.0 * [tree_dbu]}]
+  set far [farthest $from $items]
+  if {$far <= $reach} {
+    return [list $from 0.0]
+  }
+  set tries {}
+  foreach order {xy yx} {
+    set found [list $from 0.0 $far]
+    set shift 0.0
+    while {$shift < $length && $shift + $step <= $budget * [tree_dbu]} {
+      set shift [expr {min($length, $shift + $step)}]
+      if {$order eq "xy"} {
+        set point [path_point $from $to $shift]
+      } else {
+        set point [lreverse [path_point [lreverse $from] [lreverse $to] $shift]]
+      }
+      if {[free_point {*}$point] ne $point} {
+        continue
+      }
+      set found [list $point [expr {$shift / [tree_dbu]}] [farthest $point $items]]
+      if {[lindex $found 2] <= $reach} {
+        break
+      }
+    }
+    lappend tries $found
+  }
+  # A try within reach with the shorter shift wins, else the nearer reach.
+  set best [lindex [lsort -real -index 2 $tries] 0]
+  foreach try $tries {
+    if {[lindex $try 2] <= $reach && ([lindex $best 2] > $reach || [lindex $try 1] < [lindex $best 1])} {
+      set best $try
+    }
+  }
+  return [lrange $best 0 1]
+}
+
+# A run of buffers from one point to another, with repeaters at equal
+# steps. Returns the net that arrives at the far end.
+proc buffer_run {net from to repeaters load name {last_sizes {}} {order xy}} {
   if {$last_sizes eq ""} {
     set last_sizes $::tree_upper_sizes
   }
   set length [manhattan $from $to]
-  set stops [concat [list $from] [path_points $from $to $repeaters]]
+  if {$order eq "xy"} {
+    set stops [concat [list $from] [path_points $from $to $repeaters]]
+  } else {
+    set stops [list $from]
+    foreach point [path_points [lreverse $from] [lreverse $to] $repeaters] {
+      lappend stops [lreverse $point]
+    }
+  }
   set segment [expr {$length / ($repeaters + 1)}]
   for {set index 0} {$index < [llength $stops]} {incr index} {
     if {$index < [llength $stops] - 1} {
@@ -499,6 +657,7 @@ proc build_clock {clock_name prefix} {
   set loads [sink_items [net_loads $clock_net]]
   set fanouts [level_fanouts [llength $loads]]
   set ::tree_nodes {}
+  set ::tree_drive_of [dict create]
   plan_nodes $loads $fanouts 0 -1
 
   # Repeaters for each level's arms, the same number on every arm of a
@@ -512,15 +671,19 @@ proc build_clock {clock_name prefix} {
       dict set longest $level $length
     }
   }
+  # The last level has no repeaters: its buffers move along their arms
+  # instead (arm_start).
   set repeaters [dict create]
   dict for {level length} $longest {
     set segment $::tree_segment
-    if {$level == [llength $fanouts]} {
-      set segment $::tree_last_segment
-    } elseif {[lindex $fanouts $level] == 8} {
+    if {[lindex $fanouts $level] == 8} {
       set segment $::tree_heavy_segment
     }
-    dict set repeaters $level [expr {max(0, int(ceil($length / $segment)) - 1)}]
+    if {$level == [llength $fanouts]} {
+      dict set repeaters $level 0
+    } else {
+      dict set repeaters $level [expr {max(0, int(ceil($length / $segment)) - 1)}]
+    }
   }
 
   # Trunk from the pin to the centre of the loads
@@ -543,18 +706,45 @@ proc build_clock {clock_name prefix} {
 
   # Arms, in the order of the plan, so that each node's net exists before
   # its children's arms are built.
+  set shifted 0
+  set beyond 0
+  set twins 0
   for {set index 1} {$index < [llength $::tree_nodes]} {incr index} {
     lassign [lindex $::tree_nodes $index] level parent xy items
     set parent_xy [lindex $::tree_nodes $parent 2]
+    set parent_net [lindex $node_net $parent]
+    set start $parent_xy
     set bottom [expr {$level == [llength $fanouts]}]
     if {$bottom} {
+      if {![info exists drives($parent)]} {
+        set drives($parent) [last_level_drivers $prefix $parent $parent_net]
+        if {[llength $drives($parent)] > 1} {
+          incr twins
+        }
+      }
+      set drive [lindex $drives($parent) [dict get $::tree_drive_of $index]]
+      lassign $drive parent_net budget
       set load [estimated_load $xy $items]
+      set reach [tree_reach [pins_load $items]]
+      lassign [arm_start $parent_xy $xy $items $reach $budget] start shift
+      set far [farthest $start $items]
+      if {$shift > 0} {
+        incr shifted
+        puts [format "%s: arm %d moved %.0f um along, reaches %.0f um of %.0f" $clock_name $index \
+          $shift $far $reach]
+      }
+      if {$far > $reach} {
+        incr beyond
+      }
     } else {
       set load [expr {4 * 16.0}]
     }
     set first [llength $::tree_cells]
     set sizes [expr {$bottom ? $::tree_bottom_sizes : $::tree_upper_sizes}]
-    set net [buffer_run [lindex $node_net $parent] $parent_xy $xy [dict get $repeaters $level] \
+    if {$bottom && $far > [tree_reach [pins_load $items] sg13g2_buf_8]} {
+      set sizes $::tree_upper_sizes
+    }
+    set net [buffer_run $parent_net $start $xy [dict get $repeaters $level] \
       $load ${prefix}_l${level}_$index $sizes]
     lappend ::tree_arms [list $prefix $level [lindex $::tree_cells end]]
     lappend node_net $net
@@ -565,6 +755,67 @@ proc build_clock {clock_name prefix} {
   if {[llength $fanouts] == 0} {
     move_items $loads [lindex $node_net 0]
   }
+  puts "$clock_name: $shifted last-level buffers moved along their arms, $twins nodes with a twin driver,\
+ $beyond arms beyond their reach"
+}
+
+# The shift of each last-level arm, taken alone, decides how a node drives
+# its arms. Where their wire would load the node's buffer beyond
+# tree_parent_load, a twin of that buffer, driven from the same net, takes
+# half of the arms, those with the longest shifts spread between the two.
+# Returns a list of {net shift_budget}, and records the choice for each arm
+# in tree_drive_of.
+proc last_level_drivers {prefix parent net} {
+  set parent_xy [lindex $::tree_nodes $parent 2]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] x y
+  set x [expr {$x + [[$driver getMaster] getWidth] / 2}]
+  set y [expr {$y + [[$driver getMaster] getHeight] / 2}]
+  set feed [expr {[route_length [list $x $y] $parent_xy] * $::tree_wire_cap}]
+  set needs {}
+  foreach child [lsearch -all -exact -index 1 $::tree_nodes $parent] {
+    set items [lindex $::tree_nodes $child 3]
+    set xy [lindex $::tree_nodes $child 2]
+    lassign [arm_start $parent_xy $xy $items [tree_reach [pins_load $items]] 1e9] point shift
+    lappend needs [list $child $shift]
+  }
+  set children [llength $needs]
+  set total [tcl::mathfunc::double [::tcl::mathop::+ 0 {*}[lmap need $needs {lindex $need 1}]]]
+  set budget [expr {($::tree_parent_load - $feed - 16.0 * $children) / $::tree_wire_cap}]
+  puts [format "node %d: %d arms, shifts %.0f um, feed %.1f fF, shift budget %.0f um" $parent \
+    $children $total $feed $budget]
+  if {$total <= $budget} {
+    foreach need $needs {
+      dict set ::tree_drive_of [lindex $need 0] 0
+    }
+    return [list [list $net $budget]]
+  }
+
+  set input [[$driver findITerm A] getNet]
+  set twin_net [tree_buffer $input [[$driver getMaster] getName] [$driver getName]_twin $x $y]
+  lappend ::tree_arms [list $prefix [lindex $::tree_nodes $parent 0] [lindex $::tree_cells end]]
+
+  set sums {0.0 0.0}
+  set counts {0 0}
+  foreach need [lsort -real -decreasing -index 1 $needs] {
+    lassign $need child shift
+    set side [expr {[lindex $sums 1] < [lindex $sums 0] ? 1 : 0}]
+    if {[lindex $counts $side] >= ($children + 1) / 2} {
+      set side [expr {1 - $side}]
+    }
+    lset sums $side [expr {[lindex $sums $side] + $shift}]
+    lset counts $side [expr {[lindex $counts $side] + 1}]
+    dict set ::tree_drive_of $child $side
+  }
+  set drives {}
+  foreach side {0 1} output [list $net $twin_net] {
+    lappend drives [list $output [expr {($::tree_parent_load - $feed - 16.0 * [lindex $counts $side]) / $::tree_wire_cap}]]
+  }
+  return $drives
 }
 
 # ----------------------------------------------------------------------------
@@ -673,7 +924,7 @@ proc balance_levels {prefix} {
 proc model_entry {master} {
   foreach {name intrinsic gain limit} $::tree_delay_model {
     if {$name eq $master} {
-      return [list $intrinsic $gain]
+      return [list $intrinsic $gain $limit]
     }
   }
   error "no delay model for $master"

@@ -186,6 +186,7 @@ foreach inst [$block getInsts] {
 repair_clock_inverters
 source flow/scripts/clock_tree.tcl
 set ::tree_boxes [tree_obstacles]
+set ::tree_macro_boxes [macro_boxes]
 set ::tree_cells {}
 set ::tree_gates {}
 set ::tree_plan [dict create]
@@ -257,12 +258,11 @@ estimate_parasitics -placement
 # switches earlier than that, and delay cells between the net and the
 # buffer make up the rest. Taking the net whose arrival came nearest the
 # target from anywhere in the core gave leads of -0.02 to 1.52 ns, since a
-# far net's wire to the buffer added up to 2 ns (release run 2). The branch
-# is aimed at 0.75 ns on the placement estimates: on the extracted wires of
-# release run 17 the six leads came out 0.02 to 0.10 ns (mean 0.055 ns)
-# above the tree stage's, at 0.809 to 0.872 ns.
-set macro_lead   0.75
-set buffer_delay 0.15
+# far net's wire to the buffer added up to 2 ns (release run 2). Each
+# branch is aimed at its own bank's read registers, as clocked on the tree
+# as built, less the planned lead.
+set macro_lead   0.80
+set buffer_delay 0.18
 
 proc sta_pin {inst pin} {
   set found [sta::find_pin "[$inst getName]/$pin"]
@@ -323,28 +323,36 @@ foreach macro $tap_macros {
     set sum [expr {$sum + [arrival $register CLK]}]
   }
   set register_arrival [expr {$sum / [llength $registers]}]
-  set target [expr {$register_arrival - $macro_lead - $buffer_delay}]
+  set target [expr {$register_arrival - $macro_lead}]
 
   set clock_box [[$macro findITerm A_CLK] getBBox]
   set x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
   set y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
 
   # Only nets that end near the macro's clock pin are taken, only those
-  # that switch before the target, so that delay cells can make up the
+  # whose branch, a buffer for each reach of wire and one beside the macro,
+  # arrives before the target, so that delay cells can make up the
   # difference, and only those with room for one more load under the
   # fanout limit. Of those the latest is taken; the radius widens until one
-  # is found. The branch buffer stands at the end of the tree net and drives
-  # the wire to the macro itself, so that the tree net keeps its load.
+  # is found. The first branch buffer stands at the end of the tree net, so
+  # that the tree net keeps its load.
+  set reach [tree_reach 16.0]
+  set earliest ""
   set best ""
   foreach radius {300 600 1200 5000} {
     set best_arrival -1e9
     foreach candidate $candidates {
       lassign $candidate net net_arrival end
       lassign $end driver_x driver_y
-      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+      set distance [route_length $end [list $x $y]]
+      set stages [expr {int(ceil(max($distance, 1.0) / $reach)) + 1}]
+      set branch_arrival [expr {$net_arrival + $stages * $buffer_delay}]
       set loads [expr {[llength [$net getITerms]] - 1}]
-      if {$distance <= $radius && $net_arrival <= $target && $net_arrival > $best_arrival && $loads < 8} {
-        set best_arrival $net_arrival
+      if {$loads < 8 && ($earliest eq "" || $branch_arrival < [lindex $earliest 3])} {
+        set earliest [concat $candidate [list $branch_arrival]]
+      }
+      if {$distance <= $radius && $branch_arrival <= $target && $branch_arrival > $best_arrival && $loads < 8} {
+        set best_arrival $branch_arrival
         set best $candidate
       }
     }
@@ -352,74 +360,138 @@ foreach macro $tap_macros {
       break
     }
   }
+  # Where no branch can arrive by the target, the earliest is taken and its
+  # lead falls short, as the report below shows.
   if {$best eq ""} {
-    error "no tree net switches early enough for [$macro getName]"
+    puts "no tree net switches early enough for [$macro getName], the earliest branch is taken"
+    set best [lrange $earliest 0 2]
   }
   lassign $best net net_arrival end
 
+  # The branch runs from the end of the tree net to a buffer beside the
+  # macro, with repeaters within the slew reach, so that its long wire is a
+  # net above the leaves, on Metal4 and Metal5, and the macro pin's own net
+  # is short. In release run 18 one buffer drove the macro pin, and its
+  # 1,137 um leaf net stayed on Metal2 and Metal3 (0.209 ns of slew).
   set name clock_early_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
-  # The net takes a name of its own: a net named as its driver breaks the
-  # written Verilog netlist, where instance and wire share one namespace.
-  set output [odb::dbNet_create $block ${name}_clk]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  [$macro findITerm A_CLK] connect $output
-  place_tree_cell $buffer {*}$end
-  set chain_head($macro) $buffer
+  set length [route_length $end [list $x $y]]
+  set repeaters [expr {max(0, int(ceil($length / [tree_reach 16.0])) - 1)}]
+  set first_cell [llength $::tree_cells]
+  set output [buffer_run $net $end [list $x $y] $repeaters 8.0 $name {} [route_order $end [list $x $y]]]
+  set pin_net [tree_buffer $output sg13g2_buf_8 ${name}_pin $x $y]
+  [$macro findITerm A_CLK] connect $pin_net
+  set pin_buffer($macro) [lindex $::tree_cells end]
+  set chain_head($macro) [lindex $::tree_cells $first_cell]
   set chain_cells($macro) {}
   set macro_target($macro) [expr {$register_arrival - $macro_lead}]
   lappend early_rows [list $macro $register_arrival $target [$net getName] $net_arrival]
 }
 
-# Delay cells go in ahead of each macro's buffer until the macro's clock
-# arrives within 0.07 ns of its target, about half the smallest step. Each
-# round adds at most one cell to each branch, the longest whose delay fits
-# the shortfall; the delays are those measured in the branches at the slow
-# corner, with 0.14 ns of input slew and the branch buffer's 16 fF as the
-# load, since at a light load they overshot by up to 0.19 ns (run b16).
+# Delay cells go in ahead of each macro's branch while the macro's clock
+# arrives more than 0.3 ns before its target. Each round adds at most one
+# cell to each branch, the longest whose delay leaves 0.1 ns of the
+# shortfall; the delays are those measured in the branches at the slow
+# corner on the fitted clock wires (run b22).
 set delay_cells {
-  sg13g2_dlygate4sd3_1 0.72
-  sg13g2_dlygate4sd2_1 0.42
-  sg13g2_dlygate4sd1_1 0.35
-  sg13g2_buf_2         0.21
+  sg13g2_dlygate4sd3_1 0.69
+  sg13g2_dlygate4sd2_1 0.37
+  sg13g2_dlygate4sd1_1 0.30
+  sg13g2_buf_2         0.15
 }
+proc insert_ahead {macro master} {
+  set head $::chain_head($macro)
+  set input [[$head findITerm A] getNet]
+  set name [$head getName]_d[llength $::chain_cells($macro)]
+  set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  set wire [odb::dbNet_create [ord::get_db_block] ${name}_clk]
+  $wire setSigType CLOCK
+  [$head findITerm A] disconnect
+  [$cell findITerm A] connect $input
+  [$cell findITerm X] connect $wire
+  [$head findITerm A] connect $wire
+  lassign [$head getLocation] head_x head_y
+  $cell setLocation $head_x $head_y
+  $cell setPlacementStatus PLACED
+  set ::chain_head($macro) $cell
+  lappend ::chain_cells($macro) $master
+  return $cell
+}
+
 for {set round 0} {$round < 16} {incr round} {
   estimate_parasitics -placement
   set added 0
   foreach macro $tap_macros {
     set shortfall [expr {$macro_target($macro) - [arrival $macro A_CLK]}]
-    if {$shortfall <= 0.07} {
+    if {$shortfall <= 0.3} {
       continue
     }
-    set chosen sg13g2_buf_2
     foreach {master delay} $delay_cells {
-      if {$delay <= $shortfall} {
-        set chosen $master
+      if {$delay <= $shortfall - 0.1} {
+        insert_ahead $macro $master
+        incr added
         break
       }
     }
-    set head $chain_head($macro)
-    set input [[$head findITerm A] getNet]
-    set name [$head getName]_d[llength $chain_cells($macro)]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $chosen] $name]
-    set wire [odb::dbNet_create $block ${name}_clk]
-    $wire setSigType CLOCK
-    [$head findITerm A] disconnect
-    [$cell findITerm A] connect $input
-    [$cell findITerm X] connect $wire
-    [$head findITerm A] connect $wire
-    lassign [$head getLocation] head_x head_y
-    $cell setLocation $head_x $head_y
-    $cell setPlacementStatus PLACED
-    set chain_head($macro) $cell
-    lappend chain_cells($macro) $chosen
-    incr added
   }
   if {$added == 0} {
     break
   }
+}
+
+# The last step is chosen by trial: each branch takes the trim cell (or
+# none) and the size of its buffer beside the macro whose estimate lands
+# nearest its target.
+set trim_cells {none sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
+set pin_sizes  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+foreach macro $tap_macros {
+  set after($macro) $chain_head($macro)
+  set trim($macro) [insert_ahead $macro sg13g2_buf_2]
+  set trim_net($macro) [[$trim($macro) findITerm X] getNet]
+  set source_net($macro) [[$trim($macro) findITerm A] getNet]
+}
+proc bypass_trim {macro bypass} {
+  set input [$::after($macro) findITerm A]
+  $input disconnect
+  $input connect [expr {$bypass ? $::source_net($macro) : $::trim_net($macro)}]
+}
+foreach trim_master $trim_cells {
+  foreach pin_master $pin_sizes {
+    foreach macro $tap_macros {
+      if {$trim_master eq "none"} {
+        bypass_trim $macro 1
+      } else {
+        $trim($macro) swapMaster [[ord::get_db] findMaster $trim_master]
+      }
+      $pin_buffer($macro) swapMaster [[ord::get_db] findMaster $pin_master]
+    }
+    estimate_parasitics -placement
+    foreach macro $tap_macros {
+      set miss [expr {abs($macro_target($macro) - [arrival $macro A_CLK])}]
+      if {![info exists trim_best($macro)] || $miss < [lindex $trim_best($macro) 2]} {
+        set trim_best($macro) [list $trim_master $pin_master $miss]
+      }
+      if {$trim_master eq "none"} {
+        bypass_trim $macro 0
+      }
+    }
+  }
+}
+foreach macro $tap_macros {
+  lassign $trim_best($macro) trim_master pin_master miss
+  if {$trim_master eq "none"} {
+    bypass_trim $macro 1
+    [$trim($macro) findITerm A] disconnect
+    [$trim($macro) findITerm X] disconnect
+    odb::dbNet_destroy $trim_net($macro)
+    odb::dbInst_destroy $trim($macro)
+    set chain_head($macro) $after($macro)
+    set chain_cells($macro) [lrange $chain_cells($macro) 0 end-1]
+  } else {
+    $trim($macro) swapMaster [[ord::get_db] findMaster $trim_master]
+    lset chain_cells($macro) end $trim_master
+  }
+  $pin_buffer($macro) swapMaster [[ord::get_db] findMaster $pin_master]
+  lappend chain_cells($macro) pin:$pin_master
 }
 # The chains are legalized with the repair cells below.
 
