@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_report.tcl : clock arrival, spread and slew at one corner
+# clock_report.tcl : clock arrival, spread, slew and layers at one corner
 # ============================================================================
 # openroad -exit -no_init scripts/clock_report.tcl, with CLOCK_DATABASE,
 # CLOCK_CORNER (slow, typical or fast) and CLOCK_REPORT set, and CLOCK_SPEF
@@ -87,17 +87,20 @@ proc walk_clock {clock} {
   set tree     {}
   set sinks    {}
   set others   {}
+  set nets     {}
   set visited  [dict create]
-  set frontier [list [list $port_net 0 0]]
+  set frontier [list [list $port_net 0 0 $clock]]
   while {[llength $frontier] > 0} {
     set next {}
     foreach entry $frontier {
-      lassign $entry net depth inverted
+      lassign $entry net depth inverted driver
       set name [get_full_name $net]
       if {[dict exists $visited $name]} {
         continue
       }
       dict set visited $name 1
+      set tree_loads 0
+      set sink_loads 0
       foreach pin [get_pins -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $pin]
         set kind [get_property $cell ref_name]
@@ -107,23 +110,28 @@ proc walk_clock {clock} {
           set output [get_pins -of_objects $cell -filter "direction == output"]
           set output_inverted [expr {[string match sg13g2_inv_* $kind] ? !$inverted : $inverted}]
           lappend tree [list $pin $output $depth $inverted]
+          incr tree_loads
           # A dummy load (clkload) leaves its output open.
           set output_net [get_nets -of_objects $output]
           if {$output_net ne "NULL"} {
-            lappend next [list $output_net [expr {$depth + 1}] $output_inverted]
+            lappend next [list $output_net [expr {$depth + 1}] $output_inverted [get_full_name $output]]
           }
         } elseif {[string match RM_IHPSG13_* $kind]} {
           lappend sinks [list $pin macro $depth]
+          incr sink_loads
         } elseif {[get_property $pin is_register_clock]} {
           lappend sinks [list $pin register $depth]
+          incr sink_loads
         } elseif {$kind ne "sg13g2_antennanp"} {
           lappend others $pin
+          incr sink_loads
         }
       }
+      lappend nets [list $net $driver $tree_loads $sink_loads]
     }
     set frontier $next
   }
-  return [list $tree $sinks $others]
+  return [list $tree $sinks $others $nets]
 }
 
 proc tree_arrival {pin inverted} {
@@ -175,7 +183,7 @@ proc unit_of {pin} {
 set registers(core_clk) {}
 set registers(ring_clk) {}
 foreach clock {core_clk ring_clk} {
-  lassign [walk_clock $clock] tree($clock) sinks($clock) others($clock)
+  lassign [walk_clock $clock] tree($clock) sinks($clock) others($clock) nets($clock)
   foreach sink $sinks($clock) {
     lassign $sink pin kind
     if {$kind eq "register"} {
@@ -400,6 +408,165 @@ foreach item [lrange $over 0 19] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock layers
+# ----------------------------------------------------------------------------
+# A net above the leaves drives tree cells alone, so the router keeps it to
+# the clock layers, Metal4 and Metal5. Pin access at up to eight loads took
+# at most 58 um below Metal4 in release run 18, while an arm or macro
+# branch left on Metal2 and Metal3 runs for hundreds of micrometres, so
+# the limit of 100 um lies between the two.
+set max_low_wire 100.0
+
+set tech        [ord::get_db_tech]
+set dbu         [$tech getDbUnitsPerMicron]
+set clock_level [[$tech findLayer Metal4] getRoutingLevel]
+set layer_names {}
+set low_layers  {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend layer_names [$layer getName]
+    if {[$layer getRoutingLevel] < $clock_level} {
+      lappend low_layers [$layer getName]
+    }
+  }
+}
+
+set opcodes [dict create]
+foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+  dict set opcodes [set ::odb::dbWireDecoder_$name] $name
+}
+set decoder [odb::dbWireDecoder]
+
+# Path segments are summed along their centre lines, so that the end
+# extensions and via pads do not count as wire. A via moves the path to
+# the layer that the decoder gives after it.
+proc wire_lengths {wire} {
+  set lengths [dict create]
+  foreach name $::layer_names {
+    dict set lengths $name 0.0
+  }
+  set vias  0
+  set layer ""
+  set last  {}
+  $::decoder begin $wire
+  while 1 {
+    set opcode [dict get $::opcodes [$::decoder next]]
+    switch $opcode {
+      PATH - JUNCTION - SHORT - VWIRE {
+        set layer [[$::decoder getLayer] getName]
+        set last  {}
+      }
+      POINT - POINT_EXT {
+        set point [lrange [expr {$opcode eq "POINT" ? [$::decoder getPoint] : [$::decoder getPoint_ext]}] 0 1]
+        if {[llength $last] == 2} {
+          set length [expr {(abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])) / double($::dbu)}]
+          dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
+        }
+        set last $point
+      }
+      VIA - TECH_VIA {
+        set layer [[$::decoder getLayer] getName]
+        incr vias
+      }
+      END_DECODE {
+        break
+      }
+    }
+  }
+  return [list $lengths $vias]
+}
+
+proc low_length {lengths} {
+  set total 0.0
+  foreach name $::low_layers {
+    set total [expr {$total + [dict get $lengths $name]}]
+  }
+  return $total
+}
+
+# Before detailed routing no signal net has a wire, and the table waits for
+# the routed database.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+say ""
+if {!$routed} {
+  say "clock layers: not applicable, the database has no routed signal net"
+} else {
+  set header [format "%-22s %5s" "upper clock nets (um)" loads]
+  foreach name $layer_names {
+    append header [format " %9s" $name]
+  }
+  say "$header [format %5s vias]  net, driver"
+  foreach clock {core_clk ring_clk} {
+    set totals [dict create]
+    foreach name $layer_names {
+      dict set totals $name 0.0
+    }
+    set total_vias 0
+    set upper      0
+    set loads      0
+    set worst_low  0.0
+    set worst_net  ""
+    set low_nets   {}
+    set unrouted   {}
+    foreach entry $nets($clock) {
+      lassign $entry net driver tree_loads sink_loads
+      if {$tree_loads == 0 || $sink_loads > 0} {
+        continue
+      }
+      incr upper
+      incr loads $tree_loads
+      set name [get_full_name $net]
+      set wire [[sta::sta_to_db_net $net] getWire]
+      if {$wire eq "NULL"} {
+        lappend unrouted $name
+        say [format "%-22s %5d %s  %s, %s" $clock $tree_loads "no routed wire" $name $driver]
+        continue
+      }
+      lassign [wire_lengths $wire] lengths vias
+      set line [format "%-22s %5d" $clock $tree_loads]
+      foreach layer $layer_names {
+        append line [format " %9.1f" [dict get $lengths $layer]]
+        dict set totals $layer [expr {[dict get $totals $layer] + [dict get $lengths $layer]}]
+      }
+      say "$line [format %5d $vias]  $name, $driver"
+      incr total_vias $vias
+      set low [low_length $lengths]
+      if {$low > $worst_low || $worst_net eq ""} {
+        set worst_low $low
+        set worst_net $name
+      }
+      if {$low > $max_low_wire} {
+        lappend low_nets [list $name $low]
+      }
+    }
+    set line [format "%-22s %5d" "$clock total" $loads]
+    foreach layer $layer_names {
+      append line [format " %9.1f" [dict get $totals $layer]]
+    }
+    say "$line [format %5d $total_vias]  $upper upper nets"
+    say [format "%-22s %.1f um on %s, limit %.1f um" "$clock below Metal4" $worst_low $worst_net $max_low_wire]
+    if {$upper == 0} {
+      exception "no upper clock net found below $clock"
+    }
+    if {[llength $low_nets] > 0} {
+      set low_nets [lsort -real -decreasing -index 1 $low_nets]
+      exception [format "%s upper net %s has %.1f um of wire below Metal4, limit %.1f um, nets over the limit %d" \
+        $clock [lindex $low_nets 0 0] [lindex $low_nets 0 1] $max_low_wire [llength $low_nets]]
+    }
+    if {[llength $unrouted] > 0} {
+      exception "$clock upper net [lindex [lsort $unrouted] 0] has no routed wire, nets without wire [llength $unrouted]"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 set core_arrivals $register_arrivals(core_clk)
@@ -457,7 +624,6 @@ foreach miss $misses {
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area  0.0
 set fill_area  0.0
 set macro_area 0.0

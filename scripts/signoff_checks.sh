@@ -170,12 +170,24 @@ fourstate_fault() {
   (cd "$faults/fourstate" && scripts/fourstate_sim.sh work)
 }
 
+# The clock faults are judged on the same extraction as the checks, so
+# that the clean database passes where the faulty one fails. The planted
+# cells and nets have no parasitics there, which only shortens their delay.
+# Without the extraction, the placement estimate of a routed database put
+# release run 18's clean tree at 0.766 ns of spread, and a fault run could
+# not tell the fault from the clean design.
+slow_spef() {
+  local spef
+  spef=$(ls "$signoff_out"/parasitics/slow_*.spef 2>/dev/null | head -n 1)
+  [ -n "$spef" ] && [ "$spef" -nt "$clock_database" ] && echo "$spef"
+}
+
 # one core_clk leaf buffer behind two delay cells
 clock_fault() {
   FAULT_DATABASE=$clock_database FAULT_OUTPUT=$faults/leaf_delay.odb \
     timeout 1200 openroad -exit -no_init -threads "$threads" tests/cases/gen_leaf_delay.tcl || return 2
   CLOCK_DATABASE=$faults/leaf_delay.odb CLOCK_CORNER=slow CLOCK_REPORT=$faults/leaf_delay.txt \
-    timeout 1200 openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl
+    CLOCK_SPEF=$(slow_spef) timeout 1200 openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl
 }
 
 # one tap macro clocked through four delay cells
@@ -183,7 +195,15 @@ clock_macro_fault() {
   FAULT_DATABASE=$clock_database FAULT_OUTPUT=$faults/clock_skew.odb \
     timeout 1200 openroad -exit -no_init -threads "$threads" tests/cases/gen_clock_skew.tcl || return 2
   CLOCK_DATABASE=$faults/clock_skew.odb CLOCK_CORNER=slow CLOCK_REPORT=$faults/clock_skew.txt \
-    timeout 1200 openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl
+    CLOCK_SPEF=$(slow_spef) timeout 1200 openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl
+}
+
+# one core_clk net above the leaves moved down to Metal2 and Metal3
+clock_layer_fault() {
+  FAULT_DATABASE=$clock_database FAULT_OUTPUT=$faults/clock_layer.odb \
+    timeout 1200 openroad -exit -no_init -threads "$threads" tests/cases/gen_clock_layer.tcl || return 2
+  CLOCK_DATABASE=$faults/clock_layer.odb CLOCK_CORNER=slow CLOCK_REPORT=$faults/clock_layer.txt \
+    CLOCK_SPEF=$(slow_spef) timeout 1200 openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl
 }
 
 # a rail segment and a via array over their limits
@@ -216,6 +236,7 @@ run_check scan_shift   '^SCAN FAIL$'              scan_fault
 run_check fourstate    '^FOURSTATE FAIL$'         fourstate_fault
 run_check clock        '^EXCEPTION: core_clk (register spread|latest register arrival) ' clock_fault
 run_check clock_macro  '^EXCEPTION: tap macro lead ' clock_macro_fault
+run_check clock_layer  '^EXCEPTION: core_clk upper net [^ ]+ has [0-9.]+ um of wire below Metal4, ' clock_layer_fault
 run_check grid_current '^GRID CURRENT FAIL$'      grid_fault
 run_check stream       '^STREAM COMPARE FAIL: '   stream_fault
 echo "planted faults on $build, $failures not caught" >> "$summary"
