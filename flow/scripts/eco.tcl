@@ -376,6 +376,90 @@ for {set round 0} {$round < 4} {incr round} {
   detailed_route {*}$eco_route_args
 }
 
+# ----------------------------------------------------------------------------
+# Diodes at the gate
+# ----------------------------------------------------------------------------
+# repair_antennas puts its diode where a free site turns up, and the router
+# joins it to the nearest part of the net. On release run 18 the input
+# sample_call[5] ran 394 um on Metal2 from its pin to hold16884/A, and the
+# four diodes of the ECO's rounds, 38 to 57 um past the gate, each joined
+# the earlier diodes beyond a Metal3 bridge, so that none was on the gate's
+# Metal2 (ratio 762.68 against 200 after every round). A gate that still
+# fails gets a diode abutting its cell, and its whole net is routed anew
+# from fresh guides. On that net the new route climbed to Metal3 beside the
+# gate and its diode, which left 0.8 um of Metal2 on the gate (ratio 2.10).
+proc failing_gates {report_file} {
+  set gates {}
+  set report [open $report_file r]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+      continue
+    }
+    if {[string match "*VIOLATED*" $line] && [lsearch -exact $gates [list $net_name $pin_name]] < 0} {
+      lappend gates [list $net_name $pin_name]
+    }
+  }
+  close $report
+  return $gates
+}
+
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set gate_diodes 0
+for {set round 0} {$round < 2} {incr round} {
+  if {[check_antennas -report_file $reports/11_eco_antennas.rpt] == 0} {
+    break
+  }
+  set gates [failing_gates $reports/11_eco_antennas.rpt]
+  global_route -start_incremental -allow_congestion
+
+  set diodes {}
+  set gate_nets [dict create]
+  foreach gate $gates {
+    lassign $gate net_name pin_name
+    set net  [$block findNet $net_name]
+    set cell [$block findInst [string range $pin_name 0 [expr {[string last "/" $pin_name] - 1}]]]
+    if {$net eq "NULL" || $cell eq "NULL"} {
+      continue
+    }
+    lassign [$cell getLocation] x y
+    set diode [odb::dbInst_create $block $diode_master eco_gate_diode_$gate_diodes]
+    $diode setOrient [$cell getOrient]
+    $diode setLocation [expr {$x - [$diode_master getWidth]}] $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend diodes $diode
+    dict set gate_nets $net_name $net
+    incr gate_diodes
+  }
+
+  # Only the new diodes move, by a few sites at most.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {20 8}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  foreach net [dict values $gate_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  global_connect
+  clear_congested_guides
+  detailed_route {*}$eco_route_args
+}
+puts "diodes placed at failing gates: $gate_diodes"
+
 }
 
 if {!$skip_eco && ![design_is_routed]} {
