@@ -20,7 +20,6 @@ set ::tree_parent_load  200.0
 set ::tree_pin_margin   10.0
 set ::tree_sizes {sg13g2_buf_4 60.0 sg13g2_buf_8 150.0 sg13g2_buf_16 1e9}
 set ::tree_upper_sizes {sg13g2_buf_16 1e9}
-set ::tree_bottom_sizes {sg13g2_buf_8 100.0 sg13g2_buf_16 1e9}
 set ::tree_stage_delay  0.18
 set ::tree_pad_cell     sg13g2_buf_4
 set ::tree_pad_delay    0.17
@@ -466,21 +465,25 @@ proc plan_nodes {items fanouts level parent} {
 # The longest wire that a buffer can drive to a lumped load (fF) and keep
 # the slew at its far end within the budget. The wire's own slew, taken as
 # 2.2 Elmore delays, adds in quadrature to the driver's output slew, which
-# grows with the load from the delay model's 0.1 ns at its limit. The wire
-# values are sign-off's for the worst arms of release run 18: 0.22 fF/um,
-# above 95 % of its clock nets over 300 um (coupling over macros and busy
-# Metal4 reached 0.27), and 0.6 ohm/um with the vias along the path. They
-# give 0.194 ns at the end of its 919 um arm, where sign-off found 0.209.
-proc tree_reach {load {master sg13g2_buf_16}} {
+# grows with the load from the delay model's 0.1 ns at its limit. The
+# driver sees the whole net, the wire that spreads among the loads
+# (spread, um) included, at the fitted 0.155 fF/um. The path to the far
+# load takes sign-off's worst values of release run 18: 0.22 fF/um, above
+# 95 % of its clock nets over 300 um (coupling over macros and busy Metal4
+# reached 0.27), and 0.6 ohm/um with the vias along the path. The model
+# gives 0.188 ns at the end of run 18's 919 um arm, where sign-off found
+# 0.209, and 0.100 ns at a 537 um arm with 300 um of spread (0.104).
+proc tree_reach {load {master sg13g2_buf_16} {spread 0.0}} {
   set limit [lindex [model_entry $master] 2]
   set r $::tree_reach_res
   set c [expr {$::tree_reach_cap / 1000.0}]
+  set typical [expr {$::tree_wire_cap / 1000.0}]
   set lumped [expr {$load / 1000.0}]
   set low 0.0
   set high 5000.0
   while {$high - $low > 1.0} {
     set length [expr {($low + $high) / 2.0}]
-    set driver [expr {0.1 * ($c * $length + $lumped) / $limit}]
+    set driver [expr {0.1 * ($typical * ($length + $spread) + $lumped) / $limit}]
     set elmore [expr {$r * $length * ($c * $length / 2.0 + $lumped)}]
     if {hypot($driver, 2.2 * $elmore) <= $::tree_slew_budget} {
       set low $length
@@ -566,6 +569,14 @@ proc farthest {xy items} {
     set far [expr {max($far, [route_length $xy $item])}]
   }
   return $far
+}
+
+# The wire among a group's own loads, as 1.2 times its half perimeter.
+proc group_spread {items} {
+  if {[llength $items] < 2} {
+    return 0.0
+  }
+  return [expr {[items_span $items] * 1.2}]
 }
 
 proc pins_load {items} {
@@ -725,7 +736,8 @@ proc build_clock {clock_name prefix} {
       set drive [lindex $drives($parent) [dict get $::tree_drive_of $index]]
       lassign $drive parent_net budget
       set load [estimated_load $xy $items]
-      set reach [tree_reach [pins_load $items]]
+      set spread [group_spread $items]
+      set reach [tree_reach [pins_load $items] sg13g2_buf_16 $spread]
       lassign [arm_start $parent_xy $xy $items $reach $budget] start shift
       set far [farthest $start $items]
       if {$shift > 0} {
@@ -740,10 +752,7 @@ proc build_clock {clock_name prefix} {
       set load [expr {4 * 16.0}]
     }
     set first [llength $::tree_cells]
-    set sizes [expr {$bottom ? $::tree_bottom_sizes : $::tree_upper_sizes}]
-    if {$bottom && $far > [tree_reach [pins_load $items] sg13g2_buf_8]} {
-      set sizes $::tree_upper_sizes
-    }
+    set sizes $::tree_upper_sizes
     set net [buffer_run $parent_net $start $xy [dict get $repeaters $level] \
       $load ${prefix}_l${level}_$index $sizes]
     lappend ::tree_arms [list $prefix $level [lindex $::tree_cells end]]
@@ -780,7 +789,8 @@ proc last_level_drivers {prefix parent net} {
   foreach child [lsearch -all -exact -index 1 $::tree_nodes $parent] {
     set items [lindex $::tree_nodes $child 3]
     set xy [lindex $::tree_nodes $child 2]
-    lassign [arm_start $parent_xy $xy $items [tree_reach [pins_load $items]] 1e9] point shift
+    set reach [tree_reach [pins_load $items] sg13g2_buf_16 [group_spread $items]]
+    lassign [arm_start $parent_xy $xy $items $reach 1e9] point shift
     lappend needs [list $child $shift]
   }
   set children [llength $needs]
@@ -891,6 +901,14 @@ proc balance_levels {prefix} {
       }
     }
 
+    # The last level keeps its sg13g2_buf_16 arms whole: a smaller driver
+    # on a long spread net was the first to break the slew limit (a
+    # sg13g2_buf_8 arm of release run 18 reached 0.131 ns 245 um out), so
+    # its early arms are balanced by the pad buffers alone.
+    if {$level == [lindex $levels end]} {
+      puts [format "%s level %d: %d arms, latest end %.3f ns" $prefix $level [llength $ends] $target]
+      continue
+    }
     foreach end $ends {
       lassign $end buffer latest
       set lead [expr {$target - $latest}]
