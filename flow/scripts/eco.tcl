@@ -66,6 +66,17 @@ if {!$skip_eco} {
 estimate_parasitics -placement
 read_corner_spefs $build/10_final.spef
 
+# ----------------------------------------------------------------------------
+# Tap macro branches
+# ----------------------------------------------------------------------------
+# Each tap macro's branch is aimed at its lead on the extracted wires
+# before any repair, so that hold repair sees the macro clocks as built.
+if {!$skip_eco} {
+  source flow/scripts/branch_tune.tcl
+  estimate_parasitics -placement
+  read_corner_spefs $build/10_final.spef
+}
+
 set setup_before [worst_slack_at max slow]
 set hold_before  [worst_slack_at min fast]
 puts [format "before the ECO: setup %.3f ns (slow), hold %.3f ns (fast)" $setup_before $hold_before]
