@@ -66,16 +66,6 @@ if {!$skip_eco} {
 estimate_parasitics -placement
 read_corner_spefs $build/10_final.spef
 
-# ----------------------------------------------------------------------------
-# Tap macro branches
-# ----------------------------------------------------------------------------
-# Each tap macro's branch is aimed at its lead on the extracted wires
-# before any repair, so that hold repair sees the macro clocks as built.
-if {!$skip_eco} {
-  source flow/scripts/branch_tune.tcl
-  estimate_parasitics -placement
-  read_corner_spefs $build/10_final.spef
-}
 
 set setup_before [worst_slack_at max slow]
 set hold_before  [worst_slack_at min fast]
@@ -90,6 +80,15 @@ if {$skip_eco} {
 # ----------------------------------------------------------------------------
 # Slice registers stay locked, so legalization moves only other cells.
 global_route -start_incremental -allow_congestion
+
+# Each tap macro's branch is aimed at its lead on the extracted wires
+# before any repair, so that hold repair sees the macro clocks as built.
+# It runs inside the incremental global route: cells made before it got no
+# guides, and the ECO's detailed route left their nets unrouted (release
+# run 19b).
+source flow/scripts/branch_tune.tcl
+estimate_parasitics -placement
+read_corner_spefs $build/10_final.spef
 
 # Setup is repaired first, by sizing, pin swaps, buffer removal and
 # cloning only, so that few nets change; hold follows, on the resized
