@@ -246,9 +246,11 @@ and the last column names the runs of that record that cover each finding.
      - Macro branches come from level-3 nets with a matched dummy
        load, and the report judges the lead within 0.1 ns (item 7
        and Checks).
-     - release run 18's clock report (lead within 0.7 to 0.9 ns);
-       branches from the trunk and level 1, not level 3 (runs b13 to
-       b19), with no dummy load
+     - open: release run 19's clock report failed the lead at banks 1
+       and 3 (0.989 and 0.904 ns); the ECO's branch aim (run record of
+       the designed tree, section 9) has no sign-off run yet. Branches
+       come from the trunk and level 1, not level 3 (runs b13 to b19),
+       with no dummy load
    * - 25
      - Clock tree plan of release 1.1: ring_clk has 185 registers,
        84 of them under 4 gates. They need 17 loads on one buffer,
@@ -276,8 +278,10 @@ and the last column names the runs of that record that cover each finding.
      - The tree rules carry load limits for each cell, and the clock
        report checks slew at every tree pin at three corners (item 5
        and Checks).
-     - release run 17 (slew failed at 45 pins); release run 18's clock
-       report at three corners
+     - release run 19's clock report on sign-off's extraction: every
+       tree pin within 0.147 ns (slow), 0.118 ns (typical) and
+       0.111 ns (fast); release runs 17 and 18 had failed at 45 and 14
+       pins
    * - 28
      - Clock tree plan of release 1.1: The 4.4 mW power saving
        counted every buf_16 as clocked every cycle and left out

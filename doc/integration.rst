@@ -124,10 +124,11 @@ ring_clk   40 ns       1.0, 0.05 ns  52 fF            0.42 ns, 0.93 ns
 ========== =========== ============= ================ ======================
 
 The pin capacitance and latencies are those of the slow timing model of
-release run 16 (rising edge). The build of release 1.1 (release run 18,
+release run 16 (rising edge). The build of release 1.1 (release run 19,
 not signed off, see section 11) has a buffer beside each clock pin and
-the designed tree, and its slow model gives 28 fF, 1.08 ns and 2.07 ns
-for ``core_clk`` and 29 fF, 0.54 ns and 0.66 ns for ``ring_clk``. The early end of the ``core_clk`` tree is the tap macros' clock, which is
+the designed tree, and its slow model gives 28 fF, 1.02 ns and 2.07 ns
+for ``core_clk`` and 29 fF, 0.57 ns and 0.66 ns for ``ring_clk``
+(release run 18: 28 fF, 1.08 and 2.07 ns; 29 fF, 0.54 and 0.66 ns). The early end of the ``core_clk`` tree is the tap macros' clock, which is
 driven about 0.8 ns ahead of the registers on purpose. Port timing counts
 from the registers at the interfaces, not from the macros.
 
@@ -322,9 +323,10 @@ checks passed) and so did its release bars. Its state is given in the
 following table. Release 1.0 (release run 13) is withdrawn: a clean run of
 its flow on another machine failed LVS and the run record, since its
 layout depended on the machine (``runs/release_1_0_1.rst``). Release 1.1,
-the designed clock tree, is built (release run 18) and not signed off:
-sign-off failed its antenna check and its own clock report the clock slew
-and tap macro lead targets, so 1.0.1 remains the block to integrate.
+the designed clock tree, is built (release run 19) and not signed off:
+sign-off passed it (30 checks), but the project's clock report failed
+the tap macro lead target at two macros, so 1.0.1 remains the block to
+integrate.
 
 ================================ ==============================================
 Item                             State in release run 16

@@ -806,12 +806,13 @@ three levels of arms, a clock gate, a gate root and a leaf.
 
 **Targets** (slow corner, sign-off extraction, the project's clock report,
 derates included): ``core_clk`` register clock spread, last minus first,
-at most 0.5 ns, the tap macros' planned lead aside; latest register
-arrival at most 2.5 ns; ``ring_clk`` spread at most 0.5 ns; clock slew
+at most 0.5 ns, the tap macros' planned lead aside; each tap macro's
+clock 0.8 ns ahead of the mean arrival of its read registers, within
+0.1 ns; latest register arrival at most 2.5 ns; ``ring_clk`` spread at most 0.5 ns; clock slew
 within 150 ps at every pin of the tree at the slow, typical and fast
 corners; sign-off's power on the workload at most 36.0 mW. Port registers
 meet the port skew limit through the balance of the tree, with no delay
-cell on their clock pins and no clock change in the ECO.
+cell on their clock pins and no register clock change in the ECO.
 
 **Structure.** The tree stage builds it on the placed netlist in this
 order.
@@ -840,35 +841,48 @@ order.
    ``core_clk``). Each group's node stands at the centre of its gates, and
    a node has one ``sg13g2_buf_16`` arm for each child, which drives the
    wire to the child's node or, at the last level, to its gates. Every arm
-   of a level gets the same number of repeaters, enough for 700 um between
-   buffers (900 um at the last level, whose loads are light), so that
-   every gate sees the same stages. The arms before the eight-way level,
-   whose ends carry eight arm buffers, get a repeater every 450 um.
-5. *Trunk.* A ``sg13g2_buf_16`` 8 um inside the clock pin drives the trunk
+   above the last level gets the same number of repeaters, enough for
+   700 um between buffers, so that every gate sees the same stages; the
+   arms before the eight-way level, whose ends carry eight arm buffers, get
+   a repeater every 450 um.
+5. *Slew reach.* The last level has no repeater. Each of its arms is
+   bounded by the longest wire whose far end stays within 0.130 ns of slew
+   at the slow corner: the far path is taken at 0.6 ohm/um and 0.22 fF/um,
+   the worst values of sign-off's extraction of release run 18, and the
+   driver's slew grows with its whole net at 0.155 fF/um. An arm beyond
+   its reach has its buffer moved along the arm until it reaches, and the
+   wire behind it joins the parent node's net. Lengths are counted round
+   the macros, since Metal4, the only upright clock layer, is blocked over
+   them. A node whose buffer would then drive more than 200 fF gets a twin
+   of that buffer on the same input, which takes half of its arms.
+6. *Trunk.* A ``sg13g2_buf_16`` 8 um inside the clock pin drives the trunk
    to the centre of all the gates, with repeaters at most 700 um apart.
    ``ring_clk`` has six gates and needs no level: its root drives them.
-6. *Layers.* The clock nets above the leaves are routed on Metal4 and
+7. *Layers.* The clock nets above the leaves are routed on Metal4 and
    Metal5 (``set_routing_layers -clock``). Left to Metal2 and Metal3, the
    arms of release run 17 jogged through up to 21 single vias of 20 ohm,
    and their far ends reached 0.20 ns of slew at the slow corner.
-7. *Balance.* After legalization each last-level arm that leads the latest
+8. *Balance.* After legalization each last-level arm that leads the latest
    by more than one stage gets ``sg13g2_buf_4`` pad buffers at its start,
-   one for each 0.17 ns, and the last buffer of each early arm of every
-   level takes the smaller size whose extra delay comes nearest to its
-   lead. The tree cells are then fixed, so that later stages hold them as
-   they hold the slices.
-8. *Tap macros.* Each tap macro gets a ``sg13g2_buf_16`` branch from the
-   latest net of the trunk or the first level that ends near it and
-   switches early enough, with delay cells ahead of it until the macro's
-   clock arrives within 0.07 ns of its aim. The aim is a lead of 0.75 ns
-   over the read registers on the placement estimates, since the extracted
-   leads of release run 17 came out 0.02 to 0.10 ns above the estimates,
-   and the plan is 0.8 ns within 0.1 ns. The state macros are loads of the
+   one for each 0.17 ns, and the last buffer of each early arm of the
+   levels above takes the smaller size whose extra delay comes nearest to
+   its lead. Last-level arms stay ``sg13g2_buf_16``. The tree cells are
+   then fixed, so that later stages hold them as they hold the slices.
+9. *Tap macros.* Each tap macro gets a branch from the latest net of the
+   trunk or the first level whose branch can arrive by its aim, a lead of
+   0.8 ns over the mean arrival of its own read registers on the tree as
+   built. The branch is a ``sg13g2_buf_16`` at the end of that net, with
+   repeaters within the slew reach, and a buffer beside the macro's clock
+   pin, so that its long wire is a net above the leaves. Delay cells go in
+   ahead of the branch while it is more than 0.3 ns early, and the last
+   step (no cell, ``sg13g2_buf_2``, ``_4``, ``_8`` or
+   ``sg13g2_dlygate4sd1_1``) and the size of the buffer beside the macro
+   are chosen by trial on the estimate. The state macros are loads of the
    open gates and arrive with the registers.
-9. *Repair.* Timing is repaired on the new tree (setup at the slow corner,
-   hold at both), with the tree held. No leaf is split, no chain is added
-   and no register's clock is delayed afterwards, and the ECO makes no
-   clock change.
+10. *Repair.* Timing is repaired on the new tree (setup at the slow corner,
+    hold at both), with the tree held. No leaf is split, no chain is added
+    and no register's clock is delayed afterwards, and the ECO changes no
+    clock cell but the tap macro branches' own (below).
 
 **Against the plan.** The plan of this section, as reviewed (findings 18
 to 33 of the design review), differed in these points, each changed for
@@ -887,21 +901,33 @@ the reason given.
   layer range for a single net. Wires of twice the width and spacing were
   tried in release run 17 and dropped, since the extraction left their
   drivers apart from their loads. The placement estimate uses the clock
-  wire values fitted to sign-off's extraction of release run 16 (0.7
-  ohm/um and 0.195 fF/um).
+  wire values fitted to sign-off's extraction of release run 18 (0.55
+  ohm/um and 0.155 fF/um).
+* Last-level arms bounded by a slew reach, with moved buffers and twin
+  drivers, in place of a fixed length between buffers: a fixed 900 um
+  left the far gates of release run 18 at 0.209 ns.
 * Tree cells placed after global placement and legalized, not before it:
   legalization moved them by 2.7 um at the median and 22.7 um at most.
 * Macro branches from the trunk and level-1 nets, where the plan took
   level-3 nets: a branch from a later net arrives too late once its wire
   to the macro is counted (runs b13 to b16 of the run record).
 
-**As built.** Release run 18 (commit 05955a6) clocked the 9,776
-``core_clk`` registers from 1.901 to 2.303 ns at the slow corner on the
-flow's extraction of its final database (spread 0.402 ns) and the 185
-``ring_clk`` registers within 0.128 ns, with sign-off's workload power at
-30.86 mW, of which 10.37 mW in the clock network. It missed the slew
-target at 14 pins (up to 0.209 ns, at the ends of last-level arms up to
-919 um long and on two macro branches) and the lead of two tap macros
-(0.695 and 0.923 ns); the run record of the designed tree gives the
-causes.
+**Branch aim in the ECO.** Before any repair the ECO measures each tap
+macro's lead on the final stage's extraction and, where it lies outside
+0.8 +/- 0.05 ns, gives the buffer beside the macro another size and puts
+one cell after it (``sg13g2_buf_2``, ``_4``, ``_8``,
+``sg13g2_dlygate4sd1_1`` or ``_sd2_1``), the choice whose lead comes
+nearest 0.8 ns (``flow/scripts/branch_tune.tcl``). No other tree cell
+changes after the tree stage.
+
+**As built.** Release run 19 (commit ab0cfba, without the ECO's branch
+aim) clocked the 9,776 ``core_clk`` registers from 1.912 to 2.310 ns at
+the slow corner on sign-off's extraction (spread 0.398 ns) and the 185
+``ring_clk`` registers within 0.093 ns, with every tree pin within
+0.147 ns of slew at the slow corner (0.118 ns typical, 0.111 ns fast) and
+sign-off's workload power at 30.71 mW. The tap macro leads were 0.822 to
+0.989 ns, out of the window at banks 1 and 3, since the read registers of
+bank 1 were clocked 0.13 ns later than the tree stage estimated; the
+ECO's branch aim is the fix, and the run record of the designed tree
+gives its state.
 

@@ -18,10 +18,11 @@ is in `doc/images/eq_bank_placed.png`.
 
 **Status: release 1.0.1 signed off (`SIGNOFF PASS`); release 1.1 built and
 not signed off.** Main's flow now builds release 1.1, the designed clock
-tree (section "Release 1.1" below): release run 18, a clean run of commit
-`05955a6`, met the clock spread, latest arrival and power targets, and
-missed the clock slew and tap macro lead targets of the project's clock
-report and sign-off's antenna check (`signoff/pending`). Commit `420b256`
+tree (section "Release 1.1" below): release run 19, a clean run of commit
+`ab0cfba`, printed `SIGNOFF PASS eq_bank: 30 passed` and met the clock
+spread, latest arrival, slew and power targets, and missed the tap macro
+lead target of the project's clock report at two of six macros
+(`signoff/pending`), so its `make signoff` failed. Commit `420b256`
 keeps building release 1.0.1, and release run 16, the run of 1.0.1, is one
 `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8` of a clean checkout
 of commit `420b256`, from synthesis to sign-off, at the frozen outline
@@ -115,7 +116,10 @@ end at registers, so that antenna diodes do not change their reach
 `signoff run signoff/eq_bank.toml --release` on the routed block of release
 run 16, one clean run of commit `420b256`, with `runs/signoff.csv` written
 from release run 15 of the same flow. `signoff/pending` now lists the
-misses of release 1.1 (release run 18), none of which 1.0.1 has.
+miss of release 1.1 (release run 19), which 1.0.1 does not have. Closed
+for release 1.1 by release run 19: clock slew at every tree pin and
+corner, the upper clock nets on Metal4 and Metal5 (checked by the clock
+report), the port antenna net, and a run record that its sign-off passed.
 
 Open, not judged by sign-off and not listed in `signoff/pending`:
 
@@ -130,14 +134,12 @@ Open, not judged by sign-off and not listed in `signoff/pending`:
   every cell's, net's and pin access point's attributes the same; the
   route stage read both and wrote the same database. What the bytes hold
   was not found. The SPEF files carry their date.
-- Release 1.1 (below) is built and not signed off. Its misses stand in
-  `signoff/pending` with their figures and causes.
-- On a trial at 6 threads (not a release run), the ECO's four diode rounds
-  left one antenna net, an input port net into a hold delay cell on Metal2
-  (ratio 755 against 200); release runs 12, 13, 15 and 16 ended with none.
-  Release run 18 (release 1.1) ended with one of the same kind,
-  `sample_call[5]` into `hold16884/A` (ratio 762.68 against 200), which
-  sign-off's antenna check failed.
+- Release 1.1 (below) is built and not signed off. Its miss stands in
+  `signoff/pending` with its figure and cause.
+- The ECO's diodes at failing gates depend on the router's new path for
+  the net (`runs/clock_tree_designed.rst`, section 10): on release run
+  18's final database and in release run 19 they left no antenna net, and
+  the earlier rounds' unused diodes stay on the net.
 
 Releases are numbered major.minor.patch: a patch release rebuilds the same
 design and interface with fixes to the flow or constraints.
@@ -146,42 +148,50 @@ design and interface with fixes to the flow or constraints.
 
 Release 1.1 replaces the clock tree of 1.0.1 with the designed tree of the
 specification, section 12.2: a buffer beside each clock pin, a trunk and
-three balanced levels of arms to every clock gate, gate clones for
-registers that lie apart, tied-high gates over the ungated registers, and
-under every gate a root buffer and leaves sized by load. The repairs of
-the 1.0.1 tree and the ECO's clock step are gone. The RTL and the
-interface are those of 1.0.1. The run record is
+three balanced levels of arms to every clock gate, last-level arms bounded
+by a slew reach, gate clones for registers that lie apart, tied-high gates
+over the ungated registers, under every gate a root buffer and leaves
+sized by load, and a branch with a buffer beside each tap macro. The
+repairs of the 1.0.1 tree and the ECO's clock step are gone. The RTL and
+the interface are those of 1.0.1. The run record is
 `runs/clock_tree_designed.rst`.
 
 | Item | Value |
 |---|---|
-| Commit | `05955a6` (flow, constraints and scripts as built) |
-| Run | release run 18: clean checkout of `05955a6`, with the locked files beside it, `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8`, from 11:39 UTC on 2026-12-26 |
-| Verdict | `SIGNOFF FAIL eq_bank (not signed off): 28 passed; failed: antenna, record` (make signoff, against 1.0.1's run record: cell area, power and wire length moved beyond 2 %); `signoff run signoff/eq_bank.toml --release` on the same database at commit `3b74807` (the run record of release run 17): `SIGNOFF FAIL`, 28 passed, failed antenna and record (power 30.856 against 29.898 mW) |
-| Own scripts | floorplan and slice check, scan shift, four states, grid current, stream compare: pass; clock report: FAIL at the slow corner (slew, tap macro lead) and the typical corner (slew 166 ps at 7 pins), pass at the fast corner |
+| Commit | `ab0cfba` (flow, constraints and scripts as built) |
+| Run | release run 19: clean checkout of `ab0cfba`, with the locked files beside it, `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8`, from 16:21 UTC on 2026-12-26 |
+| Verdict | `SIGNOFF PASS eq_bank: 30 passed` (record check included, against release run 18's figures in `runs/signoff.csv`); `make signoff` failed, since the project's clock report failed; `signoff run --release` was not run on it |
+| Own scripts | floorplan and slice check, scan shift, four states, grid current, stream compare: pass; clock report: FAIL at the slow corner on the tap macro lead only, pass at the typical and fast corners |
 | Views | `make views`: every view built and read back (views check PASS) |
 
 The targets of the designed tree, with the 1.0.1 figures beside them, are
-given in the following table. The clock figures of both come from the
-project's clock report on sign-off's extraction of the ECO database, at
-the slow corner.
+given in the following table. The clock figures come from the project's
+clock report on sign-off's extraction of the ECO database, at the slow
+corner unless named.
 
-| Target | Limit | 1.0.1, release run 16 | 1.1, release run 18 | Status |
+| Target | Limit | 1.0.1, release run 16 | 1.1, release run 19 | Status |
 |---|---|---|---|---|
-| core_clk register spread, last minus first | 0.5 ns | 2.021 ns | 0.402 ns | met |
-| Latest core_clk register arrival | 2.5 ns | 4.192 ns | 2.303 ns | met |
-| ring_clk register spread | 0.5 ns | 0.536 ns | 0.128 ns | met |
-| Clock slew at every tree pin | 150 ps, every corner | 542 ps (slow) | 209 ps (slow), 14 pins over | missed |
-| Tap macro lead | 0.8 +/- 0.1 ns | 0.671 to 0.832 ns | 0.695 to 0.923 ns | missed (2 of 6) |
-| Workload power (sign-off) | 36.0 mW | 39.91 mW (clock network 19.24) | 30.86 mW (clock network 10.37) | met |
-| Setup, hold (sign-off) | met | +0.154 ns, +0.056 ns | +0.282 ns, +0.036 ns | met |
-| Antenna (sign-off) | no net | none | 1 net (`sample_call[5]`) | missed |
-| Cells, no fill | | 80,040 | 77,228 | |
-| Hold buffers | | 2,248 | 651 | |
+| core_clk register spread, last minus first | 0.5 ns | 2.021 ns | 0.398 ns | met |
+| Latest core_clk register arrival | 2.5 ns | 4.192 ns | 2.310 ns | met |
+| ring_clk register spread | 0.5 ns | 0.536 ns | 0.093 ns | met |
+| Clock slew at every tree pin | 150 ps, every corner | 542 ps (slow) | 147 ps slow, 118 typical, 111 fast | met |
+| Upper clock nets below Metal4 | 100 um a net | | 62.4 um | met |
+| Tap macro lead | 0.8 +/- 0.1 ns | 0.671 to 0.832 ns | 0.822 to 0.989 ns | missed (banks 1 and 3) |
+| Workload power (sign-off) | 36.0 mW | 39.91 mW (clock network 19.24) | 30.71 mW | met |
+| Setup, hold (sign-off) | met | +0.154 ns, +0.056 ns | +0.335 ns, +0.016 ns | met |
+| Antenna (sign-off) | no net | none | none | met |
+| Cells, no fill | | 80,040 | 77,031 | |
+| Hold buffers | | 2,248 | 509 | |
+
+The third attempt at the lead aims each branch in the ECO on the final
+extraction (commit `36861e2`, `flow/scripts/branch_tune.tcl`). On release
+run 19's final database it brought the leads to 0.801 to 0.845 ns on the
+flow's extraction; its ECO and sign-off run had not finished when this
+was written, so release 1.1 stays unsigned.
 
 ![Routed block, release 1.1](doc/images/eq_bank_routed_1_1.png)
 
-The picture is release run 18's routed and filled block, written by
+The picture is release run 19's routed and filled block, written by
 `flow/scripts/picture.tcl` from its ECO database.
 
 ## Release 1.0.1
