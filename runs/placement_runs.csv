@@ -63,3 +63,6 @@ b10grt,e4c422d,1,grt,-0.091,-0.290,0.100,0,,,58.57,global route of run b10; setu
 release17,e4c422d,1,signoff,0.322,,-0.008,0,,1412530,,clean checkout; final stage +0.380/+0.056 on the flow's extraction; make views stopped at the views check (117 wide-wire clock nets with their drivers apart from their loads); signoff --record on its ECO database: SIGNOFF FAIL on routing (117 opens) lvs drc parasitics and slack (hold -0.008 ns at a state macro input); power 29.90 mW; 8 threads
 b19,05955a6,1,cts,,,,,,,,tree stage without repair from release run 16's placement with the clock nets above the leaves on Metal4 and Metal5 and repeaters before the eight-way level; core_clk 2.033 to 2.425 ns; tap macro leads 0.704 to 0.795 ns on the estimates; 4 threads
 release18,05955a6,1,signoff,0.282,0,0.036,0,0,1413648,58.65,clean checkout with the locked files beside it; the release run of 1.1; global route +0.001 after repair; route 0 markers 2 antenna nets; final +0.282/+0.036; ECO 4 nets and 1 antenna net left; SIGNOFF FAIL (28 passed; antenna and record against 1.0.1's figures); --release at 3b74807 failed antenna and record (power 30.856 against release run 17's 29.898); own clock report fails slew (0.209 ns slow) and tap macro lead (0.695 to 0.923 ns); power 30.86 mW; 8 threads
+b24,1291254,1,grt,-0.106,-0.351,0.100,0,,1403903,58.53,uncommitted tree builder of the second attempt (before the detours and twin fixes of 65637d5); tree stage with repair and global route from release run 18's placement; slew reach and moved last-level buffers; clock spread 0.414 on the global-route estimate; 4 threads
+b29,ab0cfba,1,cts,,,,,,,,tree stage without repair from release run 18's placement; 8 last-level buffers moved along their arms; 2 twin drivers; 64 pad buffers; core_clk 1.911 to 2.197 ns and tap macro leads 0.782 to 0.838 ns on the fitted estimate; 4 threads
+release19,ab0cfba,1,signoff,0.335,0,0.016,0,0,1408869,58.59,clean checkout with the locked files beside it; global route -0.097 no overflow; final +0.335/-0.085; ECO hold +0.030 and 0 antenna nets after the gate diode step; SIGNOFF PASS (30 passed; record against release run 18); own clock report fails the tap macro lead only (0.822 to 0.989 ns); slew 0.147/0.118/0.111 ns; power 30.71 mW; 8 threads
