@@ -7,7 +7,8 @@
 read_db $::env(FAULT_DATABASE)
 set block [ord::get_db_block]
 
-# The scan register that a net feeds, followed through repair buffers.
+# The scan register that a net feeds, followed through repair buffers and
+# hold delay cells (release run 19 put a sg13g2_dlygate4sd3_1 on scan_in[3]).
 proc next_register {net} {
   for {set depth 0} {$depth < 8} {incr depth} {
     set buffer ""
@@ -16,7 +17,7 @@ proc next_register {net} {
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         return [$iterm getInst]
       }
-      if {[string match sg13g2_buf_* [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      if {[regexp {^sg13g2_(buf_|dlygate)} [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
         set buffer [$iterm getInst]
       }
     }
