@@ -246,11 +246,12 @@ and the last column names the runs of that record that cover each finding.
      - Macro branches come from level-3 nets with a matched dummy
        load, and the report judges the lead within 0.1 ns (item 7
        and Checks).
-     - open: release run 19's clock report failed the lead at banks 1
-       and 3 (0.989 and 0.904 ns); the ECO's branch aim (run record of
-       the designed tree, section 9) has no sign-off run yet. Branches
-       come from the trunk and level 1, not level 3 (runs b13 to b19),
-       with no dummy load
+     - run 19c's clock report on sign-off's extraction (leads 0.792 to
+       0.845 ns, with the ECO's branch aim of the run record of the
+       designed tree, section 9), not yet a clean release run; release
+       run 19 without it failed at banks 1 and 3 (0.989, 0.904 ns).
+       Branches come from the trunk and level 1, not level 3 (runs b13
+       to b19), with no dummy load
    * - 25
      - Clock tree plan of release 1.1: ring_clk has 185 registers,
        84 of them under 4 gates. They need 17 loads on one buffer,

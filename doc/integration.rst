@@ -325,7 +325,9 @@ its flow on another machine failed LVS and the run record, since its
 layout depended on the machine (``runs/release_1_0_1.rst``). Release 1.1,
 the designed clock tree, is built (release run 19) and not signed off:
 sign-off passed it (30 checks), but the project's clock report failed
-the tap macro lead target at two macros, so 1.0.1 remains the block to
+the tap macro lead target at two macros. Run 19c, with the ECO's branch
+aim on release run 19's kept stages, passed sign-off and the clock
+report, but it is not a clean release run, so 1.0.1 remains the block to
 integrate.
 
 ================================ ==============================================

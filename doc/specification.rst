@@ -927,7 +927,8 @@ the slow corner on sign-off's extraction (spread 0.398 ns) and the 185
 0.147 ns of slew at the slow corner (0.118 ns typical, 0.111 ns fast) and
 sign-off's workload power at 30.71 mW. The tap macro leads were 0.822 to
 0.989 ns, out of the window at banks 1 and 3, since the read registers of
-bank 1 were clocked 0.13 ns later than the tree stage estimated; the
-ECO's branch aim is the fix, and the run record of the designed tree
-gives its state.
+bank 1 were clocked 0.13 ns later than the tree stage estimated. With
+the ECO's branch aim (commit 36861e2, run 19c on release run 19's final
+database) the leads were 0.792 to 0.845 ns and every target of this
+section was met on sign-off's extraction.
 

@@ -587,9 +587,31 @@ Bank  Lead before  Lead after  Buffer beside the macro    Cell added
 The first run of this ECO (in a copy of release run 19's stages, commit
 2d50301) stopped with ``the ECO left unrouted nets``: the three new
 cells' nets had no guides, since the step ran before the ECO's
-incremental global route began. Commit 36861e2 runs it inside that
-route. Its run on the same final database had not finished when this
-record was written, so the third attempt has no sign-off figure yet.
+incremental global route began. Commit 36861e2 runs it inside that route.
+
+Run 19c is ``make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8`` of
+commit 36861e2, with the locked files beside it, in a copy of release run
+19's stage folder: synthesis to the final stage were kept, since their
+inputs had not changed, and the ECO, stream, views and sign-off were
+rebuilt (19:25 to 20:37 UTC). It is not a clean run. The ECO touched 33
+nets and left setup +0.335 ns, hold +0.030 ns, no DRC marker and no
+antenna net. Sign-off printed ``SIGNOFF PASS eq_bank: 30 passed``, the
+record check included (against release run 18's figures: power 30.743 mW,
+setup +0.335 ns, hold +0.016 ns), and every own script passed, the clock
+report at all three corners. On sign-off's extraction the leads were
+those of the following table; spread, latest arrival and slew were as in
+release run 19 (0.398 ns, 2.310 ns, 0.147/0.118/0.111 ns).
+
+====  ======  =========  ======
+Bank  Macro   Registers  Lead
+====  ======  =========  ======
+0     1.291   2.085      0.794
+1     1.497   2.289      0.792
+2     1.215   2.053      0.837
+3     1.323   2.128      0.805
+4     1.290   2.135      0.845
+5     1.304   2.126      0.822
+====  ======  =========  ======
 
 10. Antenna
 ===========
@@ -633,9 +655,8 @@ lead     1, run 18    hung on a tap (plan)             branches from trunk and l
 lead     2, run 19    fixed aim, leaf-net branches     aim at each bank's registers     0.782 - 0.838 ns    not judged       0.822 - 0.989 ns
                                                        less 0.8 ns, fitted estimate,
                                                        trimmed last step
-lead     3, ECO       register side 0.13 ns later      branch's own cells aimed in the  --                  --               0.801 - 0.845 ns on
-         step         than estimated (bank 1)          ECO on the final extraction                                           the flow's extraction,
-                                                                                                                             no sign-off run yet
+lead     3, run 19c   register side 0.13 ns later      branch's own cells aimed in the  --                  --               0.792 - 0.845 ns,
+                      than estimated (bank 1)          ECO on the final extraction                                           pass
 antenna  1, run 19    diodes joined beyond a Metal3    diode abutting the failing gate  --                  --               pass
                       bridge                           and the net routed anew
 =======  ===========  ===============================  ===============================  ==================  ===============  ===================
@@ -643,14 +664,11 @@ antenna  1, run 19    diodes joined beyond a Metal3    diode abutting the failin
 12. Open
 ========
 
-* Tap macro lead. Release run 19 missed it (0.989 ns at bank 1, 0.904 ns
-  at bank 3), and the third attempt, the ECO's branch step, was measured
-  only on the flow's extraction of the final database before the ECO's
-  own changes. Its full run and sign-off are the next step; its figure
-  then decides whether the lead goes to ``signoff/pending`` as a miss
-  after three attempts.
-* Release 1.1 is not signed off: no single ``make signoff`` has passed
-  with the project's clock report.
+* Release 1.1 is not signed off: run 19c passed sign-off and every own
+  check at commit 36861e2, but on stages kept from release run 19, not in
+  a clean run, and ``signoff run --release`` was not run on its database.
+  A clean ``make signoff`` of the final commit with the locked files
+  beside it, ``--release`` on the same database, and ``runs/signoff.csv``
+  written from that run, are the next step.
 * The run record ``runs/signoff.csv`` holds release run 18's figures;
-  release run 19's sign-off was within 2 % of them. It is written again
-  from the closing release run.
+  release run 19's and run 19c's sign-off were within 2 % of them.

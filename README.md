@@ -16,13 +16,18 @@ the central channel, the two state macros above the blocked band along the
 south edge, and the signal wiring, Metal5 in the channel. The placed block
 is in `doc/images/eq_bank_placed.png`.
 
-**Status: release 1.0.1 signed off (`SIGNOFF PASS`); release 1.1 built and
-not signed off.** Main's flow now builds release 1.1, the designed clock
+**Status: release 1.0.1 signed off (`SIGNOFF PASS`); release 1.1 built,
+passing sign-off and every own check in run 19c, and not yet signed off as
+a release, since that run was not a clean one.** Main's flow now builds release 1.1, the designed clock
 tree (section "Release 1.1" below): release run 19, a clean run of commit
 `ab0cfba`, printed `SIGNOFF PASS eq_bank: 30 passed` and met the clock
 spread, latest arrival, slew and power targets, and missed the tap macro
-lead target of the project's clock report at two of six macros
-(`signoff/pending`), so its `make signoff` failed. Commit `420b256`
+lead target of the project's clock report at two of six macros, so its
+`make signoff` failed. Run 19c, `make signoff` of commit `36861e2` (the
+ECO aims the tap macro branches) on release run 19's kept stages, printed
+`SIGNOFF PASS eq_bank: 30 passed` and passed every own check, the clock
+report included; a clean run of the final commit and `--release` on its
+database are still to do. Commit `420b256`
 keeps building release 1.0.1, and release run 16, the run of 1.0.1, is one
 `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8` of a clean checkout
 of commit `420b256`, from synthesis to sign-off, at the frozen outline
@@ -115,11 +120,11 @@ end at registers, so that antenna diodes do not change their reach
 (section 3); `SIGNOFF PASS` from `make signoff` and from
 `signoff run signoff/eq_bank.toml --release` on the routed block of release
 run 16, one clean run of commit `420b256`, with `runs/signoff.csv` written
-from release run 15 of the same flow. `signoff/pending` now lists the
-miss of release 1.1 (release run 19), which 1.0.1 does not have. Closed
+from release run 15 of the same flow. `signoff/pending` lists no item. Closed
 for release 1.1 by release run 19: clock slew at every tree pin and
 corner, the upper clock nets on Metal4 and Metal5 (checked by the clock
-report), the port antenna net, and a run record that its sign-off passed.
+report), the port antenna net, and a run record that its sign-off passed;
+by run 19c: the tap macro lead.
 
 Open, not judged by sign-off and not listed in `signoff/pending`:
 
@@ -134,8 +139,9 @@ Open, not judged by sign-off and not listed in `signoff/pending`:
   every cell's, net's and pin access point's attributes the same; the
   route stage read both and wrote the same database. What the bytes hold
   was not found. The SPEF files carry their date.
-- Release 1.1 (below) is built and not signed off. Its miss stands in
-  `signoff/pending` with its figure and cause.
+- Release 1.1 (below) is not signed off as a release: run 19c passed on
+  stages kept from release run 19, and no clean run of commit `36861e2` or
+  later, nor `signoff run --release` on a 1.1 database, has been made.
 - The ECO's diodes at failing gates depend on the router's new path for
   the net (`runs/clock_tree_designed.rst`, section 10): on release run
   18's final database and in release run 19 they left no antenna net, and
@@ -176,7 +182,7 @@ corner unless named.
 | ring_clk register spread | 0.5 ns | 0.536 ns | 0.093 ns | met |
 | Clock slew at every tree pin | 150 ps, every corner | 542 ps (slow) | 147 ps slow, 118 typical, 111 fast | met |
 | Upper clock nets below Metal4 | 100 um a net | | 62.4 um | met |
-| Tap macro lead | 0.8 +/- 0.1 ns | 0.671 to 0.832 ns | 0.822 to 0.989 ns | missed (banks 1 and 3) |
+| Tap macro lead | 0.8 +/- 0.1 ns | 0.671 to 0.832 ns | 0.822 to 0.989 ns; run 19c: 0.792 to 0.845 ns | run 19: missed (banks 1 and 3); run 19c: met |
 | Workload power (sign-off) | 36.0 mW | 39.91 mW (clock network 19.24) | 30.71 mW | met |
 | Setup, hold (sign-off) | met | +0.154 ns, +0.056 ns | +0.335 ns, +0.016 ns | met |
 | Antenna (sign-off) | no net | none | none | met |
@@ -184,10 +190,16 @@ corner unless named.
 | Hold buffers | | 2,248 | 509 | |
 
 The third attempt at the lead aims each branch in the ECO on the final
-extraction (commit `36861e2`, `flow/scripts/branch_tune.tcl`). On release
-run 19's final database it brought the leads to 0.801 to 0.845 ns on the
-flow's extraction; its ECO and sign-off run had not finished when this
-was written, so release 1.1 stays unsigned.
+extraction (commit `36861e2`, `flow/scripts/branch_tune.tcl`). Run 19c is
+`make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8` of that commit,
+with the locked files beside it, in a copy of release run 19's stage
+folder (synthesis to final kept, inputs unchanged; ECO, stream, views and
+sign-off rebuilt, 19:25 to 20:37 UTC on 2026-12-26). It printed `SIGNOFF
+PASS eq_bank: 30 passed` (record check included; setup +0.335 ns, hold
++0.016 ns, 30.74 mW), every own script passed, and the clock report gave
+leads of 0.792 to 0.845 ns with the other figures as in the table. It is
+not a clean run, and `--release` was not run on it, so release 1.1 is not
+signed off; a clean run of the final commit is the next step.
 
 ![Routed block, release 1.1](doc/images/eq_bank_routed_1_1.png)
 
