@@ -48,9 +48,10 @@ tree, route, final and ECO databases and a GDS with the same md5 sums as
 release run 16's. Release 1.0 (below) did not rebuild: a clean run of its
 flow on another machine failed LVS and the run record. Figures below come from the runs named. The
 README's release 1.0.1 figures come from commit `420b256` and its release
-1.1 figures from `05955a6`; the CI trials of `420b256`, `05955a6` and
-`b959e2f` (clean clones, empty HOME) passed, and the commits after
-`b959e2f` change documents only.
+1.1 figures from `ab0cfba` (release run 19) and `36861e2` (run 19c); the
+CI trials of `420b256`, `05955a6`, `b959e2f` and `2d50301` (clean clones,
+empty HOME) passed, and the commits after `2d50301` change the ECO, a
+fault case and documents, none of which CI runs.
 
 ## Outline at RTL freeze
 
