@@ -2,9 +2,9 @@
 # clock_report.tcl : clock arrival, spread, slew and layers at one corner
 # ============================================================================
 # openroad -exit -no_init scripts/clock_report.tcl, with CLOCK_DATABASE,
-# CLOCK_CORNER (slow, typical or fast) and CLOCK_REPORT set, and CLOCK_SPEF
-# where the layout has been extracted. One corner is loaded a session, so
-# that every arrival is that corner's own.
+# CLOCK_CORNER (slow, typical or fast), CLOCK_REPORT and CLOCK_SPEF (the
+# sign-off run's extraction of that corner) set. One corner is loaded a
+# session, so that every arrival is that corner's own.
 
 # Targets of the designed tree (ns). Slew binds at every corner, the rest
 # at the slow corner only.
@@ -42,12 +42,25 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 set ::env(TEST_PINS_HELD) 1
 read_sdc flow/constraints/func.sdc
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  read_spef $::env(CLOCK_SPEF)
-  set parasitics $::env(CLOCK_SPEF)
-} else {
+# CLOCK_PARASITICS=signoff (the default) judges on CLOCK_SPEF, the sign-off
+# run's extraction, and fails without it. CLOCK_PARASITICS=estimate is the
+# tree-stage mode: the placement estimate, for a tree that is not yet
+# routed; its verdict is no sign-off judgement, and the report says so.
+set mode [expr {[info exists ::env(CLOCK_PARASITICS)] ? $::env(CLOCK_PARASITICS) : "signoff"}]
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+if {$mode eq "signoff"} {
+  if {$spef eq "" || ![file isfile $spef]} {
+    puts "CLOCK FAIL: $corner: no sign-off extraction given (CLOCK_SPEF '$spef')"
+    exit 1
+  }
+  read_spef $spef
+  set parasitics $spef
+} elseif {$mode eq "estimate"} {
   estimate_parasitics -placement
-  set parasitics "placement estimate"
+  set parasitics "placement estimate (tree-stage mode, no sign-off judgement)"
+} else {
+  puts "CLOCK FAIL: unknown CLOCK_PARASITICS $mode"
+  exit 1
 }
 
 set report [open $::env(CLOCK_REPORT) w]

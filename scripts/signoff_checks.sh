@@ -79,19 +79,31 @@ run_check() {
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+# The SPEF of one corner from the sign-off run in $signoff_out, which must
+# have read the database given; else a CLOCK FAIL line and status 1.
+signoff_spef() {
+  timeout 600 python3 scripts/extraction_check.py --signoff "$signoff_out" \
+    --database "$2" --corner "$1"
+}
+
 clock_report() {
   local database=$1
   local status=0
   local verdicts=""
   [ -f "$database" ] || { echo "CLOCK FAIL: no database after the clock tree in $build"; return 1; }
   for corner in slow typical fast; do
-    # The sign-off run's extraction serves when it was made after the
-    # database, else the placement estimate stands in.
+    # Only the extraction of the sign-off run that read this very database
+    # serves (scripts/extraction_check.py). Missing or stale, the corner
+    # fails with its reason, and the placement estimate is not used.
     local spef
-    spef=$(ls "$signoff_out"/parasitics/"${corner/typical/typ}"_*.spef 2>/dev/null | head -n 1)
-    [ -n "$spef" ] && [ "$spef" -nt "$database" ] || spef=""
+    if ! spef=$(signoff_spef "$corner" "$database"); then
+      echo "$spef"
+      verdicts="$verdicts $corner fail"
+      status=1
+      continue
+    fi
     if CLOCK_DATABASE=$database CLOCK_CORNER=$corner CLOCK_SPEF=$spef \
-         CLOCK_REPORT=$out/clock_$corner.txt \
+         CLOCK_PARASITICS=signoff CLOCK_REPORT=$out/clock_$corner.txt \
          timeout 1200 openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl; then
       verdicts="$verdicts $corner pass"
     else
@@ -176,34 +188,68 @@ fourstate_fault() {
 # Without the extraction, the placement estimate of a routed database put
 # release run 18's clean tree at 0.766 ns of spread, and a fault run could
 # not tell the fault from the clean design.
+# A fault run without that extraction gives no fault verdict, so it counts
+# as missed.
 slow_spef() {
   local spef
-  spef=$(ls "$signoff_out"/parasitics/slow_*.spef 2>/dev/null | head -n 1)
-  [ -n "$spef" ] && [ "$spef" -nt "$clock_database" ] && echo "$spef"
+  spef=$(signoff_spef slow "$clock_database") || { echo "$spef" >&2; return 2; }
+  echo "$spef"
 }
 
 # one core_clk leaf buffer behind two delay cells
 clock_fault() {
   FAULT_DATABASE=$clock_database FAULT_OUTPUT=$faults/leaf_delay.odb \
     timeout 1200 openroad -exit -no_init -threads "$threads" tests/cases/gen_leaf_delay.tcl || return 2
+  local spef
+  spef=$(slow_spef) || return 2
   CLOCK_DATABASE=$faults/leaf_delay.odb CLOCK_CORNER=slow CLOCK_REPORT=$faults/leaf_delay.txt \
-    CLOCK_SPEF=$(slow_spef) timeout 1200 openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl
+    CLOCK_SPEF=$spef CLOCK_PARASITICS=signoff timeout 1200 openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl
 }
 
 # one tap macro clocked through four delay cells
 clock_macro_fault() {
   FAULT_DATABASE=$clock_database FAULT_OUTPUT=$faults/clock_skew.odb \
     timeout 1200 openroad -exit -no_init -threads "$threads" tests/cases/gen_clock_skew.tcl || return 2
+  local spef
+  spef=$(slow_spef) || return 2
   CLOCK_DATABASE=$faults/clock_skew.odb CLOCK_CORNER=slow CLOCK_REPORT=$faults/clock_skew.txt \
-    CLOCK_SPEF=$(slow_spef) timeout 1200 openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl
+    CLOCK_SPEF=$spef CLOCK_PARASITICS=signoff timeout 1200 openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl
 }
 
 # one core_clk net above the leaves moved down to Metal2 and Metal3
 clock_layer_fault() {
   FAULT_DATABASE=$clock_database FAULT_OUTPUT=$faults/clock_layer.odb \
     timeout 1200 openroad -exit -no_init -threads "$threads" tests/cases/gen_clock_layer.tcl || return 2
+  local spef
+  spef=$(slow_spef) || return 2
   CLOCK_DATABASE=$faults/clock_layer.odb CLOCK_CORNER=slow CLOCK_REPORT=$faults/clock_layer.txt \
-    CLOCK_SPEF=$(slow_spef) timeout 1200 openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl
+    CLOCK_SPEF=$spef CLOCK_PARASITICS=signoff timeout 1200 openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl
+}
+
+# the clock report on a copy of the sign-off run with its extraction left out
+clock_no_spef_fault() {
+  local copy=$faults/signoff_no_spef
+  mkdir -p "$copy/parasitics"
+  cp "$signoff_out/report.json" "$copy/" || return 2
+  (signoff_out=$copy; clock_report "$clock_database")
+}
+
+# the clock report on a copy of the sign-off run that read another database
+clock_stale_fault() {
+  local copy=$faults/signoff_stale
+  mkdir -p "$copy"
+  ln -sfn "$(realpath "$signoff_out/parasitics")" "$copy/parasitics" || return 2
+  python3 - "$signoff_out/report.json" "$copy/report.json" "$(basename "$clock_database")" <<'PY' || return 2
+import json, os, sys
+report = json.load(open(sys.argv[1]))
+keys = [key for key in report["inputs"] if os.path.basename(key) == sys.argv[3]]
+if not keys:
+    sys.exit(1)
+for key in keys:
+    report["inputs"][key] = "0" * 64
+json.dump(report, open(sys.argv[2], "w"))
+PY
+  (signoff_out=$copy; clock_report "$clock_database")
 }
 
 # a rail segment and a via array over their limits
@@ -237,6 +283,8 @@ run_check fourstate    '^FOURSTATE FAIL$'         fourstate_fault
 run_check clock        '^EXCEPTION: core_clk (register spread|latest register arrival) ' clock_fault
 run_check clock_macro  '^EXCEPTION: tap macro lead ' clock_macro_fault
 run_check clock_layer  '^EXCEPTION: core_clk upper net [^ ]+ has [0-9.]+ um of wire below Metal4, ' clock_layer_fault
+run_check clock_spef   '^CLOCK FAIL: slow: no sign-off extraction: 0 SPEF files ' clock_no_spef_fault
+run_check clock_stale  '^CLOCK FAIL: slow: no sign-off extraction: .*: stale$' clock_stale_fault
 run_check grid_current '^GRID CURRENT FAIL$'      grid_fault
 run_check stream       '^STREAM COMPARE FAIL: '   stream_fault
 echo "planted faults on $build, $failures not caught" >> "$summary"

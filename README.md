@@ -265,6 +265,18 @@ under its wires in memory and shows the route check stopping on the
 shorts and routing them again; `make stream-compare` runs the stream
 compare alone.
 
+`make signoff` runs the project's own checks (`scripts/signoff_checks.sh`)
+after sign-off, on the same databases. The clock report judges the tree
+only on the extraction of the sign-off run that read the same ECO database
+(`scripts/extraction_check.py`: the run's report names the database with
+its SHA-256, and the corner's SPEF lies in that run's folder, written after
+the database and before the report); a missing or stale extraction fails
+the corner with its reason, and the placement estimate
+(`CLOCK_PARASITICS=estimate`) is a tree-stage mode only.
+`scripts/signoff_checks.sh --faults` plants a fault for each check, and two
+for the extraction (a sign-off folder without its SPEF, and one whose run
+read another database): on run 19c's database all eleven were caught.
+
 A release is built with `make signoff THREADS=8 ROUTE_THREADS=8
 SIGNOFF_CORES=8` from a clean checkout. At those thread counts two clean builds of one
 commit, in folders and environments of different sizes, wrote the same
