@@ -246,10 +246,11 @@ and the last column names the runs of that record that cover each finding.
      - Macro branches come from level-3 nets with a matched dummy
        load, and the report judges the lead within 0.1 ns (item 7
        and Checks).
-     - run 19c's clock report on sign-off's extraction (leads 0.792 to
-       0.845 ns, with the ECO's branch aim of the run record of the
-       designed tree, section 9), not yet a clean release run; release
-       run 19 without it failed at banks 1 and 3 (0.989, 0.904 ns).
+     - release run 20's clock report on sign-off's extraction (leads
+       0.792 to 0.845 ns, with the ECO's branch aim of the run record of
+       the designed tree, sections 9 and 12), a clean run of commit
+       4b51664; release run 19 without the branch aim failed at banks 1
+       and 3 (0.989, 0.904 ns).
        Branches come from the trunk and level 1, not level 3 (runs b13
        to b19), with no dummy load
    * - 25
@@ -279,10 +280,10 @@ and the last column names the runs of that record that cover each finding.
      - The tree rules carry load limits for each cell, and the clock
        report checks slew at every tree pin at three corners (item 5
        and Checks).
-     - release run 19's clock report on sign-off's extraction: every
-       tree pin within 0.147 ns (slow), 0.118 ns (typical) and
-       0.111 ns (fast); release runs 17 and 18 had failed at 45 and 14
-       pins
+     - release run 20's clock report on sign-off's extraction (as in
+       release run 19): every tree pin within 0.147 ns (slow), 0.118 ns
+       (typical) and 0.111 ns (fast); release runs 17 and 18 had failed
+       at 45 and 14 pins
    * - 28
      - Clock tree plan of release 1.1: The 4.4 mW power saving
        counted every buf_16 as clocked every cycle and left out

@@ -16,11 +16,15 @@ handed over as the views of section 8, all written from the database that
 sign-off judges (``11_eco.odb``). The ports and their transfer rules are
 given in the interface document, and the function in the specification.
 
-The block is signed off as release 1.0.1: release run 16, one clean
-``make signoff`` of commit 420b256, printed ``SIGNOFF PASS``, and so did
-the release bars on the same database. The figures of this document come
-from that run unless another is named. What is left open is listed in
-section 11.
+The block is signed off as release 1.1: release run 20, one clean
+``make signoff`` of commit 4b51664, printed ``SIGNOFF PASS`` and passed
+the project's own checks, and the release bars passed on the same
+database. Release 1.1 has the designed clock tree of the specification,
+section 12.2; its ports, pins, outline and function are those of release
+1.0.1 (release run 16, commit 420b256). The figures of this document come
+from release run 20 where it names it, and from release run 16 elsewhere:
+the pin, grid and outline figures are the same in both. What is left open
+is listed in section 11.
 
 2. Outline and pins
 ===================
@@ -100,12 +104,13 @@ TopMetal2 shape.
 The static IR drop limit is 3 % of the supply on each rail, and the drops
 of the chip and the block add. The block's own drop with each strap fed
 only at its two ends is derived in the floorplan document (section 3.3) as
-7.2 mV, 0.6 % of the supply. Sign-off read 0.066 % (release run 16) with every strap fed over
-its full length, the case that a TopMetal2 grid across every strap comes
-close to. The chip's grid may therefore take up to 2.4 % (29 mV) from the
-supply to the block's straps. The block's current is 33 mA on the
-testbench's workload at the typical corner (39.9 mW in the sign-off of
-release run 16), and the
+7.2 mV, 0.6 % of the supply. Sign-off read 0.177 % (release run 20;
+0.066 % in release run 16) with every strap fed over its full length, the
+case that a TopMetal2 grid across every strap comes close to. The chip's
+grid may therefore take up to 2.4 % (29 mV) from the supply to the
+block's straps. On the testbench's workload at the typical corner the
+block draws 30.7 mW in the sign-off of release run 20, about 26 mA at
+1.2 V (release 1.0.1: 39.9 mW, 33 mA), and the
 floorplan document's estimate of the worst case is 150 mA.
 
 4. Clocks and resets
@@ -119,17 +124,17 @@ clock tree path arcs. The clocks are given in the following table.
 Clock      Period      Uncertainty   Pin capacitance  Tree latency, slow
                        (setup, hold) (slow)           (min, max)
 ========== =========== ============= ================ ======================
-core_clk   11.428 ns   0.34, 0.05 ns 167 fF           1.54 ns, 3.47 ns
-ring_clk   40 ns       1.0, 0.05 ns  52 fF            0.42 ns, 0.93 ns
+core_clk   11.428 ns   0.34, 0.05 ns 28.2 fF          1.03 ns, 2.07 ns
+ring_clk   40 ns       1.0, 0.05 ns  28.5 fF          0.57 ns, 0.66 ns
 ========== =========== ============= ================ ======================
 
 The pin capacitance and latencies are those of the slow timing model of
-release run 16 (rising edge). The build of release 1.1 (release run 19,
-not signed off, see section 11) has a buffer beside each clock pin and
-the designed tree, and its slow model gives 28 fF, 1.02 ns and 2.07 ns
-for ``core_clk`` and 29 fF, 0.57 ns and 0.66 ns for ``ring_clk``
-(release run 18: 28 fF, 1.08 and 2.07 ns; 29 fF, 0.54 and 0.66 ns). The early end of the ``core_clk`` tree is the tap macros' clock, which is
-driven about 0.8 ns ahead of the registers on purpose. Port timing counts
+release run 20 (``views/eq_bank_slow.lib``, rising edge), where a buffer
+beside each clock pin drives the designed tree. Release 1.0.1's slow
+model (release run 16) gave 167 fF, 1.54 and 3.47 ns for ``core_clk``
+and 52 fF, 0.42 and 0.93 ns for ``ring_clk``. The early end of the
+``core_clk`` tree is the tap macros' clock, which is driven about 0.8 ns
+ahead of the registers on purpose. Port timing counts
 from the registers at the interfaces, not from the macros.
 
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously, low, and
@@ -254,7 +259,7 @@ the earlier stages up to date.
 ------------------
 
 The port timing of the models was compared with the routed block at both
-corners on release run 16 (its ECO database at commit 420b256, written
+corners on release run 20 (its ECO database at commit 4b51664, written
 by ``make views`` to ``views/port_timing.rpt``). A sample of the results is
 given in the following table, in ns from the clock pin. Block is the same
 figure on the database without input drivers or derates, and sign-off adds
@@ -263,27 +268,29 @@ the func SDC's drivers and 5 % derates.
 ====== ================ ========== ======= ======= ========
 Corner Port             Figure     Model   Block   Sign-off
 ====== ================ ========== ======= ======= ========
-slow   sample_i[0]      setup      -1.883  -1.883  -2.074
-slow   sample_i[0]      hold       1.990   1.990   2.500
-slow   symbol_ready     setup      1.539   1.538   1.720
-slow   symbol_i[0]      clock max  4.253   4.209   4.971
-slow   timing_step[15]  clock max  3.702   3.692   4.428
-slow   ring_in_data[0]  setup      0.589   0.590   0.503
-slow   ring_out_data[0] clock max  2.261   2.236   2.569
-fast   sample_i[0]      hold       0.886   0.886   1.056
-fast   symbol_i[0]      clock min  1.713   1.698   1.764
-fast   ring_in_data[0]  hold       -0.189  -0.189  -0.108
-fast   ring_out_data[0] clock min  0.975   0.966   0.986
+slow   sample_i[0]      setup      -0.814  -0.814  -0.622
+slow   sample_i[0]      hold       0.943   0.943   1.016
+slow   symbol_ready     setup      2.205   2.205   2.609
+slow   symbol_i[0]      clock max  3.733   3.689   4.005
+slow   timing_step[15]  clock max  3.129   3.118   3.406
+slow   ring_in_data[0]  setup      0.395   0.395   0.399
+slow   ring_out_data[0] clock max  2.409   2.385   2.635
+fast   sample_i[0]      hold       0.517   0.517   0.573
+fast   symbol_i[0]      clock min  1.560   1.546   1.513
+fast   ring_in_data[0]  hold       -0.105  -0.105  -0.047
+fast   ring_out_data[0] clock min  1.000   0.991   0.986
 ====== ================ ========== ======= ======= ========
 
 Setup and hold agree with the block exactly at the 32 compared input
-figures, and clock to output within 0.046 ns at the 48 compared output
-figures, at both corners. Sign-off's figures differ
-from the model by up to 0.732 ns (``timing_step[0]`` at the slow corner),
-because the func SDC puts an ``sg13g2_buf_2`` driver on each clock port and
-derates the block's clock tree by 5 %. At the chip that delay is the chip's
-own tree driving the clock pin's 167 fF, and the chip's derates apply to
-the model's arcs.
+figures, and clock to output within 0.045 ns at the 48 compared output
+figures, at both corners. Sign-off's figures differ from the model by up
+to 0.572 ns (``sample_q[11]`` setup at the slow corner), because the func
+SDC puts a driver on each port, an ``sg13g2_buf_2`` on each clock port
+among them, and derates the block's clock tree by 5 %. At the chip that
+delay is the chip's own tree driving the clock pin's 28 fF, and the
+chip's derates apply to the model's arcs. Release run 16's models of
+release 1.0.1 agreed with their block in the same way (clock to output
+within 0.046 ns).
 
 9. Pin-order and slice scripts
 ==============================
@@ -317,44 +324,45 @@ The following figures are estimates or rest on an abstract:
 11. Open items
 ==============
 
-Release 1.0.1 is the ECO database of release run 16, one clean
-``make signoff`` of commit 420b256: sign-off printed ``SIGNOFF PASS`` (29
-checks passed) and so did its release bars. Its state is given in the
-following table. Release 1.0 (release run 13) is withdrawn: a clean run of
-its flow on another machine failed LVS and the run record, since its
-layout depended on the machine (``runs/release_1_0_1.rst``). Release 1.1,
-the designed clock tree, is built (release run 19) and not signed off:
-sign-off passed it (30 checks), but the project's clock report failed
-the tap macro lead target at two macros. Run 19c, with the ECO's branch
-aim on release run 19's kept stages, passed sign-off and the clock
-report, but it is not a clean release run, so 1.0.1 remains the block to
-integrate.
+Release 1.1 is the ECO database of release run 20, one clean
+``make signoff`` of commit 4b51664: sign-off printed ``SIGNOFF PASS`` (30
+checks passed, the run record included), the project's own checks passed,
+and its release bars passed on the same database. Its state is given in
+the following table, with release 1.0.1 (release run 16, commit 420b256)
+beside it. Release 1.0 (release run 13) is withdrawn: a clean run of its
+flow on another machine failed LVS and the run record, since its layout
+depended on the machine (``runs/release_1_0_1.rst``).
 
-================================ ==============================================
-Item                             State in release run 16
-================================ ==============================================
-Sign-off verdict                 ``SIGNOFF PASS``, 29 checks passed; release
-                                 bars ``SIGNOFF PASS``
-Setup and hold                   met at every corner and mode: setup +0.154 ns
-                                 at the slow corner, hold +0.056 ns at the fast
-Electrical limits                none over at any corner, every port buffered
-Clock slew                       105.8 ps against 150 ps at the typical corner
-Port skew                        0.170 ns against 0.5 ns (core_clk, slow)
-Antenna, DRC (main decks), LVS   clean
-Outline                          3,959.04 x 1,992.06 um, the frozen outline of
-                                 section 1
-Views                            every view built and read back, and the port
-                                 comparison passed, on that database
-Repeatability                    a second clean build of the same flow, in
-                                 another folder and environment, wrote the
-                                 same routed, final and ECO databases
-================================ ==============================================
+================================ ======================== ========================
+Item                             1.1, release run 20      1.0.1, release run 16
+================================ ======================== ========================
+Sign-off verdict                 ``SIGNOFF PASS``, 30     ``SIGNOFF PASS``, 29
+                                 checks; release bars     checks; release bars
+                                 ``SIGNOFF PASS``         ``SIGNOFF PASS``
+Setup (slow), hold (fast)        +0.335 ns, +0.016 ns     +0.154 ns, +0.056 ns
+Electrical limits                none over, every port    none over, every port
+                                 buffered                 buffered
+Clock slew, typical (sign-off)   70.4 ps against 150 ps   105.8 ps
+Port skew (sign-off)             0.098 ns against 0.5 ns  0.170 ns
+core_clk register arrivals       1.912 to 2.310 ns        2.171 to 4.192 ns
+(slow)
+Workload power                   30.74 mW                 39.91 mW
+Antenna, DRC (main decks), LVS   clean                    clean
+Outline                          3,959.04 x 1,992.06 um   the same
+Views                            every view built and     every view built and
+                                 read back, port          read back, port
+                                 comparison passed        comparison passed
+Repeatability                    stage databases equal    a second clean build
+                                 to release run 19's      wrote the same routed,
+                                 (synthesis to final) and final and ECO databases
+                                 run 19c's (ECO, GDS)
+================================ ======================== ========================
 
 Open for integration:
 
-* The register clock arrivals spread from 2.171 to 4.192 ns at the slow
-  corner, since the tree balances no gated branch. The port registers sit
-  within 0.170 ns of the mean, which the port budgets of section 6 count
-  from; internal paths are timed with the spread and meet setup and hold.
+* The model's early ``core_clk`` latency (1.03 ns) is the early end of
+  the tree, on the tap macros' branches, which lead their read registers
+  by about 0.8 ns on purpose (section 4 and the specification, section
+  12.2). Port timing counts from the registers at the interfaces.
 * The figures that rest on the SRAMs' abstract views and typical-only data
   are listed in section 10.

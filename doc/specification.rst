@@ -930,5 +930,7 @@ sign-off's workload power at 30.71 mW. The tap macro leads were 0.822 to
 bank 1 were clocked 0.13 ns later than the tree stage estimated. With
 the ECO's branch aim (commit 36861e2, run 19c on release run 19's final
 database) the leads were 0.792 to 0.845 ns and every target of this
-section was met on sign-off's extraction.
+section was met on sign-off's extraction. Release run 20, a clean run of
+commit 4b51664 and the build of release 1.1, wrote the same ECO database
+as run 19c (md5), so these figures are its own.
 

@@ -66,3 +66,4 @@ release18,05955a6,1,signoff,0.282,0,0.036,0,0,1413648,58.65,clean checkout with 
 b24,1291254,1,grt,-0.106,-0.351,0.100,0,,1403903,58.53,uncommitted tree builder of the second attempt (before the detours and twin fixes of 65637d5); tree stage with repair and global route from release run 18's placement; slew reach and moved last-level buffers; clock spread 0.414 on the global-route estimate; 4 threads
 b29,ab0cfba,1,cts,,,,,,,,tree stage without repair from release run 18's placement; 8 last-level buffers moved along their arms; 2 twin drivers; 64 pad buffers; core_clk 1.911 to 2.197 ns and tap macro leads 0.782 to 0.838 ns on the fitted estimate; 4 threads
 release19,ab0cfba,1,signoff,0.335,0,0.016,0,0,1408869,58.59,clean checkout with the locked files beside it; global route -0.097 no overflow; final +0.335/-0.085; ECO hold +0.030 and 0 antenna nets after the gate diode step; SIGNOFF PASS (30 passed; record against release run 18); own clock report fails the tap macro lead only (0.822 to 0.989 ns); slew 0.147/0.118/0.111 ns; power 30.71 mW; 8 threads
+release20,4b51664,1,signoff,0.335,0,0.016,0,0,1408969,58.59,clean checkout of the release commit (build/ a link to an empty folder) with the locked files beside it; stage databases equal to release run 19's (synthesis to final) and run 19c's (ECO and GDS); global route -0.097 no overflow; final +0.335/-0.085; ECO touched 33 nets; hold +0.030; 0 antenna nets; SIGNOFF PASS (30 passed; record against run 19c); --release SIGNOFF PASS; every own check passed; tap macro leads 0.792 to 0.845 ns; 8 threads

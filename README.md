@@ -8,50 +8,34 @@ runs the call's carrier and timing loops, with their state in two 256x64
 macros. Configuration arrives over a 16-bit ring on its own clock. The block
 is hardened flat with one MAC lane (`LANES = 1`).
 
-![Routed block](doc/images/eq_bank_routed.png)
+![Routed block, release 1.1](doc/images/eq_bank_routed_1_1.png)
 
-The picture is the routed and filled block of release run 16 (written by
-`flow/scripts/picture.tcl` from its ECO database): six tap macros around
-the central channel, the two state macros above the blocked band along the
-south edge, and the signal wiring, Metal5 in the channel. The placed block
-is in `doc/images/eq_bank_placed.png`.
+The picture is the routed and filled block of release run 20, release
+1.1 (written by `flow/scripts/picture.tcl` from its ECO database): six tap
+macros around the central channel, the two state macros above the blocked
+band along the south edge, and the signal wiring, Metal5 in the channel.
+Release 1.0.1's routed block (release run 16) is in
+`doc/images/eq_bank_routed.png`, and the placed block in
+`doc/images/eq_bank_placed.png`.
 
-**Status: release 1.0.1 signed off (`SIGNOFF PASS`); release 1.1 built,
-passing sign-off and every own check in run 19c, and not yet signed off as
-a release, since that run was not a clean one.** Main's flow now builds release 1.1, the designed clock
-tree (section "Release 1.1" below): release run 19, a clean run of commit
-`ab0cfba`, printed `SIGNOFF PASS eq_bank: 30 passed` and met the clock
-spread, latest arrival, slew and power targets, and missed the tap macro
-lead target of the project's clock report at two of six macros, so its
-`make signoff` failed. Run 19c, `make signoff` of commit `36861e2` (the
-ECO aims the tap macro branches) on release run 19's kept stages, printed
-`SIGNOFF PASS eq_bank: 30 passed` and passed every own check, the clock
-report included; a clean run of the final commit and `--release` on its
-database are still to do. Commit `420b256`
-keeps building release 1.0.1, and release run 16, the run of 1.0.1, is one
-`make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8` of a clean checkout
-of commit `420b256`, from synthesis to sign-off, at the frozen outline
-(3,959.04 x 1,992.06 um). It printed `SIGNOFF PASS eq_bank: 29 passed`, the
-project's own scripts all passed, and `signoff run signoff/eq_bank.toml
---release` on the same database printed `SIGNOFF PASS`. Setup (+0.154 ns,
-slow) and hold (+0.056 ns, fast) are met at every corner and mode, and the
-electrical limits, clock slew (105.8 ps against 150), port skew (0.170 ns
-against 0.5), antenna, drc (the kit's main decks), LVS, IR, routing,
-equivalence, the benches, coverage, mutants and the run record all pass.
-The flow's results no longer follow the memory layout of the process: a
-second clean build of the same flow, in a folder and an environment of
-other sizes, wrote the same stage databases, DEF and netlists byte for byte,
-but for 2,642 bytes of the global route's database that the route stage
-did not carry (`runs/release_1_0_1.rst`, section 2), and a clean build of
-main at `7344021` on another machine of the project's kind wrote placement,
-tree, route, final and ECO databases and a GDS with the same md5 sums as
-release run 16's. Release 1.0 (below) did not rebuild: a clean run of its
-flow on another machine failed LVS and the run record. Figures below come from the runs named. The
-README's release 1.0.1 figures come from commit `420b256` and its release
-1.1 figures from `ab0cfba` (release run 19) and `36861e2` (run 19c); the
-CI trials of `420b256`, `05955a6`, `b959e2f` and `2d50301` (clean clones,
-empty HOME) passed, and the commits after `2d50301` change the ECO, a
-fault case and documents, none of which CI runs.
+**Status: release 1.1 is signed off.** Release run 20 is one clean
+`make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8` of the release
+commit `4b51664`, with `build/` a link to an empty folder and the locked
+files beside it, from synthesis to sign-off (21:29 UTC on 2026-12-26 to
+23:53 UTC). It printed `SIGNOFF PASS eq_bank: 30 passed`, the record check
+included, and every own script passed, the clock report on sign-off's own
+extraction included; `signoff run signoff/eq_bank.toml --release` on the
+same database printed `SIGNOFF PASS`. Release 1.1 has the designed clock
+tree of the specification, section 12.2: the core_clk registers within
+0.398 ns (1.912 to 2.310 ns), clock slew within 0.147 ns at every tree pin
+and corner, tap macro leads of 0.792 to 0.845 ns, and 30.74 mW on the
+workload against 39.91 mW in release 1.0.1. Its stage databases repeat
+earlier runs byte for byte (section "Release 1.1"). Release 1.0.1 (commit
+`420b256`, release run 16) was the signed-off release before it. The README's
+release 1.1 figures come from release run 20 at `4b51664`, its 1.0.1
+figures from release run 16 at `420b256`, and its documents from commit
+DOCS_COMMIT; the CI trial of `4b51664` (clean clone, empty HOME) passed in
+18 minutes.
 
 ## Outline at RTL freeze
 
@@ -73,33 +57,36 @@ scheduler and configuration table (57,226 cells at synthesis against
 
 ## Targets and results
 
-The figures are those of the sign-off of release run 16 at commit
-`420b256` unless another run is named.
+The figures of release 1.0.1 are those of the sign-off of release run 16
+at commit `420b256`, and those of release 1.1 of the sign-off of release
+run 20 at commit `4b51664`, unless another run is named.
 
-| Target | Required | Measured | Run | Status |
+| Target | Required | 1.0.1, release run 16 | 1.1, release run 20 | Status (1.1) |
 |---|---|---|---|---|
-| Lane cycles per symbol | at most 60 (59 planned) | 53 | bench `+test=workload` | met |
-| Burst of 240 calls, two lanes | within 7,200 cycles | not built (one lane) | | not applicable |
-| Burst of 240 calls, one lane | within two frames, 21,874 cycles | 12,733 | bench `+test=workload` | met |
-| Symbol latency | at most 64 cycles | 64 | same | met |
-| Results bit-exact against the model | every symbol and timing step | bench 16 of 16 items, gate-level 24 of 24 | sign-off | met |
-| Coverage | 90 % lines and branches | 99.7 % lines, 98.6 % branches | sign-off | met |
-| Mutants | 85 % all, 70 % control | 96.7 % and 95.0 %; one survivor in each draw, both argued equivalent in `doc/verification.rst`, section 6 | sign-off | met |
-| Cell count | about 32,000 (estimate) | 57,226 at synthesis; 80,040 routed | sign-off | over the estimate |
-| Outline | 3,959.04 x 1,992.06 um (RTL freeze) | 3,959.04 x 1,992.06 um (7,886,645 um2) | sign-off | met |
-| Utilization at floorplan | 52 % | 52.51 % at the frozen outline | floorplan of release run 16 | met |
-| Global-route overflow | none | 0 | release run 16 | met |
-| Detailed route | no markers, no antenna net, no short | 0 markers; antenna nets 153, 24, 2, 0 over the route's rounds; the route check found no marker and no short after the route and after the ECO | release run 16 | met |
-| Setup at sign-off, slow | met | +0.154 ns | sign-off | met |
-| Hold at sign-off, fast | met | +0.056 ns | sign-off | met |
-| Electrical limits at sign-off | none over, every port buffered | none over at any corner, no port unbuffered | sign-off | met |
-| Port skew at sign-off | 0.5 ns | 0.170 ns (slow) | sign-off | met |
-| Clock slew at sign-off | 150 ps at the typical corner | 105.8 ps | sign-off | met |
-| LVS, IR, grid, routing, crossings, equivalence, rtl, power | pass | pass (IR drop 0.066 %, 39.9 mW on the workload) | sign-off | met |
-| DRC, the kit's main decks | clean | clean | sign-off | met |
-| Repeatable build | one commit gives one layout | the twin of release run 15 (same flow, other folder and environment) wrote the same stage databases but for 2,642 bytes of the global route's, which the route stage did not carry; a clean build of `7344021` on another machine wrote the same placement, tree, route, final and ECO databases and GDS (md5) | `runs/release_1_0_1.rst`; the other machine's build | met |
-| Hand-off views | built and read back | LEF, GDS, netlists, slow and fast Liberty, SPEF and SDC built; every read-back and the port comparison passed | `make views` in release run 16 | met |
-| Sign-off at both corners | SIGNOFF PASS | SIGNOFF PASS (29 passed); `--release`: SIGNOFF PASS | sign-off | met |
+| Lane cycles per symbol | at most 60 (59 planned) | 53 | 53 | met |
+| Burst of 240 calls, two lanes | within 7,200 cycles | not built (one lane) | not built (one lane) | not applicable |
+| Burst of 240 calls, one lane | within two frames, 21,874 cycles | 12,733 | 12,733 | met |
+| Symbol latency | at most 64 cycles | 64 | 64 | met |
+| Results bit-exact against the model | every symbol and timing step | bench 16 of 16 items, gate-level 24 of 24 | bench 16 of 16, gate-level 24 of 24 | met |
+| Coverage | 90 % lines and branches | 99.7 % lines, 98.6 % branches | 99.7 %, 98.6 % | met |
+| Mutants | 85 % all, 70 % control | 96.7 % and 95.0 %; one survivor in each draw, both argued equivalent in `doc/verification.rst`, section 6 | 96.7 % and 95.0 % | met |
+| Cell count | about 32,000 (estimate) | 57,226 at synthesis; 80,040 routed | 57,226 at synthesis; 77,034 routed | over the estimate |
+| Outline | 3,959.04 x 1,992.06 um (RTL freeze) | 3,959.04 x 1,992.06 um (7,886,645 um2) | same | met |
+| Utilization at floorplan | 52 % | 52.51 % at the frozen outline | 52.51 % (same floorplan) | met |
+| Global-route overflow | none | 0 | 0 | met |
+| Detailed route | no markers, no antenna net, no short | 0 markers, 0 antenna nets, no short | 0 markers, 0 antenna nets, no short | met |
+| Setup at sign-off, slow | met | +0.154 ns | +0.335 ns | met |
+| Hold at sign-off, fast | met | +0.056 ns | +0.016 ns | met |
+| Electrical limits at sign-off | none over, every port buffered | none over, no port unbuffered | none over, no port unbuffered | met |
+| Port skew at sign-off | 0.5 ns | 0.170 ns (slow) | 0.098 ns | met |
+| Clock slew at sign-off | 150 ps at the typical corner | 105.8 ps | 70.4 ps | met |
+| Workload power (sign-off) | 36.0 mW (release 1.1 target) | 39.91 mW | 30.74 mW | met |
+| IR drop (sign-off) | pass | 0.066 % | 0.177 % | met |
+| LVS, grid, routing, crossings, equivalence, rtl, power | pass | pass | pass | met |
+| DRC, the kit's main decks | clean | clean | clean | met |
+| Repeatable build | one commit gives one layout | twin builds and a build on another machine wrote the same databases (`runs/release_1_0_1.rst`, section 2) | every stage database, the GDS and the timing models equal to release run 19's or run 19c's (md5, section "Release 1.1") | met |
+| Hand-off views | built and read back | built; every read-back passed | built; every read-back passed | met |
+| Sign-off | SIGNOFF PASS, and the release bars | `SIGNOFF PASS` (29 passed); `--release`: `SIGNOFF PASS` | `SIGNOFF PASS` (30 passed, record check included); `--release`: `SIGNOFF PASS` (30 passed) | met |
 
 ## Closed and open
 
@@ -121,11 +108,15 @@ end at registers, so that antenna diodes do not change their reach
 (section 3); `SIGNOFF PASS` from `make signoff` and from
 `signoff run signoff/eq_bank.toml --release` on the routed block of release
 run 16, one clean run of commit `420b256`, with `runs/signoff.csv` written
-from release run 15 of the same flow. `signoff/pending` lists no item. Closed
-for release 1.1 by release run 19: clock slew at every tree pin and
-corner, the upper clock nets on Metal4 and Metal5 (checked by the clock
-report), the port antenna net, and a run record that its sign-off passed;
-by run 19c: the tap macro lead.
+from release run 15 of the same flow. Closed for release 1.1 by release
+run 20, one clean run of commit `4b51664`: the designed clock tree with
+every target of the specification, section 12.2, met on sign-off's own
+extraction (register spread and latest arrival, ring_clk spread, slew at
+every tree pin and corner, upper clock nets on Metal4 and Metal5, tap
+macro lead), the port antenna net, the run record (written from run 19c,
+whose databases run 20 repeated), `SIGNOFF PASS` from `make signoff` and
+from `signoff run signoff/eq_bank.toml --release`. `signoff/pending` lists
+no item.
 
 Open, not judged by sign-off and not listed in `signoff/pending`:
 
@@ -140,72 +131,95 @@ Open, not judged by sign-off and not listed in `signoff/pending`:
   every cell's, net's and pin access point's attributes the same; the
   route stage read both and wrote the same database. What the bytes hold
   was not found. The SPEF files carry their date.
-- Release 1.1 (below) is not signed off as a release: run 19c passed on
-  stages kept from release run 19, and no clean run of commit `36861e2` or
-  later, nor `signoff run --release` on a 1.1 database, has been made.
 - The ECO's diodes at failing gates depend on the router's new path for
   the net (`runs/clock_tree_designed.rst`, section 10): on release run
-  18's final database and in release run 19 they left no antenna net, and
-  the earlier rounds' unused diodes stay on the net.
+  18's final database and in release runs 19 and 20 they left no antenna
+  net, and the earlier rounds' unused diodes stay on the net.
+- The tap macro leads rest on the ECO's branch step, which reads the
+  final extraction; the tree stage's estimate still errs by up to
+  0.155 ns at single leaves (`runs/clock_tree_designed.rst`, sections 6
+  and 13).
 
 Releases are numbered major.minor.patch: a patch release rebuilds the same
 design and interface with fixes to the flow or constraints.
 
-## Release 1.1 (built, not signed off)
+## Release 1.1
 
 Release 1.1 replaces the clock tree of 1.0.1 with the designed tree of the
 specification, section 12.2: a buffer beside each clock pin, a trunk and
 three balanced levels of arms to every clock gate, last-level arms bounded
 by a slew reach, gate clones for registers that lie apart, tied-high gates
 over the ungated registers, under every gate a root buffer and leaves
-sized by load, and a branch with a buffer beside each tap macro. The
-repairs of the 1.0.1 tree and the ECO's clock step are gone. The RTL and
-the interface are those of 1.0.1. The run record is
-`runs/clock_tree_designed.rst`.
+sized by load, and a branch with a buffer beside each tap macro, aimed in
+the ECO on the final extraction. The repairs of the 1.0.1 tree and the
+ECO's clock step are gone. The RTL and the interface are those of 1.0.1.
+The run record is `runs/clock_tree_designed.rst` (release run 20 in
+section 12).
 
 | Item | Value |
 |---|---|
-| Commit | `ab0cfba` (flow, constraints and scripts as built) |
-| Run | release run 19: clean checkout of `ab0cfba`, with the locked files beside it, `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8`, from 16:21 UTC on 2026-12-26 |
-| Verdict | `SIGNOFF PASS eq_bank: 30 passed` (record check included, against release run 18's figures in `runs/signoff.csv`); `make signoff` failed, since the project's clock report failed; `signoff run --release` was not run on it |
-| Own scripts | floorplan and slice check, scan shift, four states, grid current, stream compare: pass; clock report: FAIL at the slow corner on the tap macro lead only, pass at the typical and fast corners |
-| Views | `make views`: every view built and read back (views check PASS) |
+| Release commit | `4b51664` (flow, constraints, scripts and run record as built) |
+| Documents commit | DOCS_COMMIT (this README, the run record, specification, review and integration notes from release run 20) |
+| Run | release run 20: clean checkout of `4b51664`, `build/` a link to an empty folder under /var/cache, the locked files beside it, `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8`, 21:29 to 23:53 UTC on 2026-12-26 |
+| Verdict, `make signoff` | `SIGNOFF PASS eq_bank: 30 passed` (record check included, against run 19c's figures in `runs/signoff.csv`), and every own script passed |
+| Verdict, `--release` | `signoff run signoff/eq_bank.toml --release` in a second clean checkout of `4b51664`, with the locked files beside it, on the same database, 23:10 to 23:46 UTC: `SIGNOFF PASS eq_bank: 30 passed` (the lock compared, release bars applied) |
+| Own scripts | floorplan and slice check, scan shift, four states, clock report (on sign-off's extraction of the ECO database, slow, typical and fast), grid current, stream compare: all pass |
+| Views | `make views`: LEF, GDS, netlists, slow and fast Liberty (one corner a session), SPEF and SDC; every read-back and the port comparison passed |
+| Date | 2026-12-26 |
 
 The targets of the designed tree, with the 1.0.1 figures beside them, are
 given in the following table. The clock figures come from the project's
 clock report on sign-off's extraction of the ECO database, at the slow
 corner unless named.
 
-| Target | Limit | 1.0.1, release run 16 | 1.1, release run 19 | Status |
+| Target | Limit | 1.0.1, release run 16 | 1.1, release run 20 | Status |
 |---|---|---|---|---|
 | core_clk register spread, last minus first | 0.5 ns | 2.021 ns | 0.398 ns | met |
 | Latest core_clk register arrival | 2.5 ns | 4.192 ns | 2.310 ns | met |
 | ring_clk register spread | 0.5 ns | 0.536 ns | 0.093 ns | met |
 | Clock slew at every tree pin | 150 ps, every corner | 542 ps (slow) | 147 ps slow, 118 typical, 111 fast | met |
 | Upper clock nets below Metal4 | 100 um a net | | 62.4 um | met |
-| Tap macro lead | 0.8 +/- 0.1 ns | 0.671 to 0.832 ns | 0.822 to 0.989 ns; run 19c: 0.792 to 0.845 ns | run 19: missed (banks 1 and 3); run 19c: met |
-| Workload power (sign-off) | 36.0 mW | 39.91 mW (clock network 19.24) | 30.71 mW | met |
+| Tap macro lead | 0.8 +/- 0.1 ns | 0.671 to 0.832 ns | 0.792 to 0.845 ns | met |
+| Workload power (sign-off) | 36.0 mW | 39.91 mW (clock network 19.24) | 30.74 mW (clock network 10.29) | met |
 | Setup, hold (sign-off) | met | +0.154 ns, +0.056 ns | +0.335 ns, +0.016 ns | met |
 | Antenna (sign-off) | no net | none | none | met |
-| Cells, no fill | | 80,040 | 77,031 | |
-| Hold buffers | | 2,248 | 509 | |
 
-The third attempt at the lead aims each branch in the ECO on the final
-extraction (commit `36861e2`, `flow/scripts/branch_tune.tcl`). Run 19c is
-`make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8` of that commit,
-with the locked files beside it, in a copy of release run 19's stage
-folder (synthesis to final kept, inputs unchanged; ECO, stream, views and
-sign-off rebuilt, 19:25 to 20:37 UTC on 2026-12-26). It printed `SIGNOFF
-PASS eq_bank: 30 passed` (record check included; setup +0.335 ns, hold
-+0.016 ns, 30.74 mW), every own script passed, and the clock report gave
-leads of 0.792 to 0.845 ns with the other figures as in the table. It is
-not a clean run, and `--release` was not run on it, so release 1.1 is not
-signed off; a clean run of the final commit is the next step.
+The cells of the ECO database by kind (`scripts/cell_kinds.tcl`) are
+given in the following table.
 
-![Routed block, release 1.1](doc/images/eq_bank_routed_1_1.png)
+| Kind | 1.0.1, release run 16 | 1.1, release run 20 |
+|---|---|---|
+| logic | 57,685 | 56,874 |
+| clock buffers | 3,174 | 2,829 |
+| clock delay cells | 65 | 5 |
+| clock gates | 542 | 771 |
+| hold buffers | 2,248 | 509 |
+| repair buffers | 15,042 | 14,672 |
+| port buffers | 155 | 155 |
+| tie cells | 221 | 283 |
+| antenna diodes | 908 | 936 |
+| cells, no fill | 80,040 | 77,034 |
 
-The picture is release run 19's routed and filled block, written by
-`flow/scripts/picture.tcl` from its ECO database.
+The flow repeats at these thread counts. Release run 20's files were
+compared by md5 with release run 19's (clean `ab0cfba`, whose stages up
+to the final one have the same inputs) and run 19c's (ECO of `36861e2`,
+the same ECO as `4b51664`):
+
+| File | Compared with | md5 | Result |
+|---|---|---|---|
+| 1_synth.v | release run 19 | 85065ab5 | equal |
+| 2_floorplan.odb to 5_slices.odb | release run 19 | 273cd7bb, c1133374, 2ff82fcb, 640eb1d4 | equal |
+| 6_place.odb | release run 19 (and 16, 18) | a883d67b | equal |
+| 7_cts.odb, 8_grt.odb, 9_route.odb | release run 19 | e5119042, a728fc81, 8255d6a5 | equal |
+| 10_final.odb, 10_final.v | release run 19 | 06db38b9, f29b378a | equal |
+| 11_eco.odb, 11_eco.v | run 19c | 7866e23d, eb61fb0c | equal |
+| 11_eco.gds | run 19c | bcb92c1b | equal |
+| views/eq_bank_slow.lib, eq_bank_fast.lib | run 19c | 96a73c1f, 521baec7 | equal |
+
+Release run 19 (clean `ab0cfba`, without the ECO's branch aim) printed
+`SIGNOFF PASS` and missed only the tap macro lead, at banks 1 and 3
+(0.989 and 0.904 ns); run 19c, the branch aim of `36861e2` on its kept
+stages, met it (`runs/clock_tree_designed.rst`, sections 8 and 9).
 
 ## Release 1.0.1
 
@@ -275,7 +289,8 @@ the corner with its reason, and the placement estimate
 (`CLOCK_PARASITICS=estimate`) is a tree-stage mode only.
 `scripts/signoff_checks.sh --faults` plants a fault for each check, and two
 for the extraction (a sign-off folder without its SPEF, and one whose run
-read another database): on run 19c's database all eleven were caught.
+read another database): on run 19c's and on release run 20's databases
+all eleven were caught.
 
 A release is built with `make signoff THREADS=8 ROUTE_THREADS=8
 SIGNOFF_CORES=8` from a clean checkout. At those thread counts two clean builds of one
