@@ -34,7 +34,7 @@ earlier runs byte for byte (section "Release 1.1"). Release 1.0.1 (commit
 `420b256`, release run 16) was the signed-off release before it. The README's
 release 1.1 figures come from release run 20 at `4b51664`, its 1.0.1
 figures from release run 16 at `420b256`, and its documents from commit
-DOCS_COMMIT; the CI trial of `4b51664` (clean clone, empty HOME) passed in
+`f74548e`; the CI trial of `4b51664` (clean clone, empty HOME) passed in
 18 minutes.
 
 ## Outline at RTL freeze
@@ -159,7 +159,7 @@ section 12).
 | Item | Value |
 |---|---|
 | Release commit | `4b51664` (flow, constraints, scripts and run record as built) |
-| Documents commit | DOCS_COMMIT (this README, the run record, specification, review and integration notes from release run 20) |
+| Documents commit | `f74548e` (this README, the run record, specification, review and integration notes from release run 20) |
 | Run | release run 20: clean checkout of `4b51664`, `build/` a link to an empty folder under /var/cache, the locked files beside it, `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8`, 21:29 to 23:53 UTC on 2026-12-26 |
 | Verdict, `make signoff` | `SIGNOFF PASS eq_bank: 30 passed` (record check included, against run 19c's figures in `runs/signoff.csv`), and every own script passed |
 | Verdict, `--release` | `signoff run signoff/eq_bank.toml --release` in a second clean checkout of `4b51664`, with the locked files beside it, on the same database, 23:10 to 23:46 UTC: `SIGNOFF PASS eq_bank: 30 passed` (the lock compared, release bars applied) |
@@ -225,7 +225,7 @@ stages, met it (`runs/clock_tree_designed.rst`, sections 8 and 9).
 
 | Item | Value |
 |---|---|
-| Commit | `420b256` (flow, constraints and scripts as built; later commits change documents only) |
+| Commit | `420b256` (flow, constraints and scripts of release 1.0.1 as built) |
 | Run | release run 16: clean checkout of `420b256`, `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8`, from 03:24 UTC; sign-off verdict at 05:26 UTC |
 | Verdict | `SIGNOFF PASS eq_bank: 29 passed` (make signoff); `signoff run signoff/eq_bank.toml --release`: `SIGNOFF PASS`, 29 passed |
 | Own scripts | floorplan and slice check, scan shift, four states, clock report, grid current, stream compare: all pass |
