@@ -30,7 +30,9 @@ tree of the specification, section 12.2: the core_clk registers within
 0.398 ns (1.912 to 2.310 ns), clock slew within 0.147 ns at every tree pin
 and corner, tap macro leads of 0.792 to 0.845 ns, and 30.74 mW on the
 workload against 39.91 mW in release 1.0.1. Its stage databases repeat
-earlier runs byte for byte (section "Release 1.1"). Release 1.0.1 (commit
+earlier runs byte for byte, the global route database aside, which can
+differ in its bytes while the route stage writes the same database
+(section "Release 1.1"). Release 1.0.1 (commit
 `420b256`, release run 16) was the signed-off release before it. The README's
 release 1.1 figures come from release run 20 at `4b51664`, its 1.0.1
 figures from release run 16 at `420b256`, and its documents from commit
@@ -84,7 +86,7 @@ run 20 at commit `4b51664`, unless another run is named.
 | IR drop (sign-off) | pass | 0.066 % | 0.177 % | met |
 | LVS, grid, routing, crossings, equivalence, rtl, power | pass | pass | pass | met |
 | DRC, the kit's main decks | clean | clean | clean | met |
-| Repeatable build | one commit gives one layout | twin builds and a build on another machine wrote the same databases (`runs/release_1_0_1.rst`, section 2) | every stage database, the GDS and the timing models equal to release run 19's or run 19c's (md5, section "Release 1.1") | met |
+| Repeatable build | one commit gives one layout | twin builds and a build on another machine wrote the same databases (`runs/release_1_0_1.rst`, section 2) | every stage database but the global route's, the GDS and the timing models equal to release run 19's or run 19c's (md5, section "Release 1.1"); the global route database can differ in its bytes while the route stage writes the same database (run 21) | met |
 | Hand-off views | built and read back | built; every read-back passed | built; every read-back passed | met |
 | Sign-off | SIGNOFF PASS, and the release bars | `SIGNOFF PASS` (29 passed); `--release`: `SIGNOFF PASS` | `SIGNOFF PASS` (30 passed, record check included); `--release`: `SIGNOFF PASS` (30 passed) | met |
 
@@ -129,8 +131,10 @@ Open, not judged by sign-off and not listed in `signoff/pending`:
 - In the whole-flow twin the global route database differed from release
   run 15's in 2,642 bytes, with its DEF, its guides in database order and
   every cell's, net's and pin access point's attributes the same; the
-  route stage read both and wrote the same database. What the bytes hold
-  was not found. The SPEF files carry their date.
+  route stage read both and wrote the same database. Run 21, a clean run
+  of `14845fb` on another machine, showed the same: its `8_grt.odb`
+  differed from release run 20's and every other stage's file was equal.
+  What the bytes hold was not found. The SPEF files carry their date.
 - The ECO's diodes at failing gates depend on the router's new path for
   the net (`runs/clock_tree_designed.rst`, section 10): on release run
   18's final database and in release runs 19 and 20 they left no antenna
@@ -210,11 +214,22 @@ the same ECO as `4b51664`):
 | 1_synth.v | release run 19 | 85065ab5 | equal |
 | 2_floorplan.odb to 5_slices.odb | release run 19 | 273cd7bb, c1133374, 2ff82fcb, 640eb1d4 | equal |
 | 6_place.odb | release run 19 (and 16, 18) | a883d67b | equal |
-| 7_cts.odb, 8_grt.odb, 9_route.odb | release run 19 | e5119042, a728fc81, 8255d6a5 | equal |
+| 7_cts.odb, 8_grt.odb, 9_route.odb | release run 19 | e5119042, a728fc81, 8255d6a5 | equal (8_grt.odb differed in run 21, below) |
 | 10_final.odb, 10_final.v | release run 19 | 06db38b9, f29b378a | equal |
 | 11_eco.odb, 11_eco.v | run 19c | 7866e23d, eb61fb0c | equal |
 | 11_eco.gds | run 19c | bcb92c1b | equal |
 | views/eq_bank_slow.lib, eq_bank_fast.lib | run 19c | 96a73c1f, 521baec7 | equal |
+
+Run 21 is a clean `make signoff THREADS=8 ROUTE_THREADS=8
+SIGNOFF_CORES=8` of `14845fb` (the flow of `4b51664`) on another machine
+of the project's kind, with the locked files beside it, from 00:54 to
+03:31 UTC on 2026-12-27. It printed `SIGNOFF PASS eq_bank: 30 passed`,
+every own script passed, and its figures equal release run 20's. Its
+files had release run 20's md5 from `1_synth.v` through `7_cts.odb` and
+from `9_route.odb` through `11_eco.gds`, but `8_grt.odb` differed
+(d4526fea against a728fc81). The global route database can therefore
+differ in its bytes while the route stage writes the same database, as
+in the whole-flow twin of release 1.0.1 (open item above).
 
 Release run 19 (clean `ab0cfba`, without the ECO's branch aim) printed
 `SIGNOFF PASS` and missed only the tap macro lead, at banks 1 and 3
