@@ -339,3 +339,57 @@ and the last column names the runs of that record that cover each finding.
        checks of release run 18); the tree is placed after global
        placement and legalized, with moves of 22.7 um at most (run
        b10)
+   * - 34
+     - Floorplan of release 1.1: the band under the state macros, from
+       tap bank 2 to bank 5 and 380 um high, held no cell, about
+       0.90 mm2. With the channels, slivers and cut rows 12.25 % of the
+       core could take no cell beyond the macros and their halos.
+     - major
+     - The state macros stand on a pin escape channel of five rows
+       (18.9 um) that holds no rows, sized for the 34 pin nets under
+       one macro on Metal3; the area above them and the pockets beside
+       them are placeable (specification, sections 11.2 and 11.3). The
+       floorplan check limits the blocked core to 4 %.
+     - trials f1 to f5 of the south band's run record (no global-route
+       overflow in any); the floorplan check fails on release run 20's
+       floorplan (12.25 %) and passes on trial f1's (1.08 %)
+   * - 35
+     - South band trials: a partial placement blockage of 25 % over the
+       pockets beside the state macros kept every cell out, as a hard
+       blockage does.
+     - minor
+     - The pockets are left open. The floorplan check counts a partial
+       blockage at the share that it blocks.
+     - trials f3 and f5 (no cell in the capped pockets; 29.0 and
+       34.9 % of the open pockets filled in f1)
+   * - 36
+     - South band trials: with the south band open the clock gates'
+       centre lay about 250 um further south and the trunk grew from
+       1,737 to 2,016 um. On trial f1's final extraction the trunk's
+       end net, which also carried a tap macro branch, and a level-2
+       node driving eight arms reached 0.165 and 0.166 ns of slew at
+       the slow corner.
+     - major
+     - A node whose feed and arm buffers pass 150 fF gets a twin
+       driver at every level, the trunk's end included, and the
+       trunk's end net takes no macro branch (specification, section
+       12.2, items 4 and 9).
+     - trial f6 (the tree of the release flow on trial f1's placement)
+   * - 37
+     - South band trials: the tree stage aimed the tap macro branches
+       at 0.8 ns, and the ECO's branch step cannot lengthen a short
+       lead.
+     - minor
+     - The branches are aimed at 0.9 ns where a tree net is early
+       enough, and the step takes the long ones back into the window
+       (specification, section 12.2, item 9).
+     - trial f1: leads 0.834 to 1.105 ns on the final extraction and
+       0.777 to 0.834 ns after the branch step
+   * - 38
+     - South band trials: a placement density of 0.32, which spreads
+       the cells over the larger area as 0.40 did over release 1.1's,
+       lengthened the wire by 9 % and added about 950 repair buffers.
+     - minor
+     - The density stays 0.40, and the cells gather where the logic
+       meets the south pins and the macros.
+     - trials f4 and f5 against f1 and f3

@@ -11,13 +11,13 @@ Fougeres-EQ equalizer bank: floorplan and grid
 
 The block is a 2:1 rectangle with its long edge south. Six tap macros stand
 in two rows along the north and south core edges, with their pins facing the
-central channel, and the two state macros sit side by side above the south
-band. At ``LANES = 1`` the one lane owns all six banks and occupies the
+central channel, and the two state macros sit side by side on a pin escape
+channel along the south core edge, between the south tap macros. At ``LANES = 1`` the one lane owns all six banks and occupies the
 channel between them. The scheduler and the configuration table fill the
 west and middle of the channel and the north gap between the macro pairs,
 the loop unit sits above the state macros, and the sample and symbol stages
-sit beside the state macros near the south pins. The band under the state
-macros holds no cells (section 1.3). The flow scripts find every macro,
+sit above and beside the state macros near the south pins. The pin escape
+channel under the state macros holds no rows (section 1.3). The flow scripts find every macro,
 register and pin by query, so the plan below holds for any netlist that
 keeps the instance names of the specification.
 
@@ -69,8 +69,8 @@ tap macro     0, 4       R0           (2,329.92, 1,341.90)  (W - 1,608.5, H - 62
 tap macro     0, 3       R0           (3,154.08, 1,341.90)  (W - 784.5, H - 626.7)
 tap macro     0, 2       MX           (0.00, 0.00)          (0, 0)
 tap macro     0, 5       MX           (3,154.08, 0.00)      (W - 784.5, 0)
-state macro   0          MX           (1,164.96, 381.78)    centred, about 380 um up
-state macro   1          MX           (1,989.12, 381.78)    centred, about 380 um up
+state macro   0          MX           (1,164.96, 18.90)     centred, 18.9 um up
+state macro   1          MX           (1,989.12, 18.90)     centred, 18.9 um up
 ============= ========== ============ ===================== ==========================
 
 The macros of each north pair, and the two state macros, are 824.16 um
@@ -101,34 +101,49 @@ Area                              Reason
 0.32 um strip at the east edge    sliver left by the grid
 0.78 um strip at the north edge   sliver left by the grid
 channel between each north pair   dead end with no pins, 626.7 um deep
-gap between the state macros      dead end with no pins
-band along the south edge, from   the state macros block Metal1 to Metal4,
-one south tap macro to the other, the only vertical layers, so nets from
-up to the state macros            cells there had to pass the macros' ends
+gap between the state macros      kept for the pin nets that leave the pin
+                                  escape channel northwards
+two rows and the pin halo above   NW.b1: a cell's NWell in the first row
+the state macros, a side halo     came 1.565 um from the macros' own, against
+past each end                     1.8 um (release runs 4 and 6)
 ================================= ===========================================
 
-The band under the state macros was added after run r6, whose congestion
-map (two global-route iterations) put 15,640 of 23,959 overflows in the rows
-at and around the state macros, with 15,821 cells placed in the band. With
-the band blocked (run x2, same netlist) the rows from the core edge to 500
-um above it held 18 overflows; the rest moved with the configuration table
-(section 5). That first band ran only one halo past the state macros, and
-the cells then filled the pockets beside it; after the tree the overflow
-gathered over the north edge of tap bank 2 next to the west pocket (2,025
-after three iterations, run c8). With the band from one south tap macro to
-the other (run x5) it was 591, and setup after the tree -1.233 ns against
--1.165 ns.
+The state macros stand on a pin escape channel of five rows (18.9 um)
+along the south core edge. The channel spans the macros and their side
+halos, from x 1,154.88 to 2,783.68 um in core coordinates, and holds no
+rows, so no cell or fill cell stands in it and the Metal1 rails stop at its
+ends. The state macros block Metal1 to Metal4, the only vertical routing
+layers, and 34 south pins lie under each of them, with ``timing_step[7]``
+under their gap. The nets of those pins leave on their Metal2 stubs, run
+along the channel on Metal3 to a macro end or the gap, and then go north.
+The channel is sized for all 34 nets of one macro leaving the same way:
+global route derates Metal3 by 0.2, so 34 / 0.8 = 42.5, or 43 tracks of
+0.42 um (18.06 um), and the row grid gives five rows with 45 tracks. The
+die margin below the core (11.34 um, 27 Metal3 tracks) and Metal5 over the
+channel stay spare, and the TopMetal1 straps cross it.
 
-The band stays blocked, although it takes about 1,600 x 380 um, near 8 % of
-the core. The south pins run from x 826.56 to 3,222.72 um, and the state
-macros cover x 1,175 to 2,784 um of that range, so the macros cannot move
-onto the south edge without standing over 69 of the 101 south pins, which
-lie on Metal2 below the macros' Metal1 to Metal4 blockage. Opening the band
-brought back the overflow of runs r6 and c8, while the port paths meet their
-budgets across it: in sign-off of release run 6 with the ECO the worst
-sample input path had 4.31 ns of slack and ``symbol_ready`` 0.76 ns, and
-port skew passed at every corner. The cost is the density elsewhere, which
-the closing runs measure as overflow and setup.
+The pockets beside the state macros, east of tap bank 2 and west of bank 5,
+are open. Up to release 1.1 the state macros stood 381.78 um up over a
+blocked band from one south tap macro to the other (about 0.90 mm2). That
+band came from a plan that put the input and output stages under the state
+macros, and runs r6, c8 and x5 showed its reasons: cells under the state
+macros reached the logic above only past the macros' ends, and with only
+that part blocked the cells filled the pockets and the overflow after the
+tree gathered over bank 2's north edge (2,025 after three iterations in
+run c8, 591 with the whole band blocked in run x5). With the state macros
+on the channel the pockets are 146 um high instead of 500 um. Trials f1 to
+f5 of the south band's run record placed the frozen netlist with the
+pockets open, blocked and under a 25 % partial blockage, at densities 0.40
+and 0.32, through the tree and global route. None overflowed, Metal3 over
+bank 2's north edge was used less than in release 1.1 (55.1 % against 67.9
+%, open pockets), and the partial blockage kept every cell out as a hard
+one does. The open pockets gave the least blocked core, and the density
+stays 0.40 (section 5).
+
+The core that no cell may use beyond the macros and their halos, counting
+blockages, cut rows and the channel, is 84,099 um2 (1.08 % of the core,
+against 12.25 % in release 1.1). The floorplan check (section 6) prints it
+from the floorplan DEF and fails above 4 %.
 
 2. Pins
 =======
@@ -141,8 +156,8 @@ on Metal2 and side pins on Metal3, each on a routing track.
 ========= ======== ================================================ ===============================
 Edge      Layer    Order                                            Position
 ========= ======== ================================================ ===============================
-south     Metal2   sample bus, timing-step bus, symbol bus, bits    x 826.56 to 3,222.72, 23.04 um
-                   ascending west to east, in table order           pitch, 69.12 um between buses
+south     Metal2   sample bus, timing-step bus, symbol bus, bits    x 830.88 to 3,127.20, 22.08 um
+                   ascending west to east, in table order           pitch, 66.24 um between buses
 west      Metal3   ring in, clocks, resets, scan, north to south    y 1,209.60 to 826.56, 10.08 um
                                                                     pitch, centred on the channel
 east      Metal3   ring out                                         at the height of the ring
@@ -151,7 +166,11 @@ east      Metal3   ring out                                         at the heigh
 
 The south pins lie between the two south tap macros with at least 20 um to
 spare, and the side pins between the north and south tap macros, so no pin
-faces a macro. ``core_clk`` and ``ring_clk`` enter near the middle of the
+faces a macro on the core edge. Of the 101 south pins, 34 lie under each
+state macro and ``timing_step[7]`` under the gap between them; the pin
+escape channel (section 1.3) keeps every one of them reachable. The
+positions are those of release 1.1's LEF abstract, which
+``scripts/pin_compare.py`` holds every build to, shape by shape. ``core_clk`` and ``ring_clk`` enter near the middle of the
 west edge, where the clock trunk starts. Each ring output leaves at the
 height of its input, so the ring continues straight into the next block.
 
@@ -288,7 +307,7 @@ Global placement runs at a target density of 0.40 with one site of padding
 on either side of each cell, neither timing-driven nor routability-driven.
 Scan chains are then stitched by location, and ``repair_design``, setup
 repair with ideal clocks (0.2 ns margin) and detailed placement follow. The
-global-route layer adjustments (0.5 on Metal2, 0.35 on Metal3, 0.15 on
+global-route layer adjustments (0.4 on Metal2, 0.2 on Metal3, 0.15 on
 Metal4 and Metal5) are set only for the congestion estimate after
 placement, because the placer reads them as well and would inflate the
 cells. Signal routing is limited to Metal2 to Metal5.
@@ -319,6 +338,13 @@ they packed into the west of the channel and the north gap; at 0.40 the
 logic spreads over most of the channel, as the placement picture shows. The
 worst setup paths after repair run from the accumulator's first-term flag
 into the accumulator (+0.027 ns, run x3).
+
+With the south band open in release 1.2 the placeable area grew from 3.58
+to 4.44 mm2. At 0.40 the cells gather towards the south and leave the
+ends of the central channel sparse. A density of 0.32, which spreads them
+as 0.40 did over release 1.1's area, lengthened the global route's wire
+by 9 % and added about 950 repair buffers, with no better setup (trials f1
+and f4 of the south band's run record), so the density stays 0.40.
 6. Floorplan check
 ==================
 
@@ -336,7 +362,13 @@ utilization       52 % within one point at the floorplan, with the placed figure
 macros            orientation and position of every slot within 1 um, flush with
                   the core edges within one site or row, on the manufacturing
                   and site grids, fixed and apart, and the state macros side by
-                  side, centred and about 380 um up
+                  side, centred and 18.9 um up
+blocked core      core that no cell may use beyond the macros and their halos
+                  (blockages, partial ones at their share, cut rows and the
+                  pin escape channel) at most 4 % of the core, on the
+                  floorplan DEF
+escape channel    no row between the state macros, with their side halos,
+                  and the south core edge
 keep-outs         a halo on every macro, hard blockages over slivers and
                   dead-end channels, no cell in a halo or on a blockage
 pins              every port on its edge and layer, south order and bus order

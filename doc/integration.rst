@@ -185,6 +185,39 @@ the south and north edges, so the chip needs no halo of its own beyond its
 spacing rules. The south pins must be reached from the south on Metal2 and
 the side pins from the west and east on Metal3.
 
+From release 1.2 the two state macros stand on a pin escape channel along
+the south core edge instead of 380 um up over a blocked band. The macros
+inside the outline are given in the following table, in die coordinates.
+
+================ =========== ================================ =============
+Macro            Orientation Box (um)                         Halo (um)
+================ =========== ================================ =============
+tap bank 0       R0          (10.08, 1,353.24) to             10.08 east
+                             (794.56, 1,979.94)               and west, 1.0
+tap bank 1       R0          (834.24, 1,353.24) to            north and
+                             (1,618.72, 1,979.94)             south
+tap bank 4       R0          (2,340.00, 1,353.24) to
+                             (3,124.48, 1,979.94)
+tap bank 3       R0          (3,164.16, 1,353.24) to
+                             (3,948.64, 1,979.94)
+tap bank 2       MX          (10.08, 11.34) to (794.56,
+                             638.04)
+tap bank 5       MX          (3,164.16, 11.34) to
+                             (3,948.64, 638.04)
+state macro 0    MX          (1,175.04, 30.24) to
+                             (1,959.52, 149.02)
+state macro 1    MX          (1,999.20, 30.24) to
+                             (2,783.68, 149.02)
+================ =========== ================================ =============
+
+The channel runs from x 1,164.96 to 2,793.76 um and from the core edge (y
+11.34 um) to the state macros (y 30.24 um). It holds no rows and no cells.
+The south pins are unchanged from release 1.1, shape for shape
+(``scripts/pin_compare.py`` against the released list). The 68 pins under
+the state macros and ``timing_step[7]`` under their gap reach the logic
+along the channel on Metal3 and Metal2, inside the outline, so the chip
+still reaches every south pin from the south on Metal2 alone.
+
 8. Views
 ========
 

@@ -684,7 +684,7 @@ tap macro      4            R0           (W - 1608.5, H - 626.7)
 tap macro      3            R0           (W - 784.5, H - 626.7)
 tap macro      2            MX           (0, 0)
 tap macro      5            MX           (W - 784.5, 0)
-state macro    0 and 1      MX           side by side, centred, 380 um up
+state macro    0 and 1      MX           side by side, centred, 18.9 um up
 ============== ============ ============ ==============================
 
 Every tap macro pin faces the central channel. With one lane the read
@@ -695,17 +695,21 @@ west and lane 1 the east. The loop unit
 sits in the middle above the state macros. The scheduler and the
 configuration table take the north gap between the macro pairs and the
 centre of the channel below it, in a region of about 0.45 mm2. The sample
-and symbol stages sit beside the state macros near the south pins. The band
-under the state macros is kept free of cells, because the state macros block
-every vertical routing layer. The ring
-node sits at the west edge.
+and symbol stages sit above the state macros near the south pins. The state
+macros stand on a pin escape channel of five rows (18.9 um) that holds no
+rows and no cells. The nets of the south pins under them run along it on
+Metal3 to the macros' ends or the gap between them, because the state
+macros block every vertical routing layer. The ring node sits at the west
+edge.
 
 11.3 Pins
 ---------
 
 The south edge carries the wide buses, bits ascending west to east, in the
 order sample bus, timing-step bus, symbol bus. Within each bus the order is
-the port order of ``doc/interface.rst``. No pin lies under a macro. The west
+the port order of ``doc/interface.rst``. No pin faces a macro on the core
+edge. The 68 pins under the state macros and the one under their gap are
+kept reachable by the pin escape channel (section 11.2). The west
 edge holds ring in, the clocks, the resets and the scan ports. The east edge
 holds ring out.
 
@@ -853,8 +857,12 @@ order.
    its reach has its buffer moved along the arm until it reaches, and the
    wire behind it joins the parent node's net. Lengths are counted round
    the macros, since Metal4, the only upright clock layer, is blocked over
-   them. A node whose buffer would then drive more than 200 fF gets a twin
-   of that buffer on the same input, which takes half of its arms.
+   them. A node whose buffer would then drive more than 200 fF, or whose
+   feed wire and arm buffers alone come to more than 150 fF, gets a twin
+   of that buffer on the same input, which takes half of its arms. The
+   150 fF rule holds at every level, the trunk's end included: with the
+   south band open the trunk's end net and a level-2 node of eight arms
+   reached 0.165 and 0.166 ns of slew (trial f1 of release 1.2).
 6. *Trunk.* A ``sg13g2_buf_16`` 8 um inside the clock pin drives the trunk
    to the centre of all the gates, with repeaters at most 700 um apart.
    ``ring_clk`` has six gates and needs no level: its root drives them.
@@ -870,8 +878,11 @@ order.
    then fixed, so that later stages hold them as they hold the slices.
 9. *Tap macros.* Each tap macro gets a branch from the latest net of the
    trunk or the first level whose branch can arrive by its aim, a lead of
-   0.8 ns over the mean arrival of its own read registers on the tree as
-   built. The branch is a ``sg13g2_buf_16`` at the end of that net, with
+   0.9 ns over the mean arrival of its own read registers on the tree as
+   built. The aim is 0.1 ns long of the target, since the ECO's branch
+   step can shorten a lead but not lengthen one, and the tree stage's
+   estimate has erred by -0.103 to +0.197 ns at a bank. The trunk's end
+   net, which drives the first-level arms, takes no branch. The branch is a ``sg13g2_buf_16`` at the end of that net, with
    repeaters within the slew reach, and a buffer beside the macro's clock
    pin, so that its long wire is a net above the leaves. Delay cells go in
    ahead of the branch while it is more than 0.3 ns early, and the last

@@ -67,3 +67,8 @@ b24,1291254,1,grt,-0.106,-0.351,0.100,0,,1403903,58.53,uncommitted tree builder 
 b29,ab0cfba,1,cts,,,,,,,,tree stage without repair from release run 18's placement; 8 last-level buffers moved along their arms; 2 twin drivers; 64 pad buffers; core_clk 1.911 to 2.197 ns and tap macro leads 0.782 to 0.838 ns on the fitted estimate; 4 threads
 release19,ab0cfba,1,signoff,0.335,0,0.016,0,0,1408869,58.59,clean checkout with the locked files beside it; global route -0.097 no overflow; final +0.335/-0.085; ECO hold +0.030 and 0 antenna nets after the gate diode step; SIGNOFF PASS (30 passed; record against release run 18); own clock report fails the tap macro lead only (0.822 to 0.989 ns); slew 0.147/0.118/0.111 ns; power 30.71 mW; 8 threads
 release20,4b51664,1,signoff,0.335,0,0.016,0,0,1408969,58.59,clean checkout of the release commit (build/ a link to an empty folder) with the locked files beside it; stage databases equal to release run 19's (synthesis to final) and run 19c's (ECO and GDS); global route -0.097 no overflow; final +0.335/-0.085; ECO touched 33 nets; hold +0.030; 0 antenna nets; SIGNOFF PASS (30 passed; record against run 19c); --release SIGNOFF PASS; every own check passed; tap macro leads 0.792 to 0.845 ns; 8 threads
+f1,14845fb+,1,grt,-0.108,-1.254,0.100,0,,1389014,58.34,south band open: state macros on a 5-row pin escape channel; pockets open; density 0.40; blocked core 1.08 %; tree aimed 0.9 ns lead; final extraction: slew 0.167 ns at 15 tree pins; 4 threads
+f2,14845fb+,1,grt,-0.030,-0.164,0.100,0,,1389732,58.35,as f1 with the pockets blocked; blocked core 2.44 %; 4 threads
+f3,14845fb+,1,grt,-0.066,-0.326,0.100,0,,1391454,58.37,as f1 with a 25 % partial blockage over the pockets (no cell placed there); blocked core 2.10 %; 4 threads
+f4,14845fb+,1,grt,-0.029,-0.070,0.100,0,,1416410,58.69,as f1 at density 0.32; wire +9 %; 4 threads
+f5,14845fb+,1,grt,-0.122,-0.419,0.100,0,,1415813,58.68,as f3 at density 0.32; 4 threads

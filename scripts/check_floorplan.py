@@ -32,8 +32,9 @@ TAP_SLOTS = [
 ]
 TAP_TOLERANCE = 1.0
 STATE_ORIENT = "MX"
-STATE_HEIGHT_UP = 380.0
-STATE_TOLERANCE = 5.0
+STATE_HEIGHT_UP = 18.9
+STATE_TOLERANCE = 0.01
+BLOCKED_CORE_PCT = 4.0
 CHANNEL_LIMIT = 50.0
 
 SOUTH_GROUPS = ["sample bus", "timing-step bus", "symbol bus"]
@@ -133,6 +134,7 @@ class Design:
         self.nets = {}
         self.net_layers = set()
         self.blockages = []
+        self.partial = []
         self.special_layers = set()
         self.vias = {}
         for name, body in re.findall(r"^(VIAS|COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS) \d+ ;(.*?)^END \1",
@@ -188,8 +190,10 @@ class Design:
         for tokens in statements:
             if tokens[0] == "-" and tokens[1] == "PLACEMENT":
                 rect = tokens.index("RECT")
-                box = [int(tokens[rect + k]) for k in (2, 3, 6, 7)]
-                self.blockages.append(("SOFT" in tokens, tuple(box)))
+                box = tuple(int(tokens[rect + k]) for k in (2, 3, 6, 7))
+                if "PARTIAL" in tokens:
+                    self.partial.append((float(tokens[tokens.index("PARTIAL") + 1]), box))
+                self.blockages.append(("SOFT" in tokens or "PARTIAL" in tokens, box))
 
     def read_specialnets(self, statements):
         for tokens in statements:
@@ -366,13 +370,93 @@ def check_macros(design, masters):
             fail("state macro %s is %s, expected %s" % (component.name, component.orient, STATE_ORIENT))
         up = (component.y - core[1]) / dbu
         if abs(up - STATE_HEIGHT_UP) > STATE_TOLERANCE:
-            fail("state macro %s is %.2f um up, expected about %.0f um" % (component.name, up, STATE_HEIGHT_UP))
+            fail("state macro %s is %.2f um up, expected %.2f um" % (component.name, up, STATE_HEIGHT_UP))
     if boxes[0][1] != boxes[1][1] or boxes[0][2] > boxes[1][0]:
         fail("state macros are not side by side")
     centre = (boxes[0][0] + boxes[1][2]) / 2.0
     if abs(centre - (core[0] + core[2]) / 2.0) > design.site_width:
         fail("state macros are centred %.2f um off the core centre"
              % ((centre - (core[0] + core[2]) / 2.0) / dbu))
+
+
+# ----------------------------------------------------------------------------
+# Blocked core
+# ----------------------------------------------------------------------------
+def blocked_core(design):
+    """Core area that no cell may use beyond the macros and their halos, in
+    um2: neither a macro, nor a halo, nor a row free of hard blockages. A
+    partial blockage counts at the share that it blocks."""
+    core = design.core()
+    clip = lambda b: (max(b[0], core[0]), max(b[1], core[1]), min(b[2], core[2]), min(b[3], core[3]))
+    kept = []
+    for name, box in design.macro_boxes.items():
+        halo = design.components[name].halo or (0, 0, 0, 0)
+        kept.append(clip((box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3])))
+    rows = [clip((x, y, x + width, y + design.row_height)) for x, y, width, _ in design.rows]
+    hard = [clip(box) for soft, box in design.blockages if not soft]
+    partial = [(density, clip(box)) for density, box in design.partial]
+    boxes = [core] + kept + rows + hard + [box for _, box in partial]
+    xs = sorted(set(b[0] for b in boxes) | set(b[2] for b in boxes))
+    ys = sorted(set(b[1] for b in boxes) | set(b[3] for b in boxes))
+    column = {x: i for i, x in enumerate(xs)}
+    line = {y: j for j, y in enumerate(ys)}
+    # weight of each grid cell: None for macro or halo, else the usable share
+    usable = [[0.0] * (len(xs) - 1) for _ in range(len(ys) - 1)]
+
+    def paint(box, value, only_if=None):
+        if box[0] >= box[2] or box[1] >= box[3]:
+            return
+        for j in range(line[box[1]], line[box[3]]):
+            cells = usable[j]
+            for i in range(column[box[0]], column[box[2]]):
+                if only_if is None or (cells[i] is not None and cells[i] > 0.0):
+                    cells[i] = value(cells[i]) if callable(value) else value
+
+    for box in rows:
+        paint(box, 1.0)
+    for density, box in partial:
+        paint(box, lambda share, kept_share=density / 100.0: min(share, kept_share), only_if=True)
+    for box in hard:
+        paint(box, 0.0)
+    for box in kept:
+        paint(box, None)
+    core_area = float(core[2] - core[0]) * (core[3] - core[1])
+    free = 0.0
+    for j, cells in enumerate(usable):
+        height = ys[j + 1] - ys[j]
+        for i, share in enumerate(cells):
+            if share is None:
+                core_area -= float(xs[i + 1] - xs[i]) * height
+            else:
+                free += share * (xs[i + 1] - xs[i]) * height
+    return (core_area - free) / float(design.dbu) ** 2, \
+        float(core[2] - core[0]) * (core[3] - core[1]) / float(design.dbu) ** 2
+
+
+def check_blocked_core(design):
+    blocked, core_area = blocked_core(design)
+    share = 100.0 * blocked / core_area
+    print("blocked core: %.0f um2, %.2f %% of the core (limit %.1f %%)" % (blocked, share, BLOCKED_CORE_PCT))
+    if share > BLOCKED_CORE_PCT:
+        fail("blocked core is %.2f %% of the core, above %.1f %%" % (share, BLOCKED_CORE_PCT))
+
+
+def check_channel(design):
+    """The pin escape channel under the state macros holds no row."""
+    states = sorted((design.macro_boxes[name], design.components[name].halo or (0, 0, 0, 0))
+                    for name, c in design.components.items() if c.master == STATE_MASTER)
+    if len(states) != 2:
+        fail("found %d state macros, expected 2" % len(states))
+        return
+    core = design.core()
+    channel = (states[0][0][0] - states[0][1][0], core[1], states[1][0][2] + states[1][1][2],
+               min(box[1] for box, _ in states))
+    for x, y, width, _ in design.rows:
+        if overlaps((x, y, x + width, y + design.row_height), channel):
+            fail("a row at (%.2f, %.2f) um lies in the pin escape channel" % (x / float(design.dbu), y / float(design.dbu)))
+            return
+    print("pin escape channel: %.2f um high, %.2f um wide, no rows"
+          % ((channel[3] - channel[1]) / float(design.dbu), (channel[2] - channel[0]) / float(design.dbu)))
 
 
 # ----------------------------------------------------------------------------
@@ -723,6 +807,8 @@ def main():
     prepare(floorplan, masters)
 
     check_utilization(floorplan, placed, masters)
+    check_blocked_core(floorplan)
+    check_channel(floorplan)
     check_macros(placed, masters)
     check_keepouts(placed, masters)
     check_pins(placed, read_pin_table(args.interface))

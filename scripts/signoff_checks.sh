@@ -139,6 +139,11 @@ stream_check() {
   timeout 2400 "${PYTHON_EXE:-/opt/eda/bin/python3}" scripts/stream_compare.py "$gds" "$shapes"
 }
 
+# Every pin of the LEF abstract as released in 1.1.
+pin_compare() {
+  timeout 600 python3 scripts/pin_compare.py --lef "$1" --reference tests/cases/pins_release_1_1.txt
+}
+
 floorplan() {
   timeout 1200 python3 scripts/check_floorplan.py --def "$place_def" --floorplan "$build/2_floorplan.def" \
     --slices "$build/reports/slice_plan.txt"
@@ -153,6 +158,7 @@ if [ $mode = checks ]; then
     run_check clock        - clock_report "$clock_database"
     run_check grid_current - grid_current "$grid_def" $current_files
     run_check stream       - stream_check "$build/11_eco.odb" "$build/11_eco.def" "$build/11_eco.gds" "$out/stream_shapes.txt"
+    run_check pins         - pin_compare "$build/views/eq_bank.lef"
   }
   echo "checks on $build, $failures failed" >> "$summary"
   exit $((failures > 0))
@@ -277,6 +283,17 @@ stream_fault() {
     "$faults/stream_shapes_bad.txt"
 }
 
+# sample_i[0] moved one Metal2 track east in a copy of the LEF abstract
+pin_fault() {
+  local lef=$build/views/eq_bank.lef
+  [ -f "$lef" ] || return 2
+  awk '/^  PIN sample_i\[0\]$/ { inside = 1 }
+       inside && $1 == "RECT" { $2 = sprintf("%.2f", $2 + 0.48); $4 = sprintf("%.2f", $4 + 0.48); inside = 0; moved = 1 }
+       { print }
+       END { exit !moved }' "$lef" > "$faults/pin_moved.lef" || return 2
+  pin_compare "$faults/pin_moved.lef"
+}
+
 run_check floorplan    '^FLOORPLAN CHECK FAIL \(' floorplan_fault
 run_check scan_shift   '^SCAN FAIL$'              scan_fault
 run_check fourstate    '^FOURSTATE FAIL$'         fourstate_fault
@@ -287,5 +304,6 @@ run_check clock_spef   '^CLOCK FAIL: slow: no sign-off extraction: 0 SPEF files 
 run_check clock_stale  '^CLOCK FAIL: slow: no sign-off extraction: .*: stale$' clock_stale_fault
 run_check grid_current '^GRID CURRENT FAIL$'      grid_fault
 run_check stream       '^STREAM COMPARE FAIL: '   stream_fault
+run_check pins         '^EXCEPTION: pin sample_i\[0\] has Metal2 ' pin_fault
 echo "planted faults on $build, $failures not caught" >> "$summary"
 exit $((failures > 0))

@@ -17,6 +17,7 @@ set ::tree_reach_res    0.60e-3
 set ::tree_reach_cap    0.22
 set ::tree_slew_budget  0.130
 set ::tree_parent_load  200.0
+set ::tree_node_load    150.0
 set ::tree_pin_margin   10.0
 set ::tree_sizes {sg13g2_buf_4 60.0 sg13g2_buf_8 150.0 sg13g2_buf_16 1e9}
 set ::tree_upper_sizes {sg13g2_buf_16 1e9}
@@ -749,6 +750,13 @@ proc build_clock {clock_name prefix} {
         incr beyond
       }
     } else {
+      if {![info exists drives($parent)]} {
+        set drives($parent) [upper_drivers $prefix $parent $parent_net]
+        if {[llength $drives($parent)] > 1} {
+          incr twins
+        }
+      }
+      set parent_net [lindex $drives($parent) [dict get $::tree_drive_of $index]]
       set load [expr {4 * 16.0}]
     }
     set first [llength $::tree_cells]
@@ -768,10 +776,52 @@ proc build_clock {clock_name prefix} {
  $beyond arms beyond their reach"
 }
 
+# A node above the last level drives the first buffers of its arms, all
+# beside it, through the wire from its own arm's last buffer. Where that
+# load passes tree_node_load, a twin of the buffer takes half of the arms.
+# The limit is 150 fF: with the state macros on the pin escape channel the
+# gates' centre lay about 250 um further south, and on trial f1's final
+# extraction the trunk's end net (168 fF by this estimate, and a macro
+# branch) and a level-2 node driving eight arms (185 fF) reached 0.165 and
+# 0.166 ns of slew at the slow corner, against 150 ps.
+proc upper_drivers {prefix parent net} {
+  set parent_xy [lindex $::tree_nodes $parent 2]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] x y
+  set x [expr {$x + [[$driver getMaster] getWidth] / 2}]
+  set y [expr {$y + [[$driver getMaster] getHeight] / 2}]
+  set feed [expr {[route_length [list $x $y] $parent_xy] * $::tree_wire_cap}]
+  set children [lsearch -all -exact -index 1 $::tree_nodes $parent]
+  set load [expr {$feed + 16.0 * [llength $children]}]
+  if {$load <= $::tree_node_load || [llength $children] < 2} {
+    foreach child $children {
+      dict set ::tree_drive_of $child 0
+    }
+    return [list $net]
+  }
+
+  set input [[$driver findITerm A] getNet]
+  set twin_net [tree_buffer $input [[$driver getMaster] getName] [$driver getName]_twin $x $y]
+  lappend ::tree_arms [list $prefix [lindex $::tree_nodes $parent 0] [lindex $::tree_cells end]]
+  set half [expr {([llength $children] + 1) / 2}]
+  set position 0
+  foreach child $children {
+    dict set ::tree_drive_of $child [expr {$position < $half ? 0 : 1}]
+    incr position
+  }
+  puts [format "node %d: %d arms, load %.1f fF, twin driver" $parent [llength $children] $load]
+  return [list $net $twin_net]
+}
+
 # The shift of each last-level arm, taken alone, decides how a node drives
 # its arms. Where their wire would load the node's buffer beyond
-# tree_parent_load, a twin of that buffer, driven from the same net, takes
-# half of the arms, those with the longest shifts spread between the two.
+# tree_parent_load, or its feed and arm buffers alone pass tree_node_load,
+# a twin of that buffer, driven from the same net, takes half of the arms,
+# those with the longest shifts spread between the two.
 # Returns a list of {net shift_budget}, and records the choice for each arm
 # in tree_drive_of.
 proc last_level_drivers {prefix parent net} {
@@ -798,7 +848,7 @@ proc last_level_drivers {prefix parent net} {
   set budget [expr {($::tree_parent_load - $feed - 16.0 * $children) / $::tree_wire_cap}]
   puts [format "node %d: %d arms, shifts %.0f um, feed %.1f fF, shift budget %.0f um" $parent \
     $children $total $feed $budget]
-  if {$total <= $budget} {
+  if {$total <= $budget && $feed + 16.0 * $children <= $::tree_node_load} {
     foreach need $needs {
       dict set ::tree_drive_of [lindex $need 0] 0
     }

@@ -261,7 +261,17 @@ estimate_parasitics -placement
 # far net's wire to the buffer added up to 2 ns (release run 2). Each
 # branch is aimed at its own bank's read registers, as clocked on the tree
 # as built, less the planned lead.
-set macro_lead   0.80
+# The branches are aimed 0.10 ns long of the specification's 0.8 ns. The
+# ECO's branch step (branch_tune.tcl) reads the final extraction and can
+# take a long lead down with a step cell, but can only resize the buffer
+# for a short one. Against the final extraction this stage's estimate has
+# erred from -0.103 to +0.155 ns at a bank, and it builds leads up to 0.02
+# ns short of its aim (release run 20: 0.782 to 0.838 ns for 0.80). Aimed at
+# 0.90, the shortest extracted lead comes to about 0.90 - 0.02 - 0.103 =
+# 0.777 ns, above the step's window (0.75 ns) and the specification's floor
+# (0.7 ns), and the longest to about 0.90 + 0.04 + 0.155 = 1.095 ns, which
+# the step's cells (up to 0.37 ns) bring back into the window.
+set macro_lead   0.90
 set buffer_delay 0.18
 
 proc sta_pin {inst pin} {
@@ -299,6 +309,16 @@ proc tree_nets {root} {
 set candidates {}
 foreach net [lrange [tree_nets [$block findNet core_clk]] 1 end] {
   if {![regexp {^clock_core_(trunk|l1)_} [$net getName]]} {
+    continue
+  }
+  # The trunk's end net, which drives the first-level arms, takes no
+  # branch: with the state macros on the pin escape channel the trunk grew
+  # to 2,016 um, and in trial f1 a branch on that net left the arms' inputs
+  # at 0.165 ns of slew on the final extraction (slow corner).
+  set arm_loads [lmap load [net_loads $net] {
+    regexp {^clock_core_l1_[0-9]+_0$} [[$load getInst] getName]
+  }]
+  if {1 in $arm_loads} {
     continue
   }
   foreach iterm [$net getITerms] {

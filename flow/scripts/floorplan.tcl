@@ -115,7 +115,10 @@ set state_height [microns [$state_master getHeight]]
 set pair_pitch [snap 824.0 $site_width]
 set top_y      [snap [expr {$core_height - $tap_height}] $row_height down]
 set east_x     [snap [expr {$core_width - $tap_width}] $site_width down]
-set state_y    [snap 380.0 $row_height]
+# The state macros stand on a pin escape channel (section "Pin escape
+# channel" below) of whole rows above the south core edge.
+set channel_rows 5
+set state_y    [expr {$channel_rows * $row_height}]
 set state_x    [snap [expr {($core_width - $pair_pitch - $state_width) / 2.0}] $site_width]
 
 # Tap slots in the order of the global bank index (lane * banks + bank), so
@@ -206,19 +209,67 @@ block_core [expr {$state_x - $side_halo}] [expr {$state_y + $state_height}] \
   [expr {$state_x + $pair_pitch + $state_width + $side_halo}] \
   [expr {$state_y + $state_height + $pin_halo + 2 * $row_height}]
 
-# The band under the state macros, from the inner edge of one south tap
-# macro to the other. The state macros block Metal1 to Metal4, the only
-# vertical routing layers, so every net between cells placed there and the
-# logic above had to pass their ends or the gap between them. The
-# congestion map of run r6 put 15,640 of 23,959 overflows (two iterations)
-# in the rows at and around the state macros, with 15,821 cells placed
-# under them. With only the part under the state macros blocked, the cells
-# filled the pockets beside it, and the overflow after the tree gathered
-# over the north edge of tap bank 2 next to the west pocket (2,025 after
-# three iterations); with the whole band blocked, 591 (run x5). The sample
-# and symbol stages sit above the band, and only the south pins' own nets
-# cross it, on Metal3 and Metal5.
-block_core $tap_width 0 $east_x $state_y
+# ----------------------------------------------------------------------------
+# Pin escape channel
+# ----------------------------------------------------------------------------
+# The state macros block Metal1 to Metal4, the only vertical routing layers,
+# and 34 south pins lie under each of them (release 1.1's LEF abstract,
+# 22.08 um pitch), with timing_step[7] under the gap. Each of those nets
+# leaves on Metal3 along the channel to a macro end or to the gap, on its
+# Metal2 stub from the pin. The channel is sized for all 34 nets of one
+# macro leaving the same way, with no reliance on the router splitting
+# them: global route derates Metal3 by 0.2 (grt.tcl), so 34 / 0.8 = 42.5,
+# or 43 tracks of 0.42 um, 18.06 um, and the row grid (3.78 um) gives five
+# rows, 18.9 um and 45 tracks. The die margin below the core (11.34 um, 27
+# tracks) and Metal5 over the channel stay spare. The channel spans the
+# macros and their side halos and holds no rows, so that no cell, fill
+# included, stands in it, and the power grid's Metal1 rails stop at its
+# ends; the TopMetal1 straps cross it.
+proc cut_rows_in {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set lx [expr {round(($::core_x + $x1) * $::dbu)}]
+  set ly [expr {round(($::core_y + $y1) * $::dbu)}]
+  set ux [expr {round(($::core_x + $x2) * $::dbu)}]
+  set uy [expr {round(($::core_y + $y2) * $::dbu)}]
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $ly || [$box yMin] >= $uy || [$box xMax] <= $lx || [$box xMin] >= $ux} {
+      continue
+    }
+    set site   [$row getSite]
+    set step   [$site getWidth]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set x0     [$box xMin]
+    set y0     [$box yMin]
+    set x_end  [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($lx - $x0) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $x0 $y0 $orient HORIZONTAL $west_sites $step
+    }
+    set east_x0    [expr {$x0 + (($ux - $x0 + $step - 1) / $step) * $step}]
+    set east_sites [expr {($x_end - $east_x0) / $step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_x0 $y0 $orient HORIZONTAL $east_sites $step
+    }
+    incr cut
+  }
+  return $cut
+}
+set channel_x1 [expr {$state_x - $side_halo}]
+set channel_x2 [expr {$state_x + $pair_pitch + $state_width + $side_halo}]
+set channel_cut [cut_rows_in $channel_x1 0 $channel_x2 $state_y]
+puts [format "pin escape channel: %.2f um high, x %.2f to %.2f um (core), %d rows cut" \
+  $state_y $channel_x1 $channel_x2 $channel_cut]
+
+# The pockets beside the state macros, east of tap bank 2 and west of bank
+# 5, stay open. In run c8, with only the rows under the state macros
+# blocked 380 um up, cells filled 500 um high pockets there and the overflow
+# after the tree gathered over bank 2's north edge. With the state macros
+# on the channel the pockets are 146 um high, and open, blocked or under a
+# partial blockage they gave no overflow (trials f1 to f5).
 
 # ----------------------------------------------------------------------------
 # Tracks

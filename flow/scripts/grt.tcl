@@ -97,9 +97,9 @@ foreach inst $slices {
 }
 puts "slice registers given their masters back: $restored"
 # Electrical repair puts long-wire buffers along their wires, some of them
-# over the macros or the south band, further from a free row than the
-# legalizer's default reach of 500 sites and 100 rows: seven such buffers
-# stopped global route with DPL-0036 (run y2 and release run 3).
+# over the macros, further from a free row than the legalizer's default
+# reach of 500 sites and 100 rows: seven such buffers stopped global route
+# with DPL-0036 (run y2 and release run 3).
 detailed_placement -max_displacement 1000
 tee -file $reports/8_grt_incremental.rpt [list \
   global_route -end_incremental -allow_congestion -verbose \

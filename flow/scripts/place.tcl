@@ -52,9 +52,10 @@ if {[file exists flow/scripts/scan_stitch.tcl]} {
 # to the tree. The resets and the scan and test ports are buffered as well,
 # since they switch (the resets at any time, the scan ports in shift mode)
 # and their registers lie far from the west pins. The chains are stitched
-# above, so scan_in and scan_out reach their flops. Note that the band under
-# the state macros is blocked, so legalization takes the buffer of a south
-# pin there to the first free row above it, up to about 540 um away.
+# above, so scan_in and scan_out reach their flops. Note that the pin
+# escape channel under the state macros holds no rows, so legalization takes
+# the buffer of a south pin there to the nearest free row beside or above
+# the state macros.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -167,10 +168,10 @@ foreach inst $slices {
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
-# Repair buffers along long wires can lie over the macros or the south band,
-# further from a free row than the legalizer's default reach of 500 sites and
-# 100 rows: release run 8 stopped here with DPL-0036 on one such cell, as
-# global route did in run y2 and release run 3.
+# Repair buffers along long wires can lie over the macros, further from a
+# free row than the legalizer's default reach of 500 sites and 100 rows.
+# Release run 8 stopped here with DPL-0036 on one such cell, as global
+# route did in run y2 and release run 3.
 detailed_placement -max_displacement 1000
 check_placement -verbose -report_file_name $reports/6_place_check.rpt
 

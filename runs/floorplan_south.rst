@@ -1,0 +1,192 @@
+.. ============================================================================
+.. floorplan_south.rst : south band recovered for release 1.2
+.. ============================================================================
+
+=========================================================
+Run record: the south band recovered for release 1.2
+=========================================================
+
+1. Change
+=========
+
+Release 1.1 kept a hard placement blockage from the inner edge of tap bank
+2 to that of bank 5, from the core edge up to the state macros at 381.78 um:
+2,369.6 x 381.78 um, about 0.90 mm2. With the dead-end channels, the grid
+slivers, the cut rows and the rows above the state macros, 950,155 um2 of
+the core (12.25 %) could take no cell beyond the macros and their halos
+(the floorplan check on release run 20's floorplan DEF).
+
+The state macros now stand on a pin escape channel of five rows (18.9 um)
+above the south core edge, still in MX. Of the 101 south pins, 34 lie under
+each state macro and ``timing_step[7]`` under their gap (release 1.1's LEF
+abstract, 22.08 um pitch). The channel is sized for all 34 nets of one
+macro leaving the same way on Metal3, at global route's derating of 0.2:
+34 / 0.8 = 42.5, or 43 tracks of 0.42 um (18.06 um), and the row grid
+gives five rows, 45 tracks. The die margin below the core (11.34 um, 27
+Metal3 tracks) and Metal5 stay spare. The channel spans the macros and
+their side halos (x 1,154.88 to 2,783.68 um in core coordinates) and holds
+no rows, so no cell or fill stands in it. The pins and the outline are
+unchanged, and the rows above the state macros that the NW.b1 rule needs
+stay blocked. The tree stage's tap macro branches are now aimed at a lead
+of 0.9 ns (section 4).
+
+2. Trials
+=========
+
+Five trials ran side by side from release run 20's synthesis, each in a
+build folder of its own with 4 threads, through the tree stage and the
+global route of ``flow/scripts/grt.tcl``. They differ in the pockets beside
+the state macros (east of tap bank 2 and west of bank 5, from the core edge
+to the top of the blocked rows above the state macros, 370.4 x 146.24 um
+each) and in the placement density. The blocked core is the floorplan
+check's figure on each trial's floorplan DEF. The setup and hold figures
+are the stages' own (slow and fast corners), after repair, global route's
+with its parasitics.
+
+=====  ======================  =======  =======  ========  =========  ==========  =========  ======  ==========
+Trial  Pockets                 Density  Blocked  Place     Tree       Global      Hold,      Cells   Wire,
+                                        core     setup     setup      route       global             global
+                                                                      setup       route              route (um)
+=====  ======================  =======  =======  ========  =========  ==========  =========  ======  ==========
+f1     open                    0.40     1.08 %   -0.173    -0.134     -0.108      +0.100     75,517  9,499,413
+f2     blocked                 0.40     2.44 %   -0.675    +0.017     -0.030      +0.100     75,566  9,492,818
+f3     partial, 25 %           0.40     2.10 %   -0.311    +0.009     -0.066      +0.100     75,629  9,514,584
+f4     open                    0.32     1.08 %   -1.211    +0.012     -0.029      +0.100     76,478  10,371,276
+f5     partial, 25 %           0.32     2.10 %   -1.217    -0.076     -0.122      +0.100     76,416  10,309,838
+20     release 1.1 band        0.40     12.25 %  -0.315    +0.037     -0.097      +0.100     76,084  9,857,426
+=====  ======================  =======  =======  ========  =========  ==========  =========  ======  ==========
+
+Global route had no overflow in any trial, after the tree and after the
+repair's incremental route. Every trial's worst setup path at global route
+ran from the accumulator's first-term flag into the accumulator, as in
+release 1.1, and none touched the pockets or the channel.
+
+The partial blockage did not act as a cap: global placement kept every
+cell out of the capped pockets, as it did out of the blocked ones, while
+in f1 cells took 29.0 % of the west pocket and 34.9 % of the east one
+(cell area over pocket area, placed DEF). A capped pocket is therefore a
+blocked pocket that the floorplan check counts at 75 %, and trials f3 and
+f5 measure nothing that f2 does not.
+
+At 0.40 the cells gather towards the south, where the area is new, and
+leave the west and east ends of the central channel sparse. At 0.32, the
+density that keeps the share of the placeable area that release 1.1 used
+(0.40 x 3.58 / 4.44 mm2), they fill the core as in release 1.1, but the
+wire grew by 9 %, the repair added about 950 buffers, and the registers
+were clocked 0.06 ns later. Global route's setup was no better. The
+placement density stays 0.40.
+
+2.1 Congestion
+--------------
+
+``scripts/congestion_regions.py`` reads the global route's usage of each
+gcell (7.2 um) from the database, the layer derating and the macros'
+obstructions included, and sums it over the regions round the state
+macros. The mean usage of Metal2 and Metal3, the vertical and horizontal
+layers that the pins' nets use, is given in the following table in
+percent, after the repair's incremental route. No gcell of any region
+overflowed in any trial. In the channel a gcell row straddles the state
+macros' south edge and reads full, which the mean includes.
+
+=====================  ==========  ==========  ==========  ==========  ==========  ==========
+Region                 f1          f2          f3          f4          f5          20
+=====================  ==========  ==========  ==========  ==========  ==========  ==========
+channel                52.7, 47.4  52.8, 47.3  52.8, 46.8  52.7, 47.3  52.6, 46.9  (band)
+west macro end         74.1, 45.3  69.2, 40.7  68.0, 42.5  84.8, 49.9  68.1, 42.5  63.4, 33.1
+gap                    82.5, 43.3  85.3, 43.1  84.8, 43.0  71.4, 42.1  70.2, 41.9  60.3, 31.6
+east macro end         69.3, 45.8  61.2, 38.2  56.8, 39.7  71.3, 46.8  57.3, 40.5  60.2, 33.7
+pocket east of bank 2  67.5, 36.3  50.1, 25.7  49.9, 25.8  75.0, 43.0  49.9, 25.8  54.7, 29.2
+pocket west of bank 5  71.8, 41.9  49.6, 26.8  48.9, 26.8  71.7, 42.6  49.0, 26.8  55.5, 31.6
+over bank 2's north    64.4, 55.1  65.7, 56.3  64.0, 59.2  68.4, 66.2  67.1, 68.5  67.7, 67.9
+edge
+over bank 5's north    62.0, 47.5  63.4, 51.1  62.6, 50.2  67.2, 59.8  67.7, 63.1  67.4, 61.3
+edge
+above the state        76.9, 60.8  76.6, 60.3  76.9, 61.0  77.4, 62.9  76.9, 60.8  75.8, 70.0
+macros
+=====================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The overflow over bank 2's north edge that the open pockets caused in run
+c8 did not come back: with the state macros 18.9 um up, the pockets are
+146 um high instead of 500 um, and in f1 Metal3 over that edge was used
+less than in release 1.1 (55.1 % against 67.9 %). The channel used under
+half of its Metal3, so its height was not the limit, and no pin had to
+move.
+
+2.2 Port paths
+--------------
+
+The worst slack of the port paths on each trial's global route database,
+with the placement estimate and the constraints with the tree (the same
+reading on release run 20's database beside them), is given in the
+following table in ns. Every port path met setup and hold.
+
+=====================  ===============  ===============  ===============  ===============  ===============  ===============
+Paths                  f1               f2               f3               f4               f5               20
+=====================  ===============  ===============  ===============  ===============  ===============  ===============
+sample inputs          4.989, 0.133     4.941, 0.243     4.974, 0.248     4.916, 0.095     4.861, 0.106     4.721, 0.155
+timing-step outputs    5.233, 0.114     5.384, 0.160     5.461, 0.145     5.272, 0.114     5.302, 0.139     5.053, 0.131
+symbol outputs         4.035, 0.140     3.923, 0.229     3.981, 0.228     4.034, 0.182     3.994, 0.180     3.826, 0.182
+symbol_ready           0.649, 0.317     1.299, 0.251     0.836, 0.210     0.345, 0.180     0.550, 0.272     0.415, 0.342
+=====================  ===============  ===============  ===============  ===============  ===============  ===============
+
+Each cell gives setup at the slow corner and hold at the fast corner.
+
+3. Choice
+=========
+
+Trial f1, with the pockets open at a density of 0.40, was taken. It leaves
+the least core blocked (1.08 %), its congestion near the channel and the
+pockets stayed below release 1.1's over bank 2's north edge, and its worst
+paths are the accumulator's, as in release 1.1. Trial f2 had the better
+global route setup (-0.030 against -0.108 ns), but on the same lane path,
+which the route and the ECO have closed in every release since 1.0.
+
+4. Clock tree on the new placement
+==================================
+
+The tree stage's reports on f1's placement, and the project's clock report
+on f1's final extraction (``10_final.slow.spef``, flow's own extraction,
+read with ``CLOCK_SPEF`` before any ECO), gave the figures of the
+following table. The estimate readings on the global route databases
+(``CLOCK_PARASITICS=estimate``) of every trial, release run 20's included,
+read 0.30 to 0.37 ns of slew and 3.0 to 3.25 ns of latest arrival, far
+from sign-off, and served only to compare the trials.
+
+=====================================  ==============  ==============  ==============
+Figure (slow corner)                   Release run 20  Trial f1        Trial f6
+=====================================  ==============  ==============  ==============
+trunk length, core_clk                 1,737 um        2,016 um        2,016 um
+nodes with a twin driver               2               4               14
+core_clk registers, tree stage (ns)    1.911 - 2.197   1.991 - 2.279   1.979 - 2.305
+tap macro leads, tree stage (ns)       0.782 - 0.838   0.813 - 0.908   0.798 - 0.921
+=====================================  ==============  ==============  ==============
+
+With the south band open the clock gates' centre lay about 250 um further
+south, so the trunk from the west pin grew by 279 um and some level-2 arms
+by 163 um, with the same number of repeaters. On f1's final extraction 15
+tree pins were over 150 ps: the four first-level arm inputs and a tap
+macro branch on the trunk's end net (0.165 ns), eight level-3 arm inputs
+on one level-2 node (0.166 ns), and two gate clock pins at the ends of the
+two last-level arms beyond their reach (0.153 and 0.154 ns). The trunk's
+end net carried the branch of bank 4, which the lead's new aim of 0.9 ns
+took to that net. The same reading on release run 20's final extraction
+gave 0.147 ns, equal to its sign-off figure.
+
+The slews per tree net on f1's final extraction, at the slow corner, were
+these: the trunk's first net, with four macro branches, 0.097 ns; its
+second, 0.114 ns; its end net, with four arms and a branch, 0.165 ns; the
+first-level arms' nets 0.039 to 0.106 ns. The end net's wire turns from
+Metal5 onto Metal4 to reach the gates' centre, which the first net, on
+one row, does not.
+
+Trial f6 is the release flow on f1's placement. A node whose feed wire and
+arm buffers pass 150 fF (16 fF a buffer, 0.155 fF/um) gets a twin driver
+at every level, the trunk's end included, and the trunk's end net takes no
+macro branch. It built 14 twin drivers (the trunk's end and 13 level-2
+nodes) with two arms beyond their reach, as in f1, and took every macro
+branch from the trunk's first two nets.
+
+The ECO's branch step on f1's final extraction took the leads from 0.834 to
+1.105 ns to 0.777 to 0.834 ns, with a ``sg13g2_dlygate4sd1_1`` or
+``_sd2_1`` at five banks. The tree stage's estimate erred by +0.021 to
++0.197 ns at the six banks, all long, which the 0.9 ns aim allows for.
