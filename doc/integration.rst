@@ -185,9 +185,11 @@ the south and north edges, so the chip needs no halo of its own beyond its
 spacing rules. The south pins must be reached from the south on Metal2 and
 the side pins from the west and east on Metal3.
 
-From release 1.2 the two state macros stand on a pin escape channel along
-the south core edge instead of 380 um up over a blocked band. The macros
-inside the outline are given in the following table, in die coordinates.
+In release 1.2, built in run f6 and not yet released, the two state
+macros stand on a pin escape channel along the south core edge instead of
+381.78 um up over a blocked band, and the rest of the block is unchanged.
+The macros of release 1.2 inside the outline are given in the following
+table, in die coordinates.
 
 ================ =========== ================================ =============
 Macro            Orientation Box (um)                         Halo (um)
@@ -390,6 +392,13 @@ Repeatability                    stage databases equal    a second clean build
                                  (synthesis to final) and final and ECO databases
                                  run 19c's (ECO, GDS)
 ================================ ======================== ========================
+
+Release 1.2 (run f6 of commit 9c4ff90) moves the state macros onto the
+pin escape channel of section 7, with the pins, outline and ports
+unchanged. It is not released: the project's clock report missed the slew
+limit at the slow corner at two gate clock pins (0.153 ns against 0.150),
+and no release run has been made. The views handed over remain release
+1.1's.
 
 Open for integration:
 

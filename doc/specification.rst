@@ -943,5 +943,9 @@ the ECO's branch aim (commit 36861e2, run 19c on release run 19's final
 database) the leads were 0.792 to 0.845 ns and every target of this
 section was met on sign-off's extraction. Release run 20, a clean run of
 commit 4b51664 and the build of release 1.1, wrote the same ECO database
-as run 19c (md5), so these figures are its own.
+as run 19c (md5), so these figures are its own. On the placement of
+release 1.2, with the state macros on the pin escape channel, run f6
+(commit 9c4ff90) met every target of this section but the slew at the
+slow corner, 0.153 ns at two gate clock pins on the two last-level arms
+left beyond their reach.
 

@@ -190,3 +190,113 @@ The ECO's branch step on f1's final extraction took the leads from 0.834 to
 1.105 ns to 0.777 to 0.834 ns, with a ``sg13g2_dlygate4sd1_1`` or
 ``_sd2_1`` at five banks. The tree stage's estimate erred by +0.021 to
 +0.197 ns at the six banks, all long, which the 0.9 ns aim allows for.
+
+5. Full run f6
+==============
+
+Run f6 carried the release flow of commit 9c4ff90 on trial f1's placement
+(floorplan, scan, grid, slices and placement of f1, 4 threads) through the
+tree, global route, route, final stage and ECO, with 8 threads for the
+route and the ECO, then the GDS and the views. Its floorplan database has
+the md5 (6e0cc6e8) that the committed ``flow/scripts/floorplan.tcl``
+writes, whose pocket setting was folded into a comment after f1, so the
+checkout was moved to 9c4ff90 and its stages from the floorplan on were
+kept. ``signoff run signoff/eq_bank.toml --record`` on its ECO database
+printed ``SIGNOFF PASS eq_bank: 29 passed`` (the record, which it wrote,
+aside) and wrote ``runs/signoff.csv``. The sign-off run of ``make signoff``
+beside it was stopped by the kernel's out-of-memory killer, so the
+project's own checks ran on the record run's folder, which read the same
+database. The figures are given in the following table, with release run
+20's.
+
+=====================================  ======================  ======================
+Figure (sign-off unless named)         Release run 20          Run f6
+=====================================  ======================  ======================
+Blocked core (floorplan check)         12.25 %                 1.08 %
+Pins (LEF abstract, pin compare)       release 1.1's           equal, 469 shapes
+Global route overflow                  0                       0
+Setup, slow                            +0.335 ns               +0.555 ns
+Hold, fast                             +0.016 ns               +0.046 ns
+Worst setup path                       accumulator's first-    step_q[7] to
+                                       term flag               tap_wr_q[2]
+Worst hold path                        sample_i[4] to its      loop unit write-back
+                                       port register           to state macro 0
+Port skew                              0.098 ns                0.091 ns
+Clock slew, typical (sign-off check)   70.4 ps                 75.2 ps
+Workload power                         30.74 mW                30.81 mW
+Clock network power                    10.29 mW                10.60 mW
+IR drop                                0.177 %                 0.073 %
+Wire length                            8,182,036 um            7,839,556 um
+Cells, no fill                         77,034                  76,346
+Repair buffers                         14,672                  14,130
+Hold buffers                           509                     442
+Clock buffers                          2,829                   2,865
+DRC, LVS, antenna, routing             clean                   clean
+=====================================  ======================  ======================
+
+The project's clock report on sign-off's extraction of f6's ECO database
+gave the figures of the following table, at the slow corner unless named.
+
+=====================================  ==========  ======================  ======================
+Target                                 Limit       Release run 20          Run f6
+=====================================  ==========  ======================  ======================
+core_clk register spread               0.5 ns      0.398 ns                0.339 ns
+Latest core_clk register arrival       2.5 ns      2.310 ns                2.322 ns
+ring_clk register spread               0.5 ns      0.093 ns                0.090 ns
+Clock slew at every tree pin, slow     150 ps      147 ps                  153 ps, missed at 2 pins
+Clock slew, typical and fast           150 ps      118 and 111 ps          122 and 102 ps
+Upper clock nets below Metal4          100 um      62.4 um                 55.9 um
+Tap macro lead                         0.8 +/-     0.792 to 0.845 ns       0.762 to 0.823 ns
+                                       0.1 ns
+=====================================  ==========  ======================  ======================
+
+The slew at the slow corner was missed at two gate clock pins,
+``clock_core_free_55/CLK`` (0.153 ns) and
+``g_lane_0_u_mac_lane_u_gate_read_u_cell_clone6/CLK`` (0.152 ns). They
+hang on the two last-level arms that the tree stage left beyond their slew
+reach (arm 147, 426 um of 420, and arm 148, 634 um of 226, after a shift
+of 600 um each), as in f1 (0.153 and 0.154 ns). The twin drivers cleared
+the nets that failed in f1: on the ECO stage's own extraction the trunk's
+end net and its twin read 0.114 and 0.107 ns, and the worst level-2 node
+0.132 ns. The tightest upper net is now the trunk's second, with two macro
+branches, at 0.142 ns. Release 1.2 therefore does not yet hold every
+target of release 1.1, and no release run has been made.
+
+The ECO's branch step took the leads from 0.798 to 1.036 ns on the final
+extraction to 0.776 to 0.806 ns on the flow's extraction after it, with a
+``sg13g2_dlygate4sd1_1``, ``_sd2_1`` or ``sg13g2_buf_2`` at five banks.
+The tree stage's estimate erred by 0.000 to +0.153 ns at the six banks.
+The ECO touched 14 nets and repaired no setup.
+
+6. Checks of the new scripts
+============================
+
+* The floorplan check on release run 20's floorplan and placed DEF files
+  printed ``blocked core: 950155 um2, 12.25 % of the core (limit 4.0 %)``,
+  the channel exception and the state macros' height, and failed; on f1's
+  it printed 1.08 % and passed.
+* ``scripts/pin_compare.py`` passed on release run 20's LEF abstract (159
+  pins, 469 shapes compared, 6 strap pieces inside the die not compared)
+  and on f6's, and failed on a copy of release run 20's with
+  ``sample_i[0]`` moved one Metal2 track east (2 differences). The same
+  moved pin is a planted fault of ``scripts/signoff_checks.sh --faults``.
+* On f6's databases the planted scan fault first counted as missed: its
+  generator followed one buffer of a register's output, and chain 3
+  passed through another after 47 registers. The generator now follows
+  every buffer on the net, and ``scripts/signoff_checks.sh --faults`` on
+  f6's databases then caught all twelve planted faults.
+
+7. Open
+=======
+
+* The clock slew at the slow corner, 0.153 ns at two gate clock pins on
+  the last-level arms beyond their reach (section 5). The arms' gate
+  groups span more than the reach of one buffer; a split of such groups,
+  or a repeater inside the arm, is the next change, and it needs the tree
+  stage and every stage after it again.
+* The release run of release 1.2 (one clean ``make signoff`` of the
+  release commit, ``--release`` on its database and ``make views``) has
+  not been made. ``runs/signoff.csv`` holds run f6's figures, which the
+  next tree change will move.
+* The placed and routed pictures in the repository are run f6's, not a
+  release run's.

@@ -72,3 +72,4 @@ f2,14845fb+,1,grt,-0.030,-0.164,0.100,0,,1389732,58.35,as f1 with the pockets bl
 f3,14845fb+,1,grt,-0.066,-0.326,0.100,0,,1391454,58.37,as f1 with a 25 % partial blockage over the pockets (no cell placed there); blocked core 2.10 %; 4 threads
 f4,14845fb+,1,grt,-0.029,-0.070,0.100,0,,1416410,58.69,as f1 at density 0.32; wire +9 %; 4 threads
 f5,14845fb+,1,grt,-0.122,-0.419,0.100,0,,1415813,58.68,as f3 at density 0.32; 4 threads
+f6,9c4ff90,1,signoff,0.555,0,0.046,0,0,1393878,58.40,release flow of 9c4ff90 on f1's placement: 14 twin drivers; global route -0.101 no overflow; final +0.555; ECO touched 14 nets; signoff run --record SIGNOFF PASS (29 passed); own clock report misses slew at the slow corner (0.153 ns at 2 gate clock pins); power 30.81 mW; 4 threads to the final stage and 8 for route and ECO

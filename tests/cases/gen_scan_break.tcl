@@ -9,22 +9,25 @@ set block [ord::get_db_block]
 
 # The scan register that a net feeds, followed through repair buffers and
 # hold delay cells (release run 19 put a sg13g2_dlygate4sd3_1 on scan_in[3]).
+# Every buffer on the net is followed, since a register's Q can feed its
+# functional loads and the next scan input through different buffers
+# (trial f6 of release 1.2).
 proc next_register {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        return [$iterm getInst]
-      }
-      if {[regexp {^sg13g2_(buf_|dlygate)} [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
-        set buffer [$iterm getInst]
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          return [$iterm getInst]
+        }
+        if {[regexp {^sg13g2_(buf_|dlygate)} [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+          lappend next [[[$iterm getInst] findITerm X] getNet]
+        }
       }
     }
-    if {$buffer eq ""} {
-      return ""
-    }
-    set net [[$buffer findITerm X] getNet]
+    set nets $next
   }
   return ""
 }

@@ -33,11 +33,22 @@ workload against 39.91 mW in release 1.0.1. Its stage databases repeat
 earlier runs byte for byte, the global route database aside, which can
 differ in its bytes while the route stage writes the same database
 (section "Release 1.1"). Release 1.0.1 (commit
-`420b256`, release run 16) was the signed-off release before it. The README's
-release 1.1 figures come from release run 20 at `4b51664`, its 1.0.1
-figures from release run 16 at `420b256`, and its documents from commit
-`f74548e`; the CI trial of `4b51664` (clean clone, empty HOME) passed in
-18 minutes.
+`420b256`, release run 16) was the signed-off release before it.
+
+**Release 1.2 is not signed off, and 1.1 stays the signed-off release.**
+Release 1.2 frees the band under the state macros, which now stand on a
+pin escape channel along the south edge (section "Release 1.2"). Its full
+run f6 of the flow of `9c4ff90` printed `SIGNOFF PASS eq_bank: 29 passed`
+with the record that it wrote, but the project's clock report missed the
+slew limit at the slow corner at two gate clock pins (0.153 ns against
+0.150), and no release run has been made.
+
+The README's release 1.1 figures come from release run 20 at `4b51664`,
+its 1.0.1 figures from release run 16 at `420b256`, and its release 1.2
+figures from run f6 at `9c4ff90` (trials f1 to f5 ran the floorplan
+variants of `runs/floorplan_south.rst` on `14845fb`). The CI
+trial of `4b51664` (clean clone, empty HOME) passed in 18 minutes, and
+that of `9c4ff90` in about 27 minutes.
 
 ## Outline at RTL freeze
 
@@ -98,7 +109,7 @@ testbench with twelve runs; coverage in CI; constraints for modes `func`
 and `shift`; synthesis, floorplan at the frozen outline, pin order, power
 grid, scan, slices and placement; the floorplan check; the project's own
 sign-off scripts (scan shift, four states, grid current, clock report,
-stream compare); the per-call lookups split so that setup closes (commit
+stream compare, pin compare); the per-call lookups split so that setup closes (commit
 `652b341`); port buffers; tie cells shared; clock repeater chains to far
 sinks; port registers found through logic delayed in the tree stage;
 global route without overflow; detailed route without markers; the route
@@ -118,7 +129,12 @@ every tree pin and corner, upper clock nets on Metal4 and Metal5, tap
 macro lead), the port antenna net, the run record (written from run 19c,
 whose databases run 20 repeated), `SIGNOFF PASS` from `make signoff` and
 from `signoff run signoff/eq_bank.toml --release`. `signoff/pending` lists
-no item.
+no item. Closed for release 1.2 by run f6 at `9c4ff90`: the state macros on
+the pin escape channel with the blocked core at 1.08 % (limit 4 %, the
+floorplan check), the pins equal to release 1.1's (the pin compare),
+global route without overflow, setup, hold, port budgets and skew,
+electrical limits, power, IR drop, DRC, LVS and antenna held, and the tap
+macro leads within 0.762 to 0.823 ns.
 
 Open, not judged by sign-off and not listed in `signoff/pending`:
 
@@ -140,12 +156,80 @@ Open, not judged by sign-off and not listed in `signoff/pending`:
   18's final database and in release runs 19 and 20 they left no antenna
   net, and the earlier rounds' unused diodes stay on the net.
 - The tap macro leads rest on the ECO's branch step, which reads the
-  final extraction; the tree stage's estimate still errs by up to
-  0.155 ns at single leaves (`runs/clock_tree_designed.rst`, sections 6
-  and 13).
+  final extraction and can only shorten a lead. The tree stage aims the
+  branches at 0.9 ns for that reason; its estimate erred by up to
+  +0.197 ns at a bank in trial f1 (`runs/floorplan_south.rst`, section
+  4), and the east banks cannot reach the aim (0.80 ns at the tree
+  stage).
+
+Open for release 1.2 (`runs/floorplan_south.rst`, section 7):
+
+- Clock slew at the slow corner: 0.153 and 0.152 ns at two gate clock
+  pins on the two last-level arms that the tree stage leaves beyond their
+  slew reach (run f6), against 150 ps. Every other target of release 1.1
+  held in run f6.
+- The release run (one clean `make signoff` of a release commit,
+  `--release` on its database and `make views`) has not been made.
+  `runs/signoff.csv` holds run f6's figures.
 
 Releases are numbered major.minor.patch: a patch release rebuilds the same
 design and interface with fixes to the flow or constraints.
+
+## Release 1.2 (not released)
+
+![Routed block, run f6](doc/images/eq_bank_routed_1_2.png)
+
+Release 1.2 keeps the RTL, the interface, the outline and the pins of
+release 1.1 and changes the floorplan in one place. The two state macros
+stand on a pin escape channel of five rows (18.9 um) above the south core
+edge instead of 381.78 um up over a blocked band. The channel holds no
+rows and is sized for the 34 pin nets under one macro on Metal3 at global
+route's derating. The area above the state macros and the pockets beside
+them take cells. The clock tree adds twin drivers where a node's feed and
+arm buffers pass 150 fF, keeps the tap macro branches off the trunk's end
+net, and aims them at 0.9 ns for the ECO's one-way branch step. The
+picture is run f6's routed block (placed: `doc/images/eq_bank_placed_1_2.png`).
+Five trials chose the pockets and the density (`runs/floorplan_south.rst`).
+
+Run f6 is the flow of `9c4ff90` on trial f1's placement (4 threads up to
+the tree, 8 for route and ECO), from the tree stage at about 05:20 UTC on 2026-12-27 to the record run, 07:12 to 07:55 UTC. Its
+figures are given in the following table beside release 1.1's, from
+sign-off unless named.
+
+| Item | Target | 1.1, release run 20 | 1.2 candidate, run f6 | Status |
+|---|---|---|---|---|
+| Blocked core beyond macros and halos (floorplan check) | 4 % | 12.25 % | 1.08 % | met |
+| Pins of the LEF abstract (`scripts/pin_compare.py`) | equal to 1.1 | | 469 shapes equal | met |
+| Global route overflow | none | 0 | 0 | met |
+| Setup (slow), hold (fast) | met | +0.335, +0.016 ns | +0.555, +0.046 ns | met |
+| Port skew | 0.5 ns | 0.098 ns | 0.091 ns | met |
+| Clock slew, typical (sign-off) | 150 ps | 70.4 ps | 75.2 ps | met |
+| core_clk spread, latest arrival | 0.5 ns, 2.5 ns | 0.398, 2.310 ns | 0.339, 2.322 ns | met |
+| ring_clk spread | 0.5 ns | 0.093 ns | 0.090 ns | met |
+| Clock slew at every tree pin (clock report) | 150 ps, every corner | 147, 118, 111 ps | 153 (slow, 2 pins), 122, 102 ps | missed |
+| Upper clock nets below Metal4 | 100 um | 62.4 um | 55.9 um | met |
+| Tap macro lead | 0.8 +/- 0.1 ns | 0.792 to 0.845 ns | 0.762 to 0.823 ns | met |
+| Workload power (clock network) | 36.0 mW | 30.74 (10.29) mW | 30.81 (10.60) mW | met |
+| IR drop | 3 % | 0.177 % | 0.073 % | met |
+| DRC, LVS, antenna, routing | clean | clean | clean | met |
+| Utilization at floorplan | 52 % | 52.51 % | 52.51 % | met |
+| Sign-off | SIGNOFF PASS, record included | `SIGNOFF PASS`, 30 | `SIGNOFF PASS`, 29 (record written by this run) | no release run |
+
+Without targets:
+
+| Figure | 1.1, release run 20 | 1.2 candidate, run f6 |
+|---|---|---|
+| Wire length | 8,182,036 um | 7,839,556 um |
+| Cells, no fill | 77,034 | 76,346 |
+| Repair buffers | 14,672 | 14,130 |
+| Hold buffers | 509 | 442 |
+| Clock buffers, gates | 2,829, 771 | 2,865, 747 |
+| Worst setup path | accumulator's first-term flag | `step_q[7]` to `tap_wr_q[2]` (lane) |
+| Sample inputs, worst setup and hold (ECO extraction) | 4.519, 0.115 ns | 4.647, 0.120 ns |
+| Timing-step outputs | 5.098, 0.163 ns | 5.349, 0.152 ns |
+| Symbol outputs | 3.617, 0.098 ns | 3.712, 0.180 ns |
+| Metal3 over bank 2's north edge (global route, mean) | 67.9 % | 55.1 % (trial f1) |
+| Metal3 in the channel and pockets (global route, mean) | | 47.4 %, 36.3 and 41.9 % (trial f1) |
 
 ## Release 1.1
 
@@ -305,7 +389,13 @@ the corner with its reason, and the placement estimate
 `scripts/signoff_checks.sh --faults` plants a fault for each check, and two
 for the extraction (a sign-off folder without its SPEF, and one whose run
 read another database): on run 19c's and on release run 20's databases
-all eleven were caught.
+all eleven were caught. The pin compare (`scripts/pin_compare.py`, against
+release 1.1's pin list in `tests/cases/pins_release_1_1.txt`) is a twelfth
+check with its own planted fault, one pin moved a track. On run f6's
+databases the scan fault first counted as missed, since its generator
+followed one buffer of a register's output and chain 3 passed through
+another; with the generator following every buffer, all twelve were
+caught.
 
 A release is built with `make signoff THREADS=8 ROUTE_THREADS=8
 SIGNOFF_CORES=8` from a clean checkout. At those thread counts two clean builds of one
