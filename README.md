@@ -159,8 +159,8 @@ Open, not judged by sign-off and not listed in `signoff/pending`:
   final extraction and can only shorten a lead. The tree stage aims the
   branches at 0.9 ns for that reason; its estimate erred by up to
   +0.197 ns at a bank in trial f1 (`runs/floorplan_south.rst`, section
-  4), and the east banks cannot reach the aim (0.80 ns at the tree
-  stage).
+  4), and bank 5, the farthest from the clock pin, cannot reach the aim
+  (0.798 ns at the tree stage of run f6).
 
 Open for release 1.2 (`runs/floorplan_south.rst`, section 7):
 
@@ -192,9 +192,10 @@ picture is run f6's routed block (placed: `doc/images/eq_bank_placed_1_2.png`).
 Five trials chose the pockets and the density (`runs/floorplan_south.rst`).
 
 Run f6 is the flow of `9c4ff90` on trial f1's placement (4 threads up to
-the tree, 8 for route and ECO), from the tree stage at about 05:20 UTC on 2026-12-27 to the record run, 07:12 to 07:55 UTC. Its
-figures are given in the following table beside release 1.1's, from
-sign-off unless named.
+the final stage, 8 for route and ECO), from the tree stage at about 05:20
+UTC on 2026-12-27 to the record run, 07:12 to 07:55 UTC. Its figures are
+given in the following table beside release 1.1's, from sign-off unless
+named.
 
 | Item | Target | 1.1, release run 20 | 1.2 candidate, run f6 | Status |
 |---|---|---|---|---|
