@@ -48,7 +48,8 @@ its 1.0.1 figures from release run 16 at `420b256`, and its release 1.2
 figures from run f6 at `9c4ff90` (trials f1 to f5 ran the floorplan
 variants of `runs/floorplan_south.rst` on `14845fb`). The CI
 trial of `4b51664` (clean clone, empty HOME) passed in 18 minutes, and
-that of `9c4ff90` in about 27 minutes.
+those of `9c4ff90` and `349a181` (whose flow and checks the head keeps) in
+about 27 minutes each.
 
 ## Outline at RTL freeze
 
