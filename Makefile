@@ -21,7 +21,7 @@ VERDICT       := python3 scripts/check_verdict.py
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 COMMON    := flow/scripts/common.tcl flow/constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn slices place cts grt route final eco gds views views-check pin-order picture route-check-probe stream-compare \
+.PHONY: all synth floorplan scan pdn slices place cts grt route final eco gds views views-check pin-order picture route-check-probe tree-stop-probe stream-compare \
         synth-lanes check-floorplan early layout-checks ci-function ci-flow test signoff clean
 
 all: place
@@ -120,6 +120,14 @@ gds: eco
 # in memory (scripts/route_check_probe.tcl).
 route-check-probe:
 	DB=$(BUILD_DIR)/11_eco.odb OUT=$(BUILD_DIR)/route_check_probe $(OPENROAD) scripts/route_check_probe.tcl
+
+# The tree stage stops on a last-level arm beyond its slew reach: the stage
+# is run on the placed database with the split of such arms switched off, in
+# a copy of flow/ (scripts/tree_stop_probe.sh), and must end with that error.
+TREE_PROBE_DATABASE ?= $(BUILD_DIR)/6_place.odb
+
+tree-stop-probe:
+	scripts/tree_stop_probe.sh $(TREE_PROBE_DATABASE) $(BUILD_DIR)/tree_stop_probe $(THREADS)
 
 # No routing in the stream that the database lacks, layer by layer: the top
 # cell's shapes and via cells of the GDS against the database's wires,

@@ -814,7 +814,8 @@ at most 0.5 ns, the tap macros' planned lead aside; each tap macro's
 clock 0.8 ns ahead of the mean arrival of its read registers, within
 0.1 ns; latest register arrival at most 2.5 ns; ``ring_clk`` spread at most 0.5 ns; clock slew
 within 150 ps at every pin of the tree at the slow, typical and fast
-corners; sign-off's power on the workload at most 36.0 mW. Port registers
+corners, with every tree net aimed at 140 ps at the slow corner on the
+final extraction and on sign-off's; sign-off's power on the workload at most 36.0 mW. Port registers
 meet the port skew limit through the balance of the tree, with no delay
 cell on their clock pins and no register clock change in the ECO.
 
@@ -857,12 +858,24 @@ order.
    its reach has its buffer moved along the arm until it reaches, and the
    wire behind it joins the parent node's net. Lengths are counted round
    the macros, since Metal4, the only upright clock layer, is blocked over
-   them. A node whose buffer would then drive more than 200 fF, or whose
-   feed wire and arm buffers alone come to more than 150 fF, gets a twin
-   of that buffer on the same input, which takes half of its arms. The
+   them. The arms of one driver share its shift budget. A gate group is
+   split in two across its longer side, each half an arm of its own from
+   the same node, where its gates span more than 450 um (half perimeter,
+   the limit of a gate's own registers), where no shift within the budget
+   brings its farthest gate within reach, or where the shifts of a node's
+   arms together pass what its drivers can carry. The router joins a
+   widely spread group in a chain: in run f6 of release 1.2 the arm of
+   five gates over 499 um reached its far gate by 820 um of wire and saw
+   0.153 ns of slew there on sign-off's extraction. A node whose buffer
+   would then drive more than 200 fF or more than 8 arms, or whose feed
+   wire and arm buffers alone come to more than 150 fF, gets twins of that
+   buffer on the same input, up to four drivers, which share its arms. The
    150 fF rule holds at every level, the trunk's end included: with the
    south band open the trunk's end net and a level-2 node of eight arms
-   reached 0.165 and 0.166 ns of slew (trial f1 of release 1.2).
+   reached 0.165 and 0.166 ns of slew (trial f1 of release 1.2). An arm
+   that is still beyond its reach, a single gate too far for any shift,
+   stops the tree stage with an error that names the arm, its farthest
+   gate and the figures.
 6. *Trunk.* A ``sg13g2_buf_16`` 8 um inside the clock pin drives the trunk
    to the centre of all the gates, with repeaters at most 700 um apart.
    ``ring_clk`` has six gates and needs no level: its root drives them.
@@ -882,7 +895,10 @@ order.
    built. The aim is 0.1 ns long of the target, since the ECO's branch
    step can shorten a lead but not lengthen one, and the tree stage's
    estimate has erred by -0.103 to +0.197 ns at a bank. The trunk's end
-   net, which drives the first-level arms, takes no branch. The branch is a ``sg13g2_buf_16`` at the end of that net, with
+   net, which drives the first-level arms, takes no branch; the trunk's
+   first net takes branches up to the fanout limit, and every other net
+   one (in run f6 the trunk's second net, with two branches, reached
+   0.142 ns). The branch is a ``sg13g2_buf_16`` at the end of that net, with
    repeaters within the slew reach, and a buffer beside the macro's clock
    pin, so that its long wire is a net above the leaves. Delay cells go in
    ahead of the branch while it is more than 0.3 ns early, and the last

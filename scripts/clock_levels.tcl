@@ -53,9 +53,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   set name   [$inst getName]
   set master [[$inst getMaster] getName]
   set clock  [expr {[string match clock_ring_* $name] ? "ring" : "core"}]
-  if {[regexp {^clock_(core|ring)_trunk_\d+$} $name]} {
+  if {[regexp {^clock_(core|ring)_trunk_\d+(_twin\d*)?$} $name]} {
     set stage trunk
-  } elseif {[regexp {^clock_(core|ring)_l(\d+)_\d+_\d+(_pad\d+|_twin)?$} $name -> clock level pad]} {
+  } elseif {[regexp {^clock_(core|ring)_l(\d+)_\d+_\d+(_pad\d+|_twin\d*)?$} $name -> clock level pad]} {
     set stage [expr {[string match _pad* $pad] ? "level $level pad" : "level $level"}]
   } elseif {[string match clock_early_* $name]} {
     set stage "macro branch"

@@ -718,9 +718,12 @@ proc build_clock {clock_name prefix} {
 
   # Arms, in the order of the plan, so that each node's net exists before
   # its children's arms are built.
+  # Arms split by last_level_drivers are appended to the plan, and are
+  # built after the others from the drivers already made for their node.
   set shifted 0
-  set beyond 0
+  set beyond {}
   set twins 0
+  set used [dict create]
   for {set index 1} {$index < [llength $::tree_nodes]} {incr index} {
     lassign [lindex $::tree_nodes $index] level parent xy items
     set parent_xy [lindex $::tree_nodes $parent 2]
@@ -729,17 +732,26 @@ proc build_clock {clock_name prefix} {
     set bottom [expr {$level == [llength $fanouts]}]
     if {$bottom} {
       if {![info exists drives($parent)]} {
-        set drives($parent) [last_level_drivers $prefix $parent $parent_net]
+        set drives($parent) [last_level_drivers $clock_name $prefix $parent $parent_net]
         if {[llength $drives($parent)] > 1} {
           incr twins
         }
+        lassign [lindex $::tree_nodes $index] level parent xy items
       }
-      set drive [lindex $drives($parent) [dict get $::tree_drive_of $index]]
-      lassign $drive parent_net budget
+      # Each driver's shift budget is shared by the arms that it drives:
+      # the wire behind every shifted arm buffer loads the same net.
+      set side [dict get $::tree_drive_of $index]
+      lassign [lindex $drives($parent) $side] parent_net budget
+      set key "$parent $side"
+      if {![dict exists $used $key]} {
+        dict set used $key 0.0
+      }
+      set budget [expr {$budget - [dict get $used $key]}]
       set load [estimated_load $xy $items]
       set spread [group_spread $items]
       set reach [tree_reach [pins_load $items] sg13g2_buf_16 $spread]
       lassign [arm_start $parent_xy $xy $items $reach $budget] start shift
+      dict set used $key [expr {[dict get $used $key] + $shift}]
       set far [farthest $start $items]
       if {$shift > 0} {
         incr shifted
@@ -747,7 +759,9 @@ proc build_clock {clock_name prefix} {
           $shift $far $reach]
       }
       if {$far > $reach} {
-        incr beyond
+        lappend beyond [format "arm %d of node %d (%d gates), farthest pin %s at %.0f um, reach %.0f um,\
+ shift %.0f um of a budget of %.0f um" $index $parent [llength $items] [farthest_pin $start $items] \
+          $far $reach $shift $budget]
       }
     } else {
       if {![info exists drives($parent)]} {
@@ -773,7 +787,31 @@ proc build_clock {clock_name prefix} {
     move_items $loads [lindex $node_net 0]
   }
   puts "$clock_name: $shifted last-level buffers moved along their arms, $twins nodes with a twin driver,\
- $beyond arms beyond their reach"
+ [llength $beyond] arms beyond their reach"
+  # An arm beyond its reach breaks the slew limit at its far gates once
+  # routed (runs f1 and f6: 0.153 ns at the slow corner on an arm of 634 um
+  # for a reach of 226), so the stage stops here rather than route it.
+  if {[llength $beyond] > 0} {
+    foreach arm $beyond {
+      puts "$clock_name: beyond its reach: $arm"
+    }
+    error "$clock_name: [llength $beyond] last-level arms beyond their reach, first [lindex $beyond 0]"
+  }
+}
+
+# The gate clock pin farthest along the route from a point.
+proc farthest_pin {xy items} {
+  set far -1.0
+  set name ""
+  foreach item $items {
+    set length [route_length $xy $item]
+    if {$length > $far} {
+      set far $length
+      set iterm [lindex $item 2]
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $name
 }
 
 # A node above the last level drives the first buffers of its arms, all
@@ -820,11 +858,17 @@ proc upper_drivers {prefix parent net} {
 # The shift of each last-level arm, taken alone, decides how a node drives
 # its arms. Where their wire would load the node's buffer beyond
 # tree_parent_load, or its feed and arm buffers alone pass tree_node_load,
-# a twin of that buffer, driven from the same net, takes half of the arms,
-# those with the longest shifts spread between the two.
+# or it has more arms than the fanout limit of 8, twins of that buffer,
+# driven from the same net, take a share of the arms each, those with the
+# longest shifts spread among them. The fewest drivers that fit are taken,
+# up to tree_max_drivers: four, whose inputs add 64 fF to the net before
+# them.
+# Arms that no shift within the budget brings within reach are split first
+# (split_beyond_reach).
 # Returns a list of {net shift_budget}, and records the choice for each arm
 # in tree_drive_of.
-proc last_level_drivers {prefix parent net} {
+set ::tree_max_drivers 4
+proc last_level_drivers {clock_name prefix parent net} {
   set parent_xy [lindex $::tree_nodes $parent 2]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -835,47 +879,169 @@ proc last_level_drivers {prefix parent net} {
   set x [expr {$x + [[$driver getMaster] getWidth] / 2}]
   set y [expr {$y + [[$driver getMaster] getHeight] / 2}]
   set feed [expr {[route_length [list $x $y] $parent_xy] * $::tree_wire_cap}]
-  set needs {}
-  foreach child [lsearch -all -exact -index 1 $::tree_nodes $parent] {
-    set items [lindex $::tree_nodes $child 3]
-    set xy [lindex $::tree_nodes $child 2]
-    set reach [tree_reach [pins_load $items] sg13g2_buf_16 [group_spread $items]]
-    lassign [arm_start $parent_xy $xy $items $reach 1e9] point shift
-    lappend needs [list $child $shift]
-  }
+  split_beyond_reach $clock_name $parent $feed
+  set needs [arm_needs $parent 1e9]
   set children [llength $needs]
   set total [tcl::mathfunc::double [::tcl::mathop::+ 0 {*}[lmap need $needs {lindex $need 1}]]]
-  set budget [expr {($::tree_parent_load - $feed - 16.0 * $children) / $::tree_wire_cap}]
   puts [format "node %d: %d arms, shifts %.0f um, feed %.1f fF, shift budget %.0f um" $parent \
-    $children $total $feed $budget]
-  if {$total <= $budget && $feed + 16.0 * $children <= $::tree_node_load} {
-    foreach need $needs {
-      dict set ::tree_drive_of [lindex $need 0] 0
+    $children $total $feed [side_budget $feed $children]]
+  for {set count 1} {$count <= $::tree_max_drivers} {incr count} {
+    lassign [assign_sides $needs $count] counts sums
+    if {[sides_fit $feed $counts $sums]} {
+      break
     }
-    return [list [list $net $budget]]
   }
-
+  if {$count > $::tree_max_drivers} {
+    error "node $parent: $children arms, shifts $total um, more than $::tree_max_drivers drivers can take"
+  }
+  set drives [list [list $net [side_budget $feed [lindex $counts 0]]]]
   set input [[$driver findITerm A] getNet]
-  set twin_net [tree_buffer $input [[$driver getMaster] getName] [$driver getName]_twin $x $y]
-  lappend ::tree_arms [list $prefix [lindex $::tree_nodes $parent 0] [lindex $::tree_cells end]]
-
-  set sums {0.0 0.0}
-  set counts {0 0}
-  foreach need [lsort -real -decreasing -index 1 $needs] {
-    lassign $need child shift
-    set side [expr {[lindex $sums 1] < [lindex $sums 0] ? 1 : 0}]
-    if {[lindex $counts $side] >= ($children + 1) / 2} {
-      set side [expr {1 - $side}]
-    }
-    lset sums $side [expr {[lindex $sums $side] + $shift}]
-    lset counts $side [expr {[lindex $counts $side] + 1}]
-    dict set ::tree_drive_of $child $side
+  for {set side 1} {$side < $count} {incr side} {
+    set suffix [expr {$side == 1 ? "_twin" : "_twin$side"}]
+    set twin_net [tree_buffer $input [[$driver getMaster] getName] [$driver getName]$suffix $x $y]
+    lappend ::tree_arms [list $prefix [lindex $::tree_nodes $parent 0] [lindex $::tree_cells end]]
+    lappend drives [list $twin_net [side_budget $feed [lindex $counts $side]]]
   }
-  set drives {}
-  foreach side {0 1} output [list $net $twin_net] {
-    lappend drives [list $output [expr {($::tree_parent_load - $feed - 16.0 * [lindex $counts $side]) / $::tree_wire_cap}]]
+  if {$count > 1} {
+    puts [format "node %d: %d drivers, arms %s, shifts %s um" $parent $count [join $counts /] \
+      [join [lmap sum $sums {format %.0f $sum}] /]]
   }
   return $drives
+}
+
+# The shift budget of one driver with count arms, in um.
+proc side_budget {feed count} {
+  return [expr {($::tree_parent_load - $feed - 16.0 * $count) / $::tree_wire_cap}]
+}
+
+# Every driver within the fanout limit, its arms' shifts within its budget,
+# and its feed and arm buffers within tree_node_load.
+proc sides_fit {feed counts sums} {
+  foreach count $counts sum $sums {
+    if {$count > 8 || $sum > [side_budget $feed $count] || $feed + 16.0 * $count > $::tree_node_load} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The shift that each arm of a node needs to reach its gates, within a
+# budget, as a list of {child shift far reach}.
+proc arm_needs {parent budget} {
+  set parent_xy [lindex $::tree_nodes $parent 2]
+  set needs {}
+  foreach child [lsearch -all -exact -index 1 $::tree_nodes $parent] {
+    lassign [lindex $::tree_nodes $child] level - xy items
+    set reach [tree_reach [pins_load $items] sg13g2_buf_16 [group_spread $items]]
+    lassign [arm_start $parent_xy $xy $items $reach $budget] point shift
+    lappend needs [list $child $shift [farthest $point $items] $reach]
+  }
+  return $needs
+}
+
+# The arms of a node shared among its drivers: the longest shifts first,
+# each to the driver with the shortest sum so far, and no driver with more
+# than its share of the arms. Records each choice in tree_drive_of and
+# returns the count of arms and the sum of shifts of each driver.
+proc assign_sides {needs sides} {
+  set sums [lrepeat $sides 0.0]
+  set counts [lrepeat $sides 0]
+  set share [expr {([llength $needs] + $sides - 1) / $sides}]
+  foreach need [lsort -real -decreasing -index 1 $needs] {
+    lassign $need child shift
+    set best -1
+    for {set side 0} {$side < $sides} {incr side} {
+      if {[lindex $counts $side] < $share && ($best < 0 || [lindex $sums $side] < [lindex $sums $best])} {
+        set best $side
+      }
+    }
+    lset sums $best [expr {[lindex $sums $best] + $shift}]
+    lset counts $best [expr {[lindex $counts $best] + 1}]
+    dict set ::tree_drive_of $child $best
+  }
+  return [list $counts $sums]
+}
+
+# A last-level arm drives its gates from one sg13g2_buf_16, which can stand
+# anywhere along the arm that its driver's shift budget allows. A group is
+# split in two across its longer side, and each half gets an arm of its
+# own from the same node, where
+# - its gates span more than tree_gate_span (450 um, half perimeter), the
+#   limit of a gate's own registers: the router joins such a group in a
+#   chain, and in run f6 the arm of node 130 (five gates over 499 um)
+#   reached its far gate by 820 um of wire where the straight way was 554,
+#   and saw 0.150 ns of slew there at the slow corner (final extraction)
+#   and 0.153 ns on sign-off's, the only arm over the limit;
+# - no point along the arm within the shift budget has the group's
+#   farthest gate within reach (runs f1 and f6 left two such arms, at 426
+#   of 420 um and 634 of 226 um);
+# - or the arms' shifts together pass what the node's drivers, at most
+#   tree_max_drivers, can carry.
+# The first half keeps the arm's place in the plan; the second is
+# appended. A split group has less spread wire, so each half has the
+# longer reach (tree_reach), and a centre nearer to its gates. The split
+# repeats until every arm fits, or until the arm that does not fit holds a
+# single gate, which build_clock then reports as beyond its reach. Each
+# split adds an arm buffer of 16 fF to the node's net, which the budgets
+# count, and a gate group never grows, so the limits on gates per arm hold.
+proc split_beyond_reach {clock_name parent feed} {
+  while 1 {
+    set children [lsearch -all -exact -index 1 $::tree_nodes $parent]
+    # Budgets as with every driver and one more arm, shared among them.
+    set sides $::tree_max_drivers
+    set side_count [expr {([llength $children] + $sides) / $sides}]
+    set budget [side_budget $feed $side_count]
+    set needs [arm_needs $parent $budget]
+    set split ""
+    foreach need [lsort -real -decreasing -index 1 $needs] {
+      lassign $need child shift far reach
+      set items [lindex $::tree_nodes $child 3]
+      if {[llength $items] < 2} {
+        continue
+      }
+      if {[items_span $items] > $::tree_gate_span} {
+        set split $child
+        set why [format "spans %.0f um" [items_span $items]]
+        break
+      }
+      if {$far > $reach} {
+        set split $child
+        set why [format "reaches %.0f um of %.0f with a shift of %.0f um" $far $reach $shift]
+        break
+      }
+    }
+    # The shifts together: each side's sum within its budget.
+    if {$split eq ""} {
+      lassign [assign_sides $needs $sides] counts sums
+      for {set side 0} {$side < $sides} {incr side} {
+        if {[lindex $sums $side] <= [side_budget $feed [lindex $counts $side]]} {
+          continue
+        }
+        foreach need [lsort -real -decreasing -index 1 $needs] {
+          lassign $need child shift far reach
+          if {[dict get $::tree_drive_of $child] == $side && $shift > 0 \
+              && [llength [lindex $::tree_nodes $child 3]] > 1} {
+            set split $child
+            set why [format "side %d shifts %.0f um together, budget %.0f um" $side \
+              [lindex $sums $side] [side_budget $feed [lindex $counts $side]]]
+            break
+          }
+        }
+        if {$split ne ""} {
+          break
+        }
+      }
+    }
+    if {$split eq ""} {
+      return
+    }
+    lassign [lindex $::tree_nodes $split] level - xy items
+    lassign [split_in_two $items] first second
+    lset ::tree_nodes $split [list $level $parent [items_centre $first] $first]
+    lappend ::tree_nodes [list $level $parent [items_centre $second] $second]
+    puts [format "%s: arm %d of node %d split, %s: %d and %d gates (arm %d)" $clock_name $split $parent \
+      $why [llength $first] [llength $second] [expr {[llength $::tree_nodes] - 1}]]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -329,6 +329,27 @@ foreach net [lrange [tree_nets [$block findNet core_clk]] 1 end] {
   }
 }
 
+# The trunk's first net takes branches up to the fanout limit; every other
+# candidate net takes one. In run f6 the trunk's first net carried four
+# branches and read 0.096 ns of slew at its far end at the slow corner on
+# the final extraction (its 677 um of wire extracted at 0.058 pF), while
+# the trunk's second net, with two, reached 0.142 ns (0.116 pF for 672 um),
+# against the aim of 0.140 ns for every tree net.
+proc branch_room {candidate} {
+  lassign $candidate net
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {[$net getName] eq "clock_core_trunk_0_clk"} {
+    return [expr {$loads < 8}]
+  }
+  set branches 0
+  foreach load [net_loads $net] {
+    if {[string match clock_early_* [[$load getInst] getName]]} {
+      incr branches
+    }
+  }
+  return [expr {$loads < 8 && $branches == 0}]
+}
+
 set early [open $reports/7_cts_macro_clocks.rpt w]
 puts $early [format "%-56s %9s %9s %-28s %9s %9s %9s %s" macro registers target tree_net \
   net_arrival macro lead delay_cells]
@@ -367,11 +388,11 @@ foreach macro $tap_macros {
       set distance [route_length $end [list $x $y]]
       set stages [expr {int(ceil(max($distance, 1.0) / $reach)) + 1}]
       set branch_arrival [expr {$net_arrival + $stages * $buffer_delay}]
-      set loads [expr {[llength [$net getITerms]] - 1}]
-      if {$loads < 8 && ($earliest eq "" || $branch_arrival < [lindex $earliest 3])} {
+      set room [branch_room $candidate]
+      if {$room && ($earliest eq "" || $branch_arrival < [lindex $earliest 3])} {
         set earliest [concat $candidate [list $branch_arrival]]
       }
-      if {$distance <= $radius && $branch_arrival <= $target && $branch_arrival > $best_arrival && $loads < 8} {
+      if {$distance <= $radius && $branch_arrival <= $target && $branch_arrival > $best_arrival && $room} {
         set best_arrival $branch_arrival
         set best $candidate
       }
@@ -382,6 +403,9 @@ foreach macro $tap_macros {
   }
   # Where no branch can arrive by the target, the earliest is taken and its
   # lead falls short, as the report below shows.
+  if {$best eq "" && $earliest eq ""} {
+    error "no tree net has room for the branch of [$macro getName]"
+  }
   if {$best eq ""} {
     puts "no tree net switches early enough for [$macro getName], the earliest branch is taken"
     set best [lrange $earliest 0 2]
