@@ -398,6 +398,35 @@ for {set round 0} {$round < 4} {incr round} {
 # fails gets a diode abutting its cell, and its whole net is routed anew
 # from fresh guides. On that net the new route climbed to Metal3 beside the
 # gate and its diode, which left 0.8 um of Metal2 on the gate (ratio 2.10).
+# Every gate of a failing net gets such a diode, not only the gates that
+# the report names: the fresh route moves the violation to another gate of
+# the net. On run f7's ECO, net4555 (a sg13g2_buf_16 driving three
+# sg13g2_nand2_1 up to 1,500 um away) failed at one gate, took a diode
+# there, and then failed at its two other gates on Metal4 (ratios 298 and
+# 280 against 200), which sign-off's antenna check would fail.
+proc failing_net_gates {gates} {
+  set block [ord::get_db_block]
+  set all {}
+  foreach net_name [lsort -unique [lmap gate $gates {lindex $gate 0}]] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        continue
+      }
+      if {[dict exists $::gate_diode_pins "[$inst getName]/[[$iterm getMTerm] getName]"]} {
+        continue
+      }
+      lappend all [list $net_name "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $all
+}
+set ::gate_diode_pins [dict create]
+
 proc failing_gates {report_file} {
   set gates {}
   set report [open $report_file r]
@@ -422,7 +451,7 @@ for {set round 0} {$round < 2} {incr round} {
   if {[check_antennas -report_file $reports/11_eco_antennas.rpt] == 0} {
     break
   }
-  set gates [failing_gates $reports/11_eco_antennas.rpt]
+  set gates [failing_net_gates [failing_gates $reports/11_eco_antennas.rpt]]
   global_route -start_incremental -allow_congestion
 
   set diodes {}
@@ -440,6 +469,7 @@ for {set round 0} {$round < 2} {incr round} {
     $diode setLocation [expr {$x - [$diode_master getWidth]}] $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
+    dict set ::gate_diode_pins $pin_name 1
     lappend diodes $diode
     dict set gate_nets $net_name $net
     incr gate_diodes
