@@ -393,3 +393,41 @@ and the last column names the runs of that record that cover each finding.
      - The density stays 0.40, and the cells gather where the logic
        meets the south pins and the macros.
      - trials f4 and f5 against f1 and f3
+   * - 39
+     - Release 1.2, runs f1 and f6: the tree stage printed two last-level
+       arms beyond their reach and went on to routing, and the run record
+       put both slew misses (0.153 and 0.152 ns at the slow corner) on
+       those arms. They hung on another arm, five gates spread over
+       499 um that the model kept within reach and that the router joined
+       in a chain (820 um of wire to the far gate for 554 um straight);
+       the arms beyond the model's reach read 0.110 and 0.072 ns.
+     - major
+     - A gate group that spans more than 450 um, or that no shift within
+       its driver's budget brings within reach, is split into arms of
+       their own; a node takes up to four drivers; an arm still beyond
+       reach stops the tree stage with an error (specification, section
+       12.2, item 5). The run record names the arm of each slew miss from
+       a per-net reading.
+     - tree trials t1 to t4 and the stop on trial f1's placement
+       (``make tree-stop-probe``) of the south band's run record
+   * - 40
+     - Release 1.2, run f6: the sign-off run of ``make signoff`` was
+       killed by the out-of-memory killer while a ``--record`` run of the
+       same database ran beside it.
+     - minor
+     - The peak memory of one sign-off run is measured
+       (``scripts/peak_memory.sh``), and sign-off runs are not run side by
+       side unless both fit; the release flow's order follows from the
+       figure (the south band's run record).
+     - the record run of release 1.2
+   * - 41
+     - Release 1.2, run f6: the trunk's second net, with two tap macro
+       branches, read 0.142 ns of slew at the slow corner, 8 ps under
+       the limit (release 1.1 had 3 ps at its worst pin).
+     - minor
+     - Every tree net is aimed at 140 ps at the slow corner on the final
+       extraction and on sign-off's; the trunk's first net takes the
+       branches, every other net one (specification, section 12.2,
+       item 9).
+     - the per-net slews of release 1.2's full run (the south band's run
+       record)

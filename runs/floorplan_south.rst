@@ -252,10 +252,12 @@ Tap macro lead                         0.8 +/-     0.792 to 0.845 ns       0.762
 
 The slew at the slow corner was missed at two gate clock pins,
 ``clock_core_free_55/CLK`` (0.153 ns) and
-``g_lane_0_u_mac_lane_u_gate_read_u_cell_clone6/CLK`` (0.152 ns). They
-hang on the two last-level arms that the tree stage left beyond their slew
-reach (arm 147, 426 um of 420, and arm 148, 634 um of 226, after a shift
-of 600 um each), as in f1 (0.153 and 0.154 ns). The twin drivers cleared
+``g_lane_0_u_mac_lane_u_gate_read_u_cell_clone6/CLK`` (0.152 ns), as in
+f1 (0.153 and 0.154 ns). This section first put them on the two
+last-level arms that the tree stage left beyond their slew reach (arm 147,
+426 um of 420, and arm 148, 634 um of 226, after a shift of 600 um each).
+A per-net reading later showed that both hang on the arm of node 130,
+which the stage kept within reach (section 8). The twin drivers cleared
 the nets that failed in f1: on the ECO stage's own extraction the trunk's
 end net and its twin read 0.114 and 0.107 ns, and the worst level-2 node
 0.132 ns. The tightest upper net is now the trunk's second, with two macro
@@ -286,8 +288,10 @@ The ECO touched 14 nets and repaired no setup.
   every buffer on the net, and ``scripts/signoff_checks.sh --faults`` on
   f6's databases then caught all twelve planted faults.
 
-7. Open
-=======
+7. Open after run f6
+====================
+
+Sections 8 to 13 take up these items.
 
 * The clock slew at the slow corner, 0.153 ns at two gate clock pins on
   the last-level arms beyond their reach (section 5). The arms' gate
@@ -300,3 +304,91 @@ The ECO touched 14 nets and repaired no setup.
   next tree change will move.
 * The placed and routed pictures in the repository are run f6's, not a
   release run's.
+
+8. Arms beyond reach: the cause and the tree-stage trials
+=========================================================
+
+Section 5 put run f6's two slew misses on the arms that the tree stage had
+left beyond their reach. They are not there. Both pins,
+``clock_core_free_55/CLK`` and
+``g_lane_0_u_mac_lane_u_gate_read_u_cell_clone6/CLK``, hang on the arm of
+node 130 (net ``clock_core_l3_130_0_clk``), which the stage's model kept
+within reach and did not move. The per-net reading of f6's final
+extraction (slow corner, every clock net's worst load) gave:
+
+========================================  =======  ==========  ==========  ==========
+Last-level arm of run f6                  Gates    Farthest    Span        Worst slew
+========================================  =======  ==========  ==========  ==========
+node 130 (not shifted, within reach)      5        554 um      499 um      0.150 ns
+node 107 (shifted 280 um)                 5        584 um      582 um      0.125 ns
+node 104                                  6        500 um      260 um      0.119 ns
+node 148 (beyond reach, 634 of 226 um)    5        630 um      1,069 um    0.110 ns
+node 147 (beyond reach, 426 of 420 um)    6        421 um      823 um      0.072 ns
+========================================  =======  ==========  ==========  ==========
+
+(Farthest: straight distance from the arm buffer as placed; span: half
+perimeter of the gates.) The router joined node 130's five gates in a
+chain: from the buffer at (2,474, 888) it ran north on Metal4, west on
+Metal5 to the western gates, north past them and back east, so that the
+far gate was reached by about 820 um of wire where the straight way was
+554 um; the net extracted at 0.140 pF and 975 ohm. On sign-off's
+extraction the same arm read 0.153 ns. The two arms beyond the model's
+reach stood far from the limit, since their buffers had been shifted 600
+um toward their gates.
+
+A reach model that counts half of the spread wire as far-end load puts
+node 130's arm (0.134 ns by the model) and node 107's (0.151) over its
+budget of 0.130 ns, but also 5 other arms, among them node 148's at
+0.221 ns for 0.110 measured: the straight-line model cannot tell a
+chained route from a star. The change therefore splits the groups whose
+gates spread: a group that spans more than 450 um, the limit of one
+gate's own registers, becomes two arms (specification, section 12.2,
+item 5).
+
+Four trials of the tree stage ran on f6's placement (4 threads), each on
+the previous one's findings:
+
+=====  ==============================================  =================================================
+Trial  Change                                          Tree stage's report
+=====  ==============================================  =================================================
+t1     reach model with half the spread; split by      node 140 split down to single gates, 3 arms
+       reach and by the drivers' budgets; two          beyond reach (1,054 um for 851); stopped
+       drivers at most
+t2     straight model; split by span (450 um) and      13 splits; node 140 needed 17 arms, more than
+       by reach; two drivers at most                   two drivers take; stopped
+t3     up to four drivers; a tap macro branch only     0 arms beyond reach, node 140 on three drivers;
+       on a tree net whose wire and loads stay         the branch rule left one branch on the trunk's
+       within 150 fF                                   first net and none on its second, so banks 2 to
+                                                       5 took late first-level nets: leads 0.653 to
+                                                       0.919 ns (bank 3 under 0.7)
+t4     branches: the trunk's first net up to the       0 arms beyond reach; 13 splits (nodes 2, 39,
+       fanout limit, every other net one               103, 122 and 140); 80 pad buffers (f6: 109);
+                                                       leads 0.795 to 0.897 ns with bank 1 on the
+                                                       trunk's second net and the rest on its first;
+                                                       tree-stage estimate: latency 2.086 ns (2.134),
+                                                       spread 0.274 ns (0.326), setup -0.075 ns
+                                                       (-0.090)
+=====  ==============================================  =================================================
+
+Trial t4's tree is the flow of commit 36c5cae.
+
+9. The stop on an arm beyond reach
+==================================
+
+``scripts/tree_stop_probe.sh`` (``make tree-stop-probe``) runs the tree
+stage in a copy of ``flow/`` whose split of last-level arms is switched
+off, the arms then being planned as release 1.2's first build planned
+them. On trial f1's placement (the placement of f6) the stage stopped
+with status 1:
+
+::
+
+  core_clk: beyond its reach: arm 148 of node 140 (5 gates), farthest pin
+    u_loop_unit_g_job_1_u_trig_gate_u_cell_clone1/CLK at 604 um, reach
+    226 um, shift 762 um of a budget of 809 um
+  Error: cts.tcl, 221 core_clk: 1 last-level arms beyond their reach, ...
+  probe: PASS, the tree stage stopped (status 1) on the arms beyond their reach
+
+With up to four drivers at a node, arm 147 (426 of 420 um in f6) now
+reaches after a longer shift, and arm 148 is the one left. Trial t1
+stopped the same way on its own plan.

@@ -73,3 +73,7 @@ f3,14845fb+,1,grt,-0.066,-0.326,0.100,0,,1391454,58.37,as f1 with a 25 % partial
 f4,14845fb+,1,grt,-0.029,-0.070,0.100,0,,1416410,58.69,as f1 at density 0.32; wire +9 %; 4 threads
 f5,14845fb+,1,grt,-0.122,-0.419,0.100,0,,1415813,58.68,as f3 at density 0.32; 4 threads
 f6,9c4ff90,1,signoff,0.555,0,0.046,0,0,1393878,58.40,release flow of 9c4ff90 on f1's placement: 14 twin drivers; global route -0.101 no overflow; final +0.555; ECO touched 14 nets; signoff run --record SIGNOFF PASS (29 passed); own clock report misses slew at the slow corner (0.153 ns at 2 gate clock pins); power 30.81 mW; 4 threads to the final stage and 8 for route and ECO
+t1,9c4ff90+,1,cts,,,,,,,,tree trial on f6's placement: reach model with half the spread wire at the far end; node 140 split to single gates; 3 arms beyond reach; stage stopped; 4 threads
+t2,9c4ff90+,1,cts,,,,,,,,tree trial: split by span over 450 um and by reach; node 140 needed 17 arms for two drivers; stage stopped; 4 threads
+t3,9c4ff90+,1,cts,,,,,,,,tree trial: up to four drivers; macro branches only within 150 fF; 0 arms beyond reach; leads 0.653 to 0.919 ns at the tree stage (bank 3 short); 4 threads
+t4,36c5cae,1,grt,-0.050,-0.202,0.100,0,,1389705,58.34,tree of 36c5cae on f6's placement: 13 splits; 0 arms beyond reach; 80 pad buffers; leads 0.795 to 0.897 ns; tree stage setup -0.075; 4 threads (same 7_cts.odb as run f7 at 8 threads)
