@@ -185,7 +185,7 @@ the south and north edges, so the chip needs no halo of its own beyond its
 spacing rules. The south pins must be reached from the south on Metal2 and
 the side pins from the west and east on Metal3.
 
-In release 1.2, built in run f6 and not yet released, the two state
+In release 1.2, built in runs f6 and f7 and not yet released, the two state
 macros stand on a pin escape channel along the south core edge instead of
 381.78 um up over a blocked band, and the rest of the block is unchanged.
 The macros of release 1.2 inside the outline are given in the following
@@ -393,12 +393,13 @@ Repeatability                    stage databases equal    a second clean build
                                  run 19c's (ECO, GDS)
 ================================ ======================== ========================
 
-Release 1.2 (run f6 of commit 9c4ff90) moves the state macros onto the
-pin escape channel of section 7, with the pins, outline and ports
-unchanged. It is not released: the project's clock report missed the slew
-limit at the slow corner at two gate clock pins (0.153 ns against 0.150),
-and no release run has been made. The views handed over remain release
-1.1's.
+Release 1.2 moves the state macros onto the pin escape channel of
+section 7, with the pins, outline and ports unchanged. Its full run f7
+(the flow of commit 9208884; release commit 4060aef) held every target of
+release 1.1 on sign-off's extraction, the clock slew at every tree pin
+among them (run f6 of commit 9c4ff90 had missed it at two gate clock
+pins). It is not released: its release run has not been made, and the
+views handed over remain release 1.1's.
 
 Open for integration:
 

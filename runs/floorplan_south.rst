@@ -392,3 +392,155 @@ with status 1:
 With up to four drivers at a node, arm 147 (426 of 420 um in f6) now
 reaches after a longer shift, and arm 148 is the one left. Trial t1
 stopped the same way on its own plan.
+
+10. Slew of the tree nets against the aim of 140 ps
+===================================================
+
+Every tree net is aimed at 140 ps of slew at the slow corner, on the final
+extraction before the ECO and on sign-off's extraction; the target stays
+150 ps at every tree pin and corner. The following table gives each net's
+worst load pin (rise or fall) where it reached 0.120 ns in run f6 or in
+the full run f7 (section 12), on each run's final extraction (slow
+corner), with the upper nets of the trunk and the first level besides.
+
+=============================================  ==========  ==========  =====================================
+Net                                            Run f6      Run f7      Note
+=============================================  ==========  ==========  =====================================
+last-level arm of node 130                     0.150 ns    0.079 ns    split in two (499 um of span)
+trunk's second net                             0.142 ns    0.123 ns    one macro branch (f6: two)
+bank 1's branch after its first delay cell     0.139 ns    0.141 ns    ``sg13g2_dlygate4sd1_1`` output
+node 140's first driver                        0.132 ns    0.148 ns    5 arms, 470 um of shifted wire
+node 103's first driver                        0.067 ns    0.136 ns    5 arms, 100 um of shifted wire
+node 140's second driver                       0.107 ns    0.128 ns    5 arms, 300 um of shifted wire
+trunk's end net                                0.114 ns    0.126 ns    first-level arms, no branch
+trunk's first net                              0.096 ns    0.102 ns    five macro branches (f6: four)
+worst last-level arm                           0.150 ns    0.117 ns    node 104's (f7)
+=============================================  ==========  ==========  =====================================
+
+On sign-off's extraction of run f7's ECO database (the record run of
+section 12) the same nets read the same figures to 0.1 ps: node 140's
+first driver 0.148 ns and bank 1's branch net 0.141 ns, the two nets that
+stay over the aim. The target of 150 ps holds at every tree pin.
+
+* Node 140's first driver carries five arms and the wire behind three
+  shifted arm buffers, 470 um. The shift budget lets a driver's estimate
+  reach ``tree_parent_load``, 200 fF (here 196 fF). The level-2 drivers
+  of f7 read 0.148 ns at 196 fF, 0.128 ns at 169 fF, 0.136 ns at 161 fF
+  (with 65 fF of feed) and 0.111 ns at 120 fF, so about 180 fF would keep
+  such a net under the aim. The limit stays 200 fF in this release: a
+  lower one moves every node's shift budget and needs the tree stage and
+  every stage after it again.
+* Bank 1's branch net after its first delay cell is driven by a
+  ``sg13g2_dlygate4sd1_1``, whose output is weak; it read 0.139 ns in f6.
+
+11. Memory of one sign-off run
+==============================
+
+``scripts/peak_memory.sh`` ran the record run of section 12
+(``signoff run signoff/eq_bank.toml -D build=build/eq_bank --out
+build/signoff/record -j 8 --record``) in a process group of its own and
+summed the resident memory of every process of the group every five
+seconds: the peak was 12,009,320 KiB (11.5 GiB) over the 2,712 s of the
+run, and the machine's available memory fell to 22.5 GiB at its lowest,
+with the project's own checks running beside it for part of the time.
+The script failed, as it must, on a command that does not start
+(status 1, no sample). Two sign-off runs at that peak would take about
+23 GiB of the 48 GiB. In run f6, though, ``make signoff``'s own run was
+killed by the out-of-memory killer with a ``--record`` run beside it,
+which this figure does not explain, and that pair was not measured. The
+release flow therefore stays sequential: ``make signoff`` with its own
+sign-off run, then ``--release`` on the same database once it has ended.
+
+12. Full run f7
+===============
+
+Run f7 is the flow of commit 9208884 (the tree of 36c5cae and the ECO's
+antenna step below) in a clean checkout with the locked files beside it,
+from synthesis at ``THREADS=8 ROUTE_THREADS=8``: ``make place`` from
+09:06 to 09:41 UTC on 2026-12-27, then ``make views``. Its synthesis
+netlist, floorplan, slices and placement databases equal f6's (md5
+85065ab5, 6e0cc6e8, 72d258a7, 043e1ac7), and its tree database equals
+trial t4's at 4 threads (169d4f84). The first ECO, the flow of 36c5cae,
+left two nets over the antenna rule (net4555 on Metal4, ratio 298, and
+net15440 on Metal3, ratio 503, against 200), which
+``signoff run --only antenna`` failed: the fresh route of each round
+moved net4555's violation from one of its three gates to the next. The
+ECO now gives every gate of such a net a diode (commit 9208884); run
+again from the final database (12:10 to 13:20 UTC) it placed 15 diodes at
+gates and left no antenna net. ``signoff run signoff/eq_bank.toml
+--record`` on its ECO database (13:21 to 14:06 UTC) printed
+``SIGNOFF PASS eq_bank: 29 passed`` (not applicable: frozen, rebuilt,
+levels, faults and the record, which it wrote) and wrote
+``runs/signoff.csv``; that file is the release commit 4060aef.
+
+=====================================  ======================  ======================  ======================
+Figure (sign-off unless named)         Release run 20          Run f6                  Run f7
+=====================================  ======================  ======================  ======================
+Blocked core (floorplan check)         12.25 %                 1.08 %                  1.08 %
+Pins (LEF abstract, pin compare)       release 1.1's           equal                   equal, 469 shapes
+Global route overflow                  0                       0                       0
+Global route setup (flow)              -0.315 ns               -0.101 ns               -0.050 ns
+Setup, slow                            +0.335 ns               +0.555 ns               +0.520 ns
+Hold, fast                             +0.016 ns               +0.046 ns               +0.036 ns
+Port skew                              0.098 ns                0.091 ns                0.131 ns
+Clock slew, typical (sign-off check)   70.4 ps                 75.2 ps                 75.5 ps
+Workload power                         30.74 mW                30.81 mW                30.99 mW
+Clock network power                    10.29 mW                10.60 mW                10.78 mW
+IR drop                                0.177 %                 0.073 %                 0.072 %
+Wire length                            8,182,036 um            7,839,556 um            7,843,583 um
+Cells, no fill                         77,034                  76,346                  76,408
+Repair buffers                         14,672                  14,130                  14,126
+Hold buffers                           509                     442                     468
+Clock buffers                          2,829                   2,865                   2,851
+Antenna diodes                         not counted             not counted             890
+DRC, LVS, antenna, routing             clean                   clean                   clean
+=====================================  ======================  ======================  ======================
+
+The project's clock report on sign-off's extraction of f7's ECO database
+gave the figures of the following table, at the slow corner unless named.
+
+=====================================  ==========  ======================  ======================  ======================
+Figure                                 Target      Release run 20          Run f6                  Run f7
+=====================================  ==========  ======================  ======================  ======================
+core_clk register spread               0.5 ns      0.398 ns                0.339 ns                0.362 ns
+Latest core_clk register arrival       2.5 ns      2.310 ns                2.322 ns                2.307 ns
+ring_clk register spread               0.5 ns      0.093 ns                0.090 ns                0.081 ns
+Clock slew at every tree pin, slow     150 ps      147 ps                  153 ps, missed at 2     148 ps
+Clock slew, typical and fast           150 ps      118 and 111 ps          122 and 102 ps          118 and 100 ps
+Upper clock nets below Metal4          100 um      62.4 um                 55.9 um                 48.6 um
+Tap macro lead                         0.8 +/-     0.792 to 0.845 ns       0.762 to 0.823 ns       0.733 to 0.812 ns
+                                       0.1 ns
+=====================================  ==========  ======================  ======================  ======================
+
+Every target of the designed tree held at every corner, and every own
+script passed on the record run's folder (floorplan and slice check, scan
+shift, four states, clock report at slow, typical and fast, grid current,
+stream compare, pin compare). The worst tree pin is the input of arm
+buffer 155, on node 140's first driver (section 10). The ECO's branch
+step took the leads from 0.894 to 1.038 ns on the final extraction to
+0.733 to 0.812 ns; bank 3's 0.733 ns is the nearest to the floor of
+0.7 ns.
+
+13. Release run
+===============
+
+The release run of release 1.2 has not been made. It is one clean
+``make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8`` of the release
+commit 4060aef with the locked files beside it, then
+``signoff run signoff/eq_bank.toml --release`` on the same database once
+that has ended (section 11), then ``make views``, about 2.5 hours in all.
+After the second ECO and the record run it did not fit in the session.
+
+14. Open
+========
+
+* The release run of section 13. Until it passes, release 1.1 stays the
+  signed-off release, and the figures of release 1.2 are run f7's.
+* Two tree nets stay over the aim of 140 ps at the slow corner: node 140's
+  first driver (0.148 ns) and bank 1's branch net after its delay cell
+  (0.141 ns), section 10. A driver limit of about 180 fF is the next
+  change to the tree.
+* The pair of sign-off runs that the out-of-memory killer broke in run f6
+  was not measured (section 11).
+* The planted faults of ``scripts/signoff_checks.sh --faults`` were not
+  run on f7's databases; they were last run on f6's (section 6).

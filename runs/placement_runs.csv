@@ -77,3 +77,4 @@ t1,9c4ff90+,1,cts,,,,,,,,tree trial on f6's placement: reach model with half the
 t2,9c4ff90+,1,cts,,,,,,,,tree trial: split by span over 450 um and by reach; node 140 needed 17 arms for two drivers; stage stopped; 4 threads
 t3,9c4ff90+,1,cts,,,,,,,,tree trial: up to four drivers; macro branches only within 150 fF; 0 arms beyond reach; leads 0.653 to 0.919 ns at the tree stage (bank 3 short); 4 threads
 t4,36c5cae,1,grt,-0.050,-0.202,0.100,0,,1389705,58.34,tree of 36c5cae on f6's placement: 13 splits; 0 arms beyond reach; 80 pad buffers; leads 0.795 to 0.897 ns; tree stage setup -0.075; 4 threads (same 7_cts.odb as run f7 at 8 threads)
+f7,9208884,1,signoff,0.520,0,0.036,0,0,1394671,58.41,clean run of 9208884 at THREADS=8 ROUTE_THREADS=8 (placement equal to f6's; tree equal to t4's): 141 last-level arms; global route -0.050 no overflow; final +0.513; first ECO (36c5cae) left 2 antenna nets; second ECO 15 gate diodes and none; signoff run --record SIGNOFF PASS (29 passed); own checks pass (clock slew 148/118/100 ps; leads 0.733 to 0.812 ns); power 30.99 mW; record run peak 11.5 GiB

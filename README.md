@@ -38,18 +38,28 @@ differ in its bytes while the route stage writes the same database
 **Release 1.2 is not signed off, and 1.1 stays the signed-off release.**
 Release 1.2 frees the band under the state macros, which now stand on a
 pin escape channel along the south edge (section "Release 1.2"). Its full
-run f6 of the flow of `9c4ff90` printed `SIGNOFF PASS eq_bank: 29 passed`
-with the record that it wrote, but the project's clock report missed the
-slew limit at the slow corner at two gate clock pins (0.153 ns against
-0.150), and no release run has been made.
+run f7, the flow of `9208884` from a clean synthesis at the release thread
+counts, held every target of release 1.1 and release 1.2 that it was
+judged on: `signoff run signoff/eq_bank.toml --record` on its ECO database
+printed `SIGNOFF PASS eq_bank: 29 passed` and wrote `runs/signoff.csv`,
+and the project's clock report on that run's extraction held the slew
+limit at every tree pin and corner (148, 118 and 100 ps at slow,
+typical and fast); every own script passed on that run's folder. The
+release commit is
+`4060aef` (that record, the run record and the review rows). Its release
+run (one clean `make signoff`, then `--release` on the same database,
+then `make views`) has not been made: the ECO had to run a second time for
+two antenna nets, and the release run, about three hours, did not fit in
+the session after the record. It is the next step, from `4060aef`.
 
 The README's release 1.1 figures come from release run 20 at `4b51664`,
 its 1.0.1 figures from release run 16 at `420b256`, and its release 1.2
-figures from run f6 at `9c4ff90` (trials f1 to f5 ran the floorplan
-variants of `runs/floorplan_south.rst` on `14845fb`). The CI
+figures from run f7 at `9208884` (run f6 of `9c4ff90`, trials f1 to f5 of
+`14845fb` and tree trials t1 to t4 in `runs/floorplan_south.rst`). The CI
 trial of `4b51664` (clean clone, empty HOME) passed in 18 minutes, and
-those of `9c4ff90` and `349a181` (whose flow and checks the head keeps) in
-about 27 minutes each.
+those of `9c4ff90`, `349a181` and `36c5cae` in about 27 minutes each;
+the head differs from `36c5cae` in the ECO's antenna step and in
+documents.
 
 ## Outline at RTL freeze
 
@@ -130,12 +140,14 @@ every tree pin and corner, upper clock nets on Metal4 and Metal5, tap
 macro lead), the port antenna net, the run record (written from run 19c,
 whose databases run 20 repeated), `SIGNOFF PASS` from `make signoff` and
 from `signoff run signoff/eq_bank.toml --release`. `signoff/pending` lists
-no item. Closed for release 1.2 by run f6 at `9c4ff90`: the state macros on
-the pin escape channel with the blocked core at 1.08 % (limit 4 %, the
-floorplan check), the pins equal to release 1.1's (the pin compare),
-global route without overflow, setup, hold, port budgets and skew,
-electrical limits, power, IR drop, DRC, LVS and antenna held, and the tap
-macro leads within 0.762 to 0.823 ns.
+no item. Closed for release 1.2 by run f7 at `9208884` (not yet by a
+release run): the state macros on the pin escape channel with the blocked
+core at 1.08 % (limit 4 %, the floorplan check), the pins equal to release
+1.1's (the pin compare), global route without overflow, every last-level
+clock arm within its reach with the tree stage stopping on one that is
+not (seen on trial f1's placement, `make tree-stop-probe`), setup, hold,
+port budgets and skew, electrical limits, power, IR drop, DRC, LVS and
+antenna, and the clock report's targets on sign-off's extraction (core_clk spread 0.362 ns, latest arrival 2.307 ns, ring_clk spread 0.081 ns, clock slew 148, 118 and 100 ps, upper clock nets at most 48.6 um below Metal4, tap macro leads 0.733 to 0.812 ns).
 
 Open, not judged by sign-off and not listed in `signoff/pending`:
 
@@ -161,24 +173,31 @@ Open, not judged by sign-off and not listed in `signoff/pending`:
   branches at 0.9 ns for that reason; its estimate erred by up to
   +0.197 ns at a bank in trial f1 (`runs/floorplan_south.rst`, section
   4), and bank 5, the farthest from the clock pin, cannot reach the aim
-  (0.798 ns at the tree stage of run f6).
+  (0.798 ns at the tree stage of run f6, 0.795 ns in run f7).
 
-Open for release 1.2 (`runs/floorplan_south.rst`, section 7):
+Open for release 1.2 (`runs/floorplan_south.rst`, section 14):
 
-- Clock slew at the slow corner: 0.153 and 0.152 ns at two gate clock
-  pins on the two last-level arms that the tree stage leaves beyond their
-  slew reach (run f6), against 150 ps. Every other target of release 1.1
-  held in run f6.
-- The release run (one clean `make signoff` of a release commit,
-  `--release` on its database and `make views`) has not been made.
-  `runs/signoff.csv` holds run f6's figures.
+- The release run of the release commit `4060aef`: one clean
+  `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8`, then
+  `signoff run signoff/eq_bank.toml --release` on the same database once
+  that has ended, then `make views`. `runs/signoff.csv` holds run f7's
+  figures, and the pictures are run f7's.
+- Two tree nets stay over the aim of 140 ps at the slow corner, under
+  the 150 ps target: node 140's first driver (0.148 ns, five arms and
+  470 um of shifted wire) and bank 1's branch net after its delay cell
+  (0.141 ns). A driver limit of about 180 fF is the next tree change.
+- The pair of sign-off runs that the out-of-memory killer broke in run f6
+  was not measured; one sign-off run peaked at 11.5 GiB, and sign-off runs
+  are run one after the other.
+- The planted faults of `scripts/signoff_checks.sh --faults` were last
+  run on run f6's databases, not on f7's.
 
 Releases are numbered major.minor.patch: a patch release rebuilds the same
 design and interface with fixes to the flow or constraints.
 
 ## Release 1.2 (not released)
 
-![Routed block, run f6](doc/images/eq_bank_routed_1_2.png)
+![Routed block, run f7](doc/images/eq_bank_routed_1_2.png)
 
 Release 1.2 keeps the RTL, the interface, the outline and the pins of
 release 1.1 and changes the floorplan in one place. The two state macros
@@ -187,49 +206,54 @@ edge instead of 381.78 um up over a blocked band. The channel holds no
 rows and is sized for the 34 pin nets under one macro on Metal3 at global
 route's derating. The area above the state macros and the pockets beside
 them take cells. The clock tree adds twin drivers where a node's feed and
-arm buffers pass 150 fF, keeps the tap macro branches off the trunk's end
-net, and aims them at 0.9 ns for the ECO's one-way branch step. The
-picture is run f6's routed block (placed: `doc/images/eq_bank_placed_1_2.png`).
-Five trials chose the pockets and the density (`runs/floorplan_south.rst`).
+arm buffers pass 150 fF, splits every last-level gate group that spans
+more than 450 um or that its arm cannot reach into arms of their own,
+gives a node up to four drivers, stops the tree stage on an arm still
+beyond reach, keeps the tap macro branches off the trunk's end net and to
+one on every net but the trunk's first, and aims them at 0.9 ns for the
+ECO's one-way branch step. The ECO gives every gate of a net that still
+breaks the antenna rule a diode. The picture is run f7's routed block
+(its placement, and so `doc/images/eq_bank_placed_1_2.png`, is run f6's
+byte for byte). Five trials chose the pockets and the density, and four
+tree trials the split (`runs/floorplan_south.rst`).
 
-Run f6 is the flow of `9c4ff90` on trial f1's placement (4 threads up to
-the final stage, 8 for route and ECO), from the tree stage at about 05:20
-UTC on 2026-12-27 to the record run, 07:12 to 07:55 UTC. Its figures are
+Run f7 is the flow of `9208884` in a clean checkout with the locked files
+beside it, from synthesis at `THREADS=8 ROUTE_THREADS=8`, 09:06 UTC on
+2026-12-27 to the views at 13:21 UTC (the ECO run twice, the second time
+from 12:10), then the record run, 13:21 to 14:06 UTC. Its figures are
 given in the following table beside release 1.1's, from sign-off unless
-named.
+named; run f6's are in the run record.
 
-| Item | Target | 1.1, release run 20 | 1.2 candidate, run f6 | Status |
+| Item | Target | 1.1, release run 20 | 1.2 candidate, run f7 | Status |
 |---|---|---|---|---|
 | Blocked core beyond macros and halos (floorplan check) | 4 % | 12.25 % | 1.08 % | met |
-| Pins of the LEF abstract (`scripts/pin_compare.py`) | equal to 1.1 | | 469 shapes equal | met |
+| Pins of the LEF abstract (`scripts/pin_compare.py`) | equal to 1.1 | | equal, 469 shapes | met |
 | Global route overflow | none | 0 | 0 | met |
-| Setup (slow), hold (fast) | met | +0.335, +0.016 ns | +0.555, +0.046 ns | met |
-| Port skew | 0.5 ns | 0.098 ns | 0.091 ns | met |
-| Clock slew, typical (sign-off) | 150 ps | 70.4 ps | 75.2 ps | met |
-| core_clk spread, latest arrival | 0.5 ns, 2.5 ns | 0.398, 2.310 ns | 0.339, 2.322 ns | met |
-| ring_clk spread | 0.5 ns | 0.093 ns | 0.090 ns | met |
-| Clock slew at every tree pin (clock report) | 150 ps, every corner | 147, 118, 111 ps | 153 (slow, 2 pins), 122, 102 ps | missed |
-| Upper clock nets below Metal4 | 100 um | 62.4 um | 55.9 um | met |
-| Tap macro lead | 0.8 +/- 0.1 ns | 0.792 to 0.845 ns | 0.762 to 0.823 ns | met |
-| Workload power (clock network) | 36.0 mW | 30.74 (10.29) mW | 30.81 (10.60) mW | met |
-| IR drop | 3 % | 0.177 % | 0.073 % | met |
+| Setup (slow), hold (fast) | met | +0.335, +0.016 ns | +0.520, +0.036 ns | met |
+| Port skew | 0.5 ns | 0.098 ns | 0.131 ns | met |
+| Clock slew, typical (sign-off) | 150 ps | 70.4 ps | 75.5 ps | met |
+| core_clk spread, latest arrival | 0.5 ns, 2.5 ns | 0.398, 2.310 ns | 0.362, 2.307 ns | met |
+| ring_clk spread | 0.5 ns | 0.093 ns | 0.081 ns | met |
+| Clock slew at every tree pin (clock report) | 150 ps, every corner | 147, 118, 111 ps | 148, 118, 100 ps | met |
+| Upper clock nets below Metal4 | 100 um | 62.4 um | 48.6 um | met |
+| Tap macro lead | 0.8 +/- 0.1 ns | 0.792 to 0.845 ns | 0.733 to 0.812 ns | met |
+| Workload power (clock network) | 36.0 mW | 30.74 (10.29) mW | 30.99 (10.78) mW | met |
+| IR drop | 3 % | 0.177 % | 0.072 % | met |
 | DRC, LVS, antenna, routing | clean | clean | clean | met |
 | Utilization at floorplan | 52 % | 52.51 % | 52.51 % | met |
 | Sign-off | SIGNOFF PASS, record included | `SIGNOFF PASS`, 30 | `SIGNOFF PASS`, 29 (record written by this run) | no release run |
 
 Without targets:
 
-| Figure | 1.1, release run 20 | 1.2 candidate, run f6 |
+| Figure | 1.1, release run 20 | 1.2 candidate, run f7 |
 |---|---|---|
-| Wire length | 8,182,036 um | 7,839,556 um |
-| Cells, no fill | 77,034 | 76,346 |
-| Repair buffers | 14,672 | 14,130 |
-| Hold buffers | 509 | 442 |
-| Clock buffers, gates | 2,829, 771 | 2,865, 747 |
-| Worst setup path | accumulator's first-term flag | `step_q[7]` to `tap_wr_q[2]` (lane) |
-| Sample inputs, worst setup and hold (ECO extraction) | 4.519, 0.115 ns | 4.647, 0.120 ns |
-| Timing-step outputs | 5.098, 0.163 ns | 5.349, 0.152 ns |
-| Symbol outputs | 3.617, 0.098 ns | 3.712, 0.180 ns |
+| Wire length | 8,182,036 um | 7,843,583 um |
+| Cells, no fill | 77,034 | 76,408 |
+| Repair buffers | 14,672 | 14,126 |
+| Hold buffers | 509 | 468 |
+| Clock buffers, gates | 2,829, 771 | 2,851, 747 |
+| Last-level clock arms | | 141 (run f6: 128), 80 pad buffers (109) |
+| Peak memory of one sign-off run | | 11.5 GiB (`scripts/peak_memory.sh`, record run) |
 | Metal3 over bank 2's north edge (global route, mean) | 67.9 % | 55.1 % (trial f1) |
 | Metal3 in the channel and pockets (global route, mean) | | 47.4 %, 36.3 and 41.9 % (trial f1) |
 
@@ -378,7 +402,11 @@ back, and `make pin-order` runs the pin placement on its own (the
 integration notes list both). `make route-check-probe` moves a routed cell
 under its wires in memory and shows the route check stopping on the
 shorts and routing them again; `make stream-compare` runs the stream
-compare alone.
+compare alone. `make tree-stop-probe` runs the tree stage on the placed
+database with the split of last-level clock arms switched off, in a copy
+of `flow/` (`scripts/tree_stop_probe.sh`), and passes only if the stage
+stops on an arm beyond its reach; on trial f1's placement it stopped on
+arm 148 of node 140 (604 um for a reach of 226 um).
 
 `make signoff` runs the project's own checks (`scripts/signoff_checks.sh`)
 after sign-off, on the same databases. The clock report judges the tree
@@ -400,7 +428,12 @@ another; with the generator following every buffer, all twelve were
 caught.
 
 A release is built with `make signoff THREADS=8 ROUTE_THREADS=8
-SIGNOFF_CORES=8` from a clean checkout. At those thread counts two clean builds of one
+SIGNOFF_CORES=8` from a clean checkout, and `signoff run
+signoff/eq_bank.toml --release` runs on the same database after it has
+ended, never beside it: one sign-off run peaked at 11.5 GiB of summed
+resident memory (`scripts/peak_memory.sh`, run f7's record run), and in
+run f6 a pair of them side by side was stopped by the out-of-memory
+killer. At those thread counts two clean builds of one
 commit, in folders and environments of different sizes, wrote the same
 routed databases; other thread counts were not compared.
 
