@@ -515,7 +515,9 @@ Tap macro lead                         0.8 +/-     0.792 to 0.845 ns       0.762
 Every target of the designed tree held at every corner, and every own
 script passed on the record run's folder (floorplan and slice check, scan
 shift, four states, clock report at slow, typical and fast, grid current,
-stream compare, pin compare). The worst tree pin is the input of arm
+stream compare, pin compare), and ``scripts/signoff_checks.sh --faults``
+on f7's databases and record folder caught every planted fault, the same
+list as on f6's (section 6). The worst tree pin is the input of arm
 buffer 155, on node 140's first driver (section 10). The ECO's branch
 step took the leads from 0.894 to 1.038 ns on the final extraction to
 0.733 to 0.812 ns; bank 3's 0.733 ns is the nearest to the floor of
@@ -542,5 +544,3 @@ After the second ECO and the record run it did not fit in the session.
   change to the tree.
 * The pair of sign-off runs that the out-of-memory killer broke in run f6
   was not measured (section 11).
-* The planted faults of ``scripts/signoff_checks.sh --faults`` were not
-  run on f7's databases; they were last run on f6's (section 6).

@@ -44,7 +44,9 @@ judged on: `signoff run signoff/eq_bank.toml --record` on its ECO database
 printed `SIGNOFF PASS eq_bank: 29 passed` and wrote `runs/signoff.csv`,
 and the project's clock report on that run's extraction held the slew
 limit at every tree pin and corner (148, 118 and 100 ps at slow,
-typical and fast); every own script passed on that run's folder. The
+typical and fast); every own script passed on that run's folder, and
+`scripts/signoff_checks.sh --faults` on f7's databases caught every
+planted fault. The
 release commit is
 `4060aef` (that record, the run record and the review rows). Its release
 run (one clean `make signoff`, then `--release` on the same database,
@@ -189,8 +191,6 @@ Open for release 1.2 (`runs/floorplan_south.rst`, section 14):
 - The pair of sign-off runs that the out-of-memory killer broke in run f6
   was not measured; one sign-off run peaked at 11.5 GiB, and sign-off runs
   are run one after the other.
-- The planted faults of `scripts/signoff_checks.sh --faults` were last
-  run on run f6's databases, not on f7's.
 
 Releases are numbered major.minor.patch: a patch release rebuilds the same
 design and interface with fixes to the flow or constraints.
