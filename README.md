@@ -60,7 +60,7 @@ figures from run f7 at `9208884` (run f6 of `9c4ff90`, trials f1 to f5 of
 `14845fb` and tree trials t1 to t4 in `runs/floorplan_south.rst`). The CI
 trial of `4b51664` (clean clone, empty HOME) passed in 18 minutes, and
 those of `9c4ff90`, `349a181`, `36c5cae` and `587d59c` (whose flow and
-checks the head keeps) in about 27 minutes each.
+checks the head keeps) in 23 to 27 minutes each (`587d59c`: 23).
 
 ## Outline at RTL freeze
 
