@@ -5,6 +5,64 @@
 # ----------------------------------------------------------------------------
 # Sizes
 # ----------------------------------------------------------------------------
+# The reason for each number, with the run that set or tested it (run
+# records of the designed clock tree of release 1.1 and of the south band
+# of release 1.2).
+#
+# tree_gate_limit 64: registers under one gate or clone; its root buffer
+#   drives at most 8 leaves of at most 8 registers (the Liberty fanout
+#   limit of 8 below).
+# tree_gate_span 450 um: half perimeter of a gate's registers, and of a
+#   last-level arm's gates (split_beyond_reach, where the reason is given).
+#   Set with the first designed tree; release run 20 and run f7 held the
+#   slew limit at every tree pin with it. No other value was tried.
+# tree_gap 60 um: a group that is too wide is cut at its widest gap along
+#   the longer side when that gap is wider than this, else at the median,
+#   so that registers standing together stay under one gate. Set with the
+#   first designed tree (run b9: 172 clones in place of 219, 60 open gates
+#   in place of 79). No other value was tried.
+# tree_leaf_size 8, tree_group_size 8: the Liberty fanout limit of 8 of the
+#   kit's cells, which binds the clock nets too.
+# tree_segment 700 um: repeaters on the arms above the last level at most
+#   this far apart. Run b2 replaced 600 um with 700 um sg13g2_buf_16 runs;
+#   in run b10 the upper arms' buffers gave 0.080 to 0.106 ns of output
+#   slew.
+# tree_heavy_segment 450 um: the arms before the eight-way level, whose
+#   ends carry eight arm buffers (128 fF of pins), get a repeater this far
+#   apart. Set with the Metal4 and Metal5 clock layers after release run
+#   17, whose arms reached 0.20 ns of slew at their far ends on Metal2 and
+#   Metal3. No other value was tried.
+# tree_wire_cap 0.155 fF/um: clock wire capacitance fitted to sign-off's
+#   extraction of release run 18 (with 0.55 ohm/um), used for every load
+#   estimate.
+# tree_reach_res, tree_reach_cap: the far path of a last-level arm at
+#   sign-off's worst values of release run 18 (see tree_reach).
+# tree_slew_budget 0.130 ns: the reach keeps an arm's far end 20 ps under
+#   the 150 ps limit, for the model's error (0.188 against 0.209 ns at the
+#   end of run 18's 919 um arm).
+# tree_parent_load 200 fF: the load up to which a sg13g2_buf_16 keeps its
+#   output slew at 0.1 ns (tree_delay_model below). Run b20 allowed 250 fF
+#   and its nodes reached an estimated 0.18 ns at their arm buffers.
+# tree_node_load 150 fF: the feed wire and arm buffers of a node (reason
+#   at node_drivers).
+# tree_pin_margin 10 um: tree cells stand this far clear of a macro, about
+#   its side halo of 21 sites (10.08 um, floorplan stage), where the rows
+#   are cut, so that legalization moves them little.
+# tree_sizes: the fallback of size_for, by the load limits of the delay
+#   model with some headroom; every caller now names its own sizes
+#   (tree_upper_sizes), so the tree does not use it.
+# tree_upper_sizes: every arm and repeater above the leaves is a
+#   sg13g2_buf_16. Run b1's mixed sg13g2_buf_4 and _8 arms reached 0.39 ns
+#   of slew, and a sg13g2_buf_8 last-level arm of release run 18 0.131 ns
+#   at 245 um.
+# tree_stage_delay 0.18 ns: the delay that roots and leaves are sized for,
+#   so that a light and a heavy leaf take about the same time. Run b22 used
+#   0.20 ns, which sent the tap macro branches of banks 3 and 5 to the
+#   trunk; run b23 met the leads with 0.18 ns.
+# tree_pad_cell sg13g2_buf_4, tree_pad_delay 0.17 ns: a pad buffer ahead of
+#   a last-level arm drives one sg13g2_buf_16 input, 0.155 + 1.260 x 0.016
+#   = 0.175 ns by the delay model; an arm gets one pad for each 0.17 ns of
+#   lead.
 set ::tree_gate_limit   64
 set ::tree_gate_span    450.0
 set ::tree_gap          60.0
