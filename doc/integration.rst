@@ -16,15 +16,18 @@ handed over as the views of section 8, all written from the database that
 sign-off judges (``11_eco.odb``). The ports and their transfer rules are
 given in the interface document, and the function in the specification.
 
-The block is signed off as release 1.1: release run 20, one clean
-``make signoff`` of commit 4b51664, printed ``SIGNOFF PASS`` and passed
+The block is signed off as release 1.2: release run 22, one clean
+``make signoff`` of commit 4060aef, printed ``SIGNOFF PASS`` and passed
 the project's own checks, and the release bars passed on the same
-database. Release 1.1 has the designed clock tree of the specification,
-section 12.2; its ports, pins, outline and function are those of release
-1.0.1 (release run 16, commit 420b256). The figures of this document come
-from release run 20 where it names it, and from release run 16 elsewhere:
-the pin, grid and outline figures are the same in both. What is left open
-is listed in section 11.
+database. Release 1.2 moves the two state macros onto a pin escape
+channel along the south edge (section 7); its ports, pins, outline and
+function are those of release 1.1 (release run 20, commit 4b51664), which
+has the designed clock tree of the specification, section 12.2, and
+those of release 1.0.1 (release run 16, commit 420b256). The views handed
+over are release 1.2's. The figures of this document come from release
+run 22 where it names it, from release run 20 or release run 16 where
+those are named, and the pin, grid and outline figures are the same in
+all three. What is left open is listed in section 11.
 
 2. Outline and pins
 ===================
@@ -104,13 +107,13 @@ TopMetal2 shape.
 The static IR drop limit is 3 % of the supply on each rail, and the drops
 of the chip and the block add. The block's own drop with each strap fed
 only at its two ends is derived in the floorplan document (section 3.3) as
-7.2 mV, 0.6 % of the supply. Sign-off read 0.177 % (release run 20;
-0.066 % in release run 16) with every strap fed over its full length, the
+7.2 mV, 0.6 % of the supply. Sign-off read 0.072 % (release run 22;
+0.177 % in release run 20 and 0.066 % in release run 16) with every strap fed over its full length, the
 case that a TopMetal2 grid across every strap comes close to. The chip's
 grid may therefore take up to 2.4 % (29 mV) from the supply to the
 block's straps. On the testbench's workload at the typical corner the
-block draws 30.7 mW in the sign-off of release run 20, about 26 mA at
-1.2 V (release 1.0.1: 39.9 mW, 33 mA), and the
+block draws 31.0 mW in the sign-off of release run 22, about 26 mA at
+1.2 V (release 1.1: 30.7 mW; release 1.0.1: 39.9 mW, 33 mA), and the
 floorplan document's estimate of the worst case is 150 mA.
 
 4. Clocks and resets
@@ -124,15 +127,16 @@ clock tree path arcs. The clocks are given in the following table.
 Clock      Period      Uncertainty   Pin capacitance  Tree latency, slow
                        (setup, hold) (slow)           (min, max)
 ========== =========== ============= ================ ======================
-core_clk   11.428 ns   0.34, 0.05 ns 28.2 fF          1.03 ns, 2.07 ns
-ring_clk   40 ns       1.0, 0.05 ns  28.5 fF          0.57 ns, 0.66 ns
+core_clk   11.428 ns   0.34, 0.05 ns 28.1 fF          1.18 ns, 2.07 ns
+ring_clk   40 ns       1.0, 0.05 ns  28.5 fF          0.71 ns, 0.79 ns
 ========== =========== ============= ================ ======================
 
 The pin capacitance and latencies are those of the slow timing model of
-release run 20 (``views/eq_bank_slow.lib``, rising edge), where a buffer
-beside each clock pin drives the designed tree. Release 1.0.1's slow
-model (release run 16) gave 167 fF, 1.54 and 3.47 ns for ``core_clk``
-and 52 fF, 0.42 and 0.93 ns for ``ring_clk``. The early end of the
+release run 22 (``views/eq_bank_slow.lib``, rising edge), where a buffer
+beside each clock pin drives the designed tree. Release 1.1's slow model
+(release run 20) gave 28.2 fF, 1.03 and 2.07 ns for ``core_clk`` and
+28.5 fF, 0.57 and 0.66 ns for ``ring_clk``; release 1.0.1's (release run
+16) 167 fF, 1.54 and 3.47 ns, and 52 fF, 0.42 and 0.93 ns. The early end of the
 ``core_clk`` tree is the tap macros' clock, which is driven about 0.8 ns
 ahead of the registers on purpose. Port timing counts
 from the registers at the interfaces, not from the macros.
@@ -185,7 +189,7 @@ the south and north edges, so the chip needs no halo of its own beyond its
 spacing rules. The south pins must be reached from the south on Metal2 and
 the side pins from the west and east on Metal3.
 
-In release 1.2, built in runs f6 and f7 and not yet released, the two state
+In release 1.2 (release run 22) the two state
 macros stand on a pin escape channel along the south core edge instead of
 381.78 um up over a blocked band, and the rest of the block is unchanged.
 The macros of release 1.2 inside the outline are given in the following
@@ -294,7 +298,7 @@ the earlier stages up to date.
 ------------------
 
 The port timing of the models was compared with the routed block at both
-corners on release run 20 (its ECO database at commit 4b51664, written
+corners on release run 22 (its ECO database at commit 4060aef, written
 by ``make views`` to ``views/port_timing.rpt``). A sample of the results is
 given in the following table, in ns from the clock pin. Block is the same
 figure on the database without input drivers or derates, and sign-off adds
@@ -303,29 +307,29 @@ the func SDC's drivers and 5 % derates.
 ====== ================ ========== ======= ======= ========
 Corner Port             Figure     Model   Block   Sign-off
 ====== ================ ========== ======= ======= ========
-slow   sample_i[0]      setup      -0.814  -0.814  -0.622
-slow   sample_i[0]      hold       0.943   0.943   1.016
-slow   symbol_ready     setup      2.205   2.205   2.609
-slow   symbol_i[0]      clock max  3.733   3.689   4.005
-slow   timing_step[15]  clock max  3.129   3.118   3.406
-slow   ring_in_data[0]  setup      0.395   0.395   0.399
-slow   ring_out_data[0] clock max  2.409   2.385   2.635
-fast   sample_i[0]      hold       0.517   0.517   0.573
-fast   symbol_i[0]      clock min  1.560   1.546   1.513
-fast   ring_in_data[0]  hold       -0.105  -0.105  -0.047
-fast   ring_out_data[0] clock min  1.000   0.991   0.986
+slow   sample_i[0]      setup      -0.910  -0.910  -0.849
+slow   sample_i[0]      hold       1.026   1.026   1.252
+slow   symbol_ready     setup      2.043   2.043   2.475
+slow   symbol_i[0]      clock max  3.227   3.184   3.474
+slow   timing_step[15]  clock max  2.656   2.646   2.909
+slow   ring_in_data[0]  setup      -0.139  -0.139  -0.143
+slow   ring_out_data[0] clock max  2.188   2.164   2.406
+fast   sample_i[0]      hold       0.563   0.563   0.662
+fast   symbol_i[0]      clock min  1.373   1.358   1.335
+fast   ring_in_data[0]  hold       0.138   0.138   0.189
+fast   ring_out_data[0] clock min  0.961   0.951   0.949
 ====== ================ ========== ======= ======= ========
 
 Setup and hold agree with the block exactly at the 32 compared input
-figures, and clock to output within 0.045 ns at the 48 compared output
+figures, and clock to output within 0.048 ns at the 48 compared output
 figures, at both corners. Sign-off's figures differ from the model by up
-to 0.572 ns (``sample_q[11]`` setup at the slow corner), because the func
+to 0.580 ns (``sample_q[11]`` setup at the slow corner), because the func
 SDC puts a driver on each port, an ``sg13g2_buf_2`` on each clock port
 among them, and derates the block's clock tree by 5 %. At the chip that
 delay is the chip's own tree driving the clock pin's 28 fF, and the
-chip's derates apply to the model's arcs. Release run 16's models of
-release 1.0.1 agreed with their block in the same way (clock to output
-within 0.046 ns).
+chip's derates apply to the model's arcs. The models of release 1.1
+(release run 20) and release 1.0.1 (release run 16) agreed with their
+blocks in the same way (clock to output within 0.045 and 0.046 ns).
 
 9. Pin-order and slice scripts
 ==============================
@@ -359,51 +363,46 @@ The following figures are estimates or rest on an abstract:
 11. Open items
 ==============
 
-Release 1.1 is the ECO database of release run 20, one clean
-``make signoff`` of commit 4b51664: sign-off printed ``SIGNOFF PASS`` (30
+Release 1.2 is the ECO database of release run 22, one clean
+``make signoff`` of commit 4060aef: sign-off printed ``SIGNOFF PASS`` (30
 checks passed, the run record included), the project's own checks passed,
 and its release bars passed on the same database. Its state is given in
-the following table, with release 1.0.1 (release run 16, commit 420b256)
-beside it. Release 1.0 (release run 13) is withdrawn: a clean run of its
-flow on another machine failed LVS and the run record, since its layout
-depended on the machine (``runs/release_1_0_1.rst``).
+the following table, with release 1.1 (release run 20, commit 4b51664)
+and release 1.0.1 (release run 16, commit 420b256) beside it. Release
+1.0 (release run 13) is withdrawn: a clean run of its flow on another
+machine failed LVS and the run record, since its layout depended on the
+machine (``runs/release_1_0_1.rst``).
 
-================================ ======================== ========================
-Item                             1.1, release run 20      1.0.1, release run 16
-================================ ======================== ========================
-Sign-off verdict                 ``SIGNOFF PASS``, 30     ``SIGNOFF PASS``, 29
-                                 checks; release bars     checks; release bars
-                                 ``SIGNOFF PASS``         ``SIGNOFF PASS``
-Setup (slow), hold (fast)        +0.335 ns, +0.016 ns     +0.154 ns, +0.056 ns
-Electrical limits                none over, every port    none over, every port
-                                 buffered                 buffered
-Clock slew, typical (sign-off)   70.4 ps against 150 ps   105.8 ps
-Port skew (sign-off)             0.098 ns against 0.5 ns  0.170 ns
-core_clk register arrivals       1.912 to 2.310 ns        2.171 to 4.192 ns
+================================ ======================== ======================== ========================
+Item                             1.2, release run 22      1.1, release run 20      1.0.1, release run 16
+================================ ======================== ======================== ========================
+Sign-off verdict                 ``SIGNOFF PASS``, 30     ``SIGNOFF PASS``, 30     ``SIGNOFF PASS``, 29
+                                 checks; release bars     checks; release bars     checks; release bars
+                                 ``SIGNOFF PASS``         ``SIGNOFF PASS``         ``SIGNOFF PASS``
+Setup (slow), hold (fast)        +0.520 ns, +0.036 ns     +0.335 ns, +0.016 ns     +0.154 ns, +0.056 ns
+Electrical limits                none over, every port    none over, every port    none over, every port
+                                 buffered                 buffered                 buffered
+Clock slew, typical (sign-off)   75.5 ps against 150 ps   70.4 ps against 150 ps   105.8 ps
+Port skew (sign-off)             0.131 ns against 0.5 ns  0.098 ns against 0.5 ns  0.170 ns
+core_clk register arrivals       1.944 to 2.307 ns        1.912 to 2.310 ns        2.171 to 4.192 ns
 (slow)
-Workload power                   30.74 mW                 39.91 mW
-Antenna, DRC (main decks), LVS   clean                    clean
-Outline                          3,959.04 x 1,992.06 um   the same
-Views                            every view built and     every view built and
-                                 read back, port          read back, port
-                                 comparison passed        comparison passed
-Repeatability                    stage databases equal    a second clean build
-                                 to release run 19's      wrote the same routed,
-                                 (synthesis to final) and final and ECO databases
-                                 run 19c's (ECO, GDS)
-================================ ======================== ========================
-
-Release 1.2 moves the state macros onto the pin escape channel of
-section 7, with the pins, outline and ports unchanged. Its full run f7
-(the flow of commit 9208884; release commit 4060aef) held every target of
-release 1.1 on sign-off's extraction, the clock slew at every tree pin
-among them (run f6 of commit 9c4ff90 had missed it at two gate clock
-pins). It is not released: its release run has not been made, and the
-views handed over remain release 1.1's.
+Workload power                   30.99 mW                 30.74 mW                 39.91 mW
+Antenna, DRC (main decks), LVS   clean                    clean                    clean
+Outline                          3,959.04 x 1,992.06 um   the same                 the same
+State macros                     on the south pin escape  381.78 um up, over a     as 1.1
+                                 channel (section 7)      blocked band
+Views                            every view built and     every view built and     every view built and
+                                 read back, port          read back, port          read back, port
+                                 comparison passed        comparison passed        comparison passed
+Repeatability                    every file equal to run  stage databases equal    a second clean build
+                                 f7's (synthesis to ECO,  to release run 19's      wrote the same routed,
+                                 GDS and timing models)   (synthesis to final) and final and ECO databases
+                                                          run 19c's (ECO, GDS)
+================================ ======================== ======================== ========================
 
 Open for integration:
 
-* The model's early ``core_clk`` latency (1.03 ns) is the early end of
+* The model's early ``core_clk`` latency (1.18 ns) is the early end of
   the tree, on the tap macros' branches, which lead their read registers
   by about 0.8 ns on purpose (section 4 and the specification, section
   12.2). Port timing counts from the registers at the interfaces.

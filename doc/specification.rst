@@ -962,6 +962,14 @@ commit 4b51664 and the build of release 1.1, wrote the same ECO database
 as run 19c (md5), so these figures are its own. On the placement of
 release 1.2, with the state macros on the pin escape channel, run f6
 (commit 9c4ff90) met every target of this section but the slew at the
-slow corner, 0.153 ns at two gate clock pins on the two last-level arms
-left beyond their reach.
+slow corner, 0.153 ns at two gate clock pins on an arm that the router
+had chained. Release run 22, a clean run of commit 4060aef and the build
+of release 1.2, with the split and the stop of item 5, clocked the
+``core_clk`` registers from 1.944 to 2.307 ns (spread 0.362 ns) and the
+``ring_clk`` registers within 0.081 ns, with every tree pin within
+0.148 ns of slew at the slow corner (0.118 ns typical, 0.100 ns fast),
+tap macro leads of 0.733 to 0.812 ns and sign-off's workload power at
+30.99 mW, on sign-off's extraction. Two tree nets stay over the aim of
+140 ps there: a level-2 driver of five arms (0.148 ns) and a tap macro
+branch net behind a delay cell (0.141 ns).
 

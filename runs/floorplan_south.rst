@@ -523,24 +523,111 @@ step took the leads from 0.894 to 1.038 ns on the final extraction to
 0.733 to 0.812 ns; bank 3's 0.733 ns is the nearest to the floor of
 0.7 ns.
 
-13. Release run
-===============
+13. Release run 22
+==================
 
-The release run of release 1.2 has not been made. It is one clean
-``make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8`` of the release
-commit 4060aef with the locked files beside it, then
-``signoff run signoff/eq_bank.toml --release`` on the same database once
-that has ended (section 11), then ``make views``, about 2.5 hours in all.
-After the second ECO and the record run it did not fit in the session.
+Release run 22 is one clean ``make signoff THREADS=8 ROUTE_THREADS=8
+SIGNOFF_CORES=8`` of the release commit 4060aef, in a fresh checkout with
+the locked files beside it and ``build/`` a link to an empty folder, from
+15:06 to 17:38 UTC on 2026-12-27: placement at 15:24, the tree at 15:29,
+global route at 15:35, detailed route at 16:11, the ECO at 16:56 (one
+pass: 15 diodes at failing gates, no antenna net), the GDS at 16:58, the
+views at 17:03, sign-off from 17:03 to 17:32 and the project's own checks
+to 17:38. It printed ``SIGNOFF PASS eq_bank: 30 passed`` (not applicable:
+frozen, rebuilt, levels, faults), the record check against run f7's
+``runs/signoff.csv`` included, and every own script passed: floorplan and
+slice check, scan shift, four states, the clock report on sign-off's
+extraction at slow, typical and fast, grid current, stream compare and
+pin compare. ``signoff run signoff/eq_bank.toml --release`` in a second
+clean checkout of 4060aef with the locked files beside it, on the same
+database, printed ``SIGNOFF PASS eq_bank: 30 passed`` from 17:38 to 18:08 UTC
+(the lock compared, the release bars applied).
 
-14. Open
+Every file of the run has run f7's md5: ``1_synth.v`` (85065ab5), the
+floorplan to slice databases, ``6_place.odb`` (043e1ac7), ``7_cts.odb``
+(169d4f84), ``8_grt.odb`` (6670e67c), ``9_route.odb`` (ac1c69aa),
+``10_final.odb`` (7663ce53), ``11_eco.odb`` (2e026376), ``11_eco.gds``
+(6b9d3f83) and both timing models (c8eab937, cbf6e52e). Run f7's ECO
+database is its second ECO, from its final database with the ECO of
+9208884, so the one pass of release run 22 and f7's second wrote the
+same database. The global route database, which differed between release
+runs 20 and 21, was equal here. The routed picture that
+``flow/scripts/picture.tcl`` writes from the ECO database equals f7's
+byte for byte (62374ae6), as does the placed picture (ee038f92).
+
+Sign-off's 93 figures equal those of f7's record run, but for the run
+time of the RTL simulation, and the project's clock report equals f7's
+line for line at every corner, the folder of the extraction aside. The
+figures of section 12 are therefore release run 22's, given in the
+following table beside release run 20's and run f6's.
+
+=====================================  ======================  ======================  ======================
+Figure (sign-off unless named)         Release run 20          Run f6                  Release run 22
+=====================================  ======================  ======================  ======================
+Setup, slow                            +0.335 ns               +0.555 ns               +0.520 ns
+Hold, fast                             +0.016 ns               +0.046 ns               +0.036 ns
+Port skew                              0.098 ns                0.091 ns                0.131 ns
+Clock slew, typical (sign-off check)   70.4 ps                 75.2 ps                 75.5 ps
+Workload power (clock network)         30.74 (10.29) mW        30.81 (10.60) mW        30.99 (10.78) mW
+IR drop                                0.177 %                 0.073 %                 0.072 %
+Wire length                            8,182,036 um            7,839,556 um            7,843,583 um
+Cells, no fill                         77,034                  76,346                  76,408
+core_clk spread, latest arrival        0.398, 2.310 ns         0.339, 2.322 ns         0.362, 2.307 ns
+ring_clk spread (clock report)         0.093 ns                0.090 ns                0.081 ns
+Tree pin slew, slow/typical/fast       147/118/111 ps          153/122/102 ps          148/118/100 ps
+Upper clock nets below Metal4          62.4 um                 55.9 um                 48.6 um
+Tap macro lead (clock report)          0.792 to 0.845 ns       0.762 to 0.823 ns       0.733 to 0.812 ns
+Sign-off                               ``SIGNOFF PASS``, 30    ``SIGNOFF PASS``, 29    ``SIGNOFF PASS``, 30
+=====================================  ======================  ======================  ======================
+
+The ``--release`` run was started by a script once ``make signoff`` had
+ended; a first version of that script read a line of ``make``'s own echo
+(``exit $status``) as the end of the run and stopped without starting
+anything, and was corrected to wait for the run's process to end. No two
+sign-off runs ran side by side. ``scripts/peak_memory.sh`` ran it: its
+peak was 12,799,696 KiB (12.2 GiB) of summed resident memory over
+1,806 s, and the machine's available memory fell to 21.5 GiB at its
+lowest.
+
+14. Comments of the tree stage and trial t5
+===========================================
+
+After the release commit, ``flow/scripts/clock_tree.tcl`` took comments
+that give the reason for each number of its sizes (commit 0bee4a3). The
+tree stage with that file on f7's placement at 4 threads (15:08 to 15:14
+UTC) wrote the same tree database as run f7 and trial t4 (169d4f84).
+
+Trial t5 tried the driver limit of section 10 on the same placement, at 4
+threads from the tree stage to the final stage: ``tree_parent_load`` at
+180 fF in place of 200 fF, nothing else changed. It is a trial only; the
+release keeps 200 fF.
+
+* Tree stage: the same 13 splits and 0 arms beyond reach; node 140 took
+  four drivers (3, 4, 4 and 4 arms, shifts 470, 300, 0 and 0 um) in place
+  of three (5, 5 and 5), and 71 pad buffers in place of 80.
+* Global route: setup -0.055 ns (f7: -0.050 ns), no overflow.
+* Final stage: setup +0.471 ns and hold +0.054 ns (f7: +0.513 and
+  +0.049 ns).
+* Slew on the final extraction, slow corner (every clock net's worst load
+  pin): every net of node 140 under 0.120 ns (f7: 0.148 and 0.128 ns),
+  node 103's first driver 0.128 ns (0.136). Bank 1's branch net after its
+  first delay cell read 0.142 ns (0.141), and the next worst net a
+  last-level arm at 0.133 ns. The ECO and sign-off were not run on t5, so
+  its clock report and leads are not known.
+
+The lower limit takes node 140's drivers under the aim of 140 ps. Bank
+1's branch net does not follow from it: a ``sg13g2_dlygate4sd1_1`` drives
+the wire to the next branch buffer, and the fix is in the branch's
+delay-cell placement or size, not in the driver limit.
+
+15. Open
 ========
 
-* The release run of section 13. Until it passes, release 1.1 stays the
-  signed-off release, and the figures of release 1.2 are run f7's.
-* Two tree nets stay over the aim of 140 ps at the slow corner: node 140's
-  first driver (0.148 ns) and bank 1's branch net after its delay cell
-  (0.141 ns), section 10. A driver limit of about 180 fF is the next
-  change to the tree.
+* Two tree nets stay over the aim of 140 ps at the slow corner in release
+  1.2, under the 150 ps target: node 140's first driver (0.148 ns) and
+  bank 1's branch net after its delay cell (0.141 ns), section 10. Trial
+  t5 (section 14) takes the first under the aim with a driver limit of
+  180 fF; the second needs a change to the branch's delay cells. Neither
+  is in the release.
 * The pair of sign-off runs that the out-of-memory killer broke in run f6
-  was not measured (section 11).
+  was not measured (section 11); release runs stay sequential.

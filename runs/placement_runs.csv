@@ -78,3 +78,5 @@ t2,9c4ff90+,1,cts,,,,,,,,tree trial: split by span over 450 um and by reach; nod
 t3,9c4ff90+,1,cts,,,,,,,,tree trial: up to four drivers; macro branches only within 150 fF; 0 arms beyond reach; leads 0.653 to 0.919 ns at the tree stage (bank 3 short); 4 threads
 t4,36c5cae,1,grt,-0.050,-0.202,0.100,0,,1389705,58.34,tree of 36c5cae on f6's placement: 13 splits; 0 arms beyond reach; 80 pad buffers; leads 0.795 to 0.897 ns; tree stage setup -0.075; 4 threads (same 7_cts.odb as run f7 at 8 threads)
 f7,9208884,1,signoff,0.520,0,0.036,0,0,1394671,58.41,clean run of 9208884 at THREADS=8 ROUTE_THREADS=8 (placement equal to f6's; tree equal to t4's): 141 last-level arms; global route -0.050 no overflow; final +0.513; first ECO (36c5cae) left 2 antenna nets; second ECO 15 gate diodes and none; signoff run --record SIGNOFF PASS (29 passed); own checks pass (clock slew 148/118/100 ps; leads 0.733 to 0.812 ns); power 30.99 mW; record run peak 11.5 GiB
+t5,0bee4a3+,1,grt,-0.055,-0.265,0.100,0,,1389284,58.34,tree trial on f7's placement: tree_parent_load 180 fF in place of 200 (not released); node 140 four drivers; 13 splits; 0 arms beyond reach; 71 pad buffers; final +0.471 (hold +0.054); node 140's nets under 0.120 ns and bank 1's branch net 0.142 ns on the final extraction (slow); 4 threads
+release22,4060aef,1,signoff,0.520,0,0.036,0,0,1394671,58.41,release run 22 of release 1.2: clean make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8 of 4060aef; every file equal to run f7's (md5); SIGNOFF PASS (30 passed; record included); own checks pass (clock slew 148/118/100 ps; leads 0.733 to 0.812 ns); --release SIGNOFF PASS (30 passed); power 30.99 mW

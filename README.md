@@ -8,59 +8,50 @@ runs the call's carrier and timing loops, with their state in two 256x64
 macros. Configuration arrives over a 16-bit ring on its own clock. The block
 is hardened flat with one MAC lane (`LANES = 1`).
 
-![Routed block, release 1.1](doc/images/eq_bank_routed_1_1.png)
+![Routed block, release 1.2](doc/images/eq_bank_routed_1_2.png)
 
-The picture is the routed and filled block of release run 20, release
-1.1 (written by `flow/scripts/picture.tcl` from its ECO database): six tap
-macros around the central channel, the two state macros above the blocked
-band along the south edge, and the signal wiring, Metal5 in the channel.
-Release 1.0.1's routed block (release run 16) is in
-`doc/images/eq_bank_routed.png`, and the placed block in
-`doc/images/eq_bank_placed.png`.
+The picture is the routed and filled block of release run 22, release
+1.2 (written by `flow/scripts/picture.tcl` from its ECO database; the
+file is byte for byte the picture of run f7, whose database it equals):
+six tap macros around the central channel, the two state macros on the
+pin escape channel along the south edge, and the signal wiring, Metal5 in
+the channel. Release 1.1's routed block (release run 20) is in
+`doc/images/eq_bank_routed_1_1.png`, release 1.0.1's in
+`doc/images/eq_bank_routed.png`, and the placed blocks of 1.2 and 1.0.1
+in `doc/images/eq_bank_placed_1_2.png` and `doc/images/eq_bank_placed.png`.
 
-**Status: release 1.1 is signed off.** Release run 20 is one clean
+**Status: release 1.2 is signed off.** Release run 22 is one clean
 `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8` of the release
-commit `4b51664`, with `build/` a link to an empty folder and the locked
-files beside it, from synthesis to sign-off (21:29 UTC on 2026-12-26 to
-23:53 UTC). It printed `SIGNOFF PASS eq_bank: 30 passed`, the record check
-included, and every own script passed, the clock report on sign-off's own
-extraction included; `signoff run signoff/eq_bank.toml --release` on the
-same database printed `SIGNOFF PASS`. Release 1.1 has the designed clock
-tree of the specification, section 12.2: the core_clk registers within
-0.398 ns (1.912 to 2.310 ns), clock slew within 0.147 ns at every tree pin
-and corner, tap macro leads of 0.792 to 0.845 ns, and 30.74 mW on the
-workload against 39.91 mW in release 1.0.1. Its stage databases repeat
-earlier runs byte for byte, the global route database aside, which can
-differ in its bytes while the route stage writes the same database
-(section "Release 1.1"). Release 1.0.1 (commit
-`420b256`, release run 16) was the signed-off release before it.
+commit `4060aef`, with `build/` a link to an empty folder and the locked
+files beside it, from synthesis to sign-off and the project's own checks
+(15:06 to 17:38 UTC on 2026-12-27). It printed
+`SIGNOFF PASS eq_bank: 30 passed`, the record check against run f7's
+`runs/signoff.csv` included, and every own script passed, the clock
+report on sign-off's own extraction at slow, typical and fast among them;
+`signoff run signoff/eq_bank.toml --release` in a second clean checkout of
+`4060aef`, on the same database, printed `SIGNOFF PASS eq_bank: 30 passed` (17:38 to 18:08 UTC, the lock compared and the release bars applied). Every file of the run, from
+the synthesis netlist through the ECO database, the GDS and the timing
+models, has run f7's md5, and sign-off's figures equal f7's (section
+"Release 1.2"). Release 1.2 frees the band under the state macros, which
+stand on a pin escape channel along the south edge (blocked core 1.08 %
+against 12.25 % in 1.1), with the RTL, interface, outline and pins of
+release 1.1; every last-level clock arm is within its slew reach, and the
+tree stage stops on one that is not. Its figures: setup +0.520 ns, hold
++0.036 ns, clock slew within 148 ps at every tree pin and corner, core_clk
+registers within 0.362 ns (latest 2.307 ns), tap macro leads 0.733 to
+0.812 ns and 30.99 mW on the workload. Release 1.1 (commit `4b51664`,
+release run 20) was the signed-off release before it, and release 1.0.1
+(commit `420b256`, release run 16) before that.
 
-**Release 1.2 is not signed off, and 1.1 stays the signed-off release.**
-Release 1.2 frees the band under the state macros, which now stand on a
-pin escape channel along the south edge (section "Release 1.2"). Its full
-run f7, the flow of `9208884` from a clean synthesis at the release thread
-counts, held every target of release 1.1 and release 1.2 that it was
-judged on: `signoff run signoff/eq_bank.toml --record` on its ECO database
-printed `SIGNOFF PASS eq_bank: 29 passed` and wrote `runs/signoff.csv`,
-and the project's clock report on that run's extraction held the slew
-limit at every tree pin and corner (148, 118 and 100 ps at slow,
-typical and fast); every own script passed on that run's folder, and
-`scripts/signoff_checks.sh --faults` on f7's databases caught every
-planted fault. The
-release commit is
-`4060aef` (that record, the run record and the review rows). Its release
-run (one clean `make signoff`, then `--release` on the same database,
-then `make views`) has not been made: the ECO had to run a second time for
-two antenna nets, and the release run, about three hours, did not fit in
-the session after the record. It is the next step, from `4060aef`.
-
-The README's release 1.1 figures come from release run 20 at `4b51664`,
-its 1.0.1 figures from release run 16 at `420b256`, and its release 1.2
-figures from run f7 at `9208884` (run f6 of `9c4ff90`, trials f1 to f5 of
-`14845fb` and tree trials t1 to t4 in `runs/floorplan_south.rst`). The CI
-trial of `4b51664` (clean clone, empty HOME) passed in 18 minutes, and
-those of `9c4ff90`, `349a181`, `36c5cae` and `587d59c` (whose flow and
-checks the head keeps) in 23 to 27 minutes each (`587d59c`: 23).
+The README's release 1.2 figures come from release run 22 at `4060aef`,
+its release 1.1 figures from release run 20 at `4b51664` and its 1.0.1
+figures from release run 16 at `420b256` (runs f6 and f7, trials f1 to
+f5 and tree trials t1 to t5 in `runs/floorplan_south.rst`). The head
+differs from `4060aef` in documents and in comments of
+`flow/scripts/clock_tree.tcl`, with which the tree stage wrote the same
+database (`0bee4a3`). The CI trial of `4b51664` (clean clone, empty HOME)
+passed in 18 minutes, and those of `9c4ff90`, `349a181`, `36c5cae` and
+`587d59c` in 23 to 27 minutes each.
 
 ## Outline at RTL freeze
 
@@ -82,11 +73,12 @@ scheduler and configuration table (57,226 cells at synthesis against
 
 ## Targets and results
 
-The figures of release 1.0.1 are those of the sign-off of release run 16
-at commit `420b256`, and those of release 1.1 of the sign-off of release
-run 20 at commit `4b51664`, unless another run is named.
+The figures of release 1.2 are those of the sign-off of release run 22
+at commit `4060aef`, and those of release 1.1 of the sign-off of release
+run 20 at commit `4b51664`, unless another run is named. Release 1.0.1's
+figures are in section "Release 1.1" and in `runs/release_1_0_1.rst`.
 
-| Target | Required | 1.0.1, release run 16 | 1.1, release run 20 | Status (1.1) |
+| Target | Required | 1.1, release run 20 | 1.2, release run 22 | Status (1.2) |
 |---|---|---|---|---|
 | Lane cycles per symbol | at most 60 (59 planned) | 53 | 53 | met |
 | Burst of 240 calls, two lanes | within 7,200 cycles | not built (one lane) | not built (one lane) | not applicable |
@@ -94,24 +86,31 @@ run 20 at commit `4b51664`, unless another run is named.
 | Symbol latency | at most 64 cycles | 64 | 64 | met |
 | Results bit-exact against the model | every symbol and timing step | bench 16 of 16 items, gate-level 24 of 24 | bench 16 of 16, gate-level 24 of 24 | met |
 | Coverage | 90 % lines and branches | 99.7 % lines, 98.6 % branches | 99.7 %, 98.6 % | met |
-| Mutants | 85 % all, 70 % control | 96.7 % and 95.0 %; one survivor in each draw, both argued equivalent in `doc/verification.rst`, section 6 | 96.7 % and 95.0 % | met |
-| Cell count | about 32,000 (estimate) | 57,226 at synthesis; 80,040 routed | 57,226 at synthesis; 77,034 routed | over the estimate |
+| Mutants | 85 % all, 70 % control | 96.7 % and 95.0 %; one survivor in each draw, both argued equivalent in `doc/verification.rst`, section 6 | 96.7 % and 95.0 % (the same survivors) | met |
+| Cell count | about 32,000 (estimate) | 57,226 at synthesis; 77,034 routed | 57,226 at synthesis; 76,408 routed | over the estimate |
 | Outline | 3,959.04 x 1,992.06 um (RTL freeze) | 3,959.04 x 1,992.06 um (7,886,645 um2) | same | met |
-| Utilization at floorplan | 52 % | 52.51 % at the frozen outline | 52.51 % (same floorplan) | met |
+| Utilization at floorplan | 52 % | 52.51 % at the frozen outline | 52.51 % (same cells and macros) | met |
+| Blocked core beyond macros and halos (floorplan check) | 4 % (release 1.2) | 12.25 % | 1.08 % | met |
+| LEF pins | equal to release 1.1's (`scripts/pin_compare.py`) | | equal, 469 shapes | met |
 | Global-route overflow | none | 0 | 0 | met |
 | Detailed route | no markers, no antenna net, no short | 0 markers, 0 antenna nets, no short | 0 markers, 0 antenna nets, no short | met |
-| Setup at sign-off, slow | met | +0.154 ns | +0.335 ns | met |
-| Hold at sign-off, fast | met | +0.056 ns | +0.016 ns | met |
+| Setup at sign-off, slow | met | +0.335 ns | +0.520 ns | met |
+| Hold at sign-off, fast | met | +0.016 ns | +0.036 ns | met |
 | Electrical limits at sign-off | none over, every port buffered | none over, no port unbuffered | none over, no port unbuffered | met |
-| Port skew at sign-off | 0.5 ns | 0.170 ns (slow) | 0.098 ns | met |
-| Clock slew at sign-off | 150 ps at the typical corner | 105.8 ps | 70.4 ps | met |
-| Workload power (sign-off) | 36.0 mW (release 1.1 target) | 39.91 mW | 30.74 mW | met |
-| IR drop (sign-off) | pass | 0.066 % | 0.177 % | met |
+| Port skew at sign-off | 0.5 ns | 0.098 ns | 0.131 ns | met |
+| Clock slew at sign-off | 150 ps at the typical corner | 70.4 ps | 75.5 ps | met |
+| Clock slew at every tree pin (clock report) | 150 ps at every corner | 147, 118, 111 ps | 148, 118, 100 ps (slow, typical, fast) | met |
+| core_clk register spread, latest arrival (clock report, slow) | 0.5 ns, 2.5 ns | 0.398, 2.310 ns | 0.362, 2.307 ns | met |
+| ring_clk register spread (clock report, slow) | 0.5 ns | 0.093 ns | 0.081 ns | met |
+| Tap macro lead (clock report, slow) | 0.8 +/- 0.1 ns | 0.792 to 0.845 ns | 0.733 to 0.812 ns | met |
+| Upper clock nets below Metal4 | 100 um a net | 62.4 um | 48.6 um | met |
+| Workload power (sign-off) | 36.0 mW (release 1.1 target) | 30.74 mW | 30.99 mW | met |
+| IR drop (sign-off) | pass | 0.177 % | 0.072 % | met |
 | LVS, grid, routing, crossings, equivalence, rtl, power | pass | pass | pass | met |
 | DRC, the kit's main decks | clean | clean | clean | met |
-| Repeatable build | one commit gives one layout | twin builds and a build on another machine wrote the same databases (`runs/release_1_0_1.rst`, section 2) | every stage database but the global route's, the GDS and the timing models equal to release run 19's or run 19c's (md5, section "Release 1.1"); the global route database can differ in its bytes while the route stage writes the same database (run 21) | met |
+| Repeatable build | one commit gives one layout | every stage database but the global route's, the GDS and the timing models equal to release run 19's or run 19c's (md5, section "Release 1.1"); the global route database can differ in its bytes while the route stage writes the same database (run 21) | every file from the synthesis netlist to the ECO database, the GDS and the timing models equal to run f7's (md5, section "Release 1.2"), the global route database included | met |
 | Hand-off views | built and read back | built; every read-back passed | built; every read-back passed | met |
-| Sign-off | SIGNOFF PASS, and the release bars | `SIGNOFF PASS` (29 passed); `--release`: `SIGNOFF PASS` | `SIGNOFF PASS` (30 passed, record check included); `--release`: `SIGNOFF PASS` (30 passed) | met |
+| Sign-off | SIGNOFF PASS, and the release bars | `SIGNOFF PASS` (30 passed, record check included); `--release`: `SIGNOFF PASS` (30 passed) | `SIGNOFF PASS` (30 passed, record check included); `--release`: `SIGNOFF PASS` (30 passed) | met |
 
 ## Closed and open
 
@@ -141,14 +140,21 @@ every tree pin and corner, upper clock nets on Metal4 and Metal5, tap
 macro lead), the port antenna net, the run record (written from run 19c,
 whose databases run 20 repeated), `SIGNOFF PASS` from `make signoff` and
 from `signoff run signoff/eq_bank.toml --release`. `signoff/pending` lists
-no item. Closed for release 1.2 by run f7 at `9208884` (not yet by a
-release run): the state macros on the pin escape channel with the blocked
-core at 1.08 % (limit 4 %, the floorplan check), the pins equal to release
-1.1's (the pin compare), global route without overflow, every last-level
-clock arm within its reach with the tree stage stopping on one that is
-not (seen on trial f1's placement, `make tree-stop-probe`), setup, hold,
-port budgets and skew, electrical limits, power, IR drop, DRC, LVS and
-antenna, and the clock report's targets on sign-off's extraction (core_clk spread 0.362 ns, latest arrival 2.307 ns, ring_clk spread 0.081 ns, clock slew 148, 118 and 100 ps, upper clock nets at most 48.6 um below Metal4, tap macro leads 0.733 to 0.812 ns).
+no item. Closed for release 1.2 by release run 22, one clean run of
+`4060aef` (the flow of run f7, whose files it repeated byte for byte):
+the state macros on the pin escape channel with the blocked core at
+1.08 % (limit 4 %, the floorplan check), the pins equal to release 1.1's
+(the pin compare), global route without overflow, every last-level clock
+arm within its reach with the tree stage stopping on one that is not
+(seen on trial f1's placement, `make tree-stop-probe`), setup, hold, port
+budgets and skew, electrical limits, power, IR drop, DRC, LVS and
+antenna, the clock report's targets on sign-off's extraction (core_clk
+spread 0.362 ns, latest arrival 2.307 ns, ring_clk spread 0.081 ns, clock
+slew 148, 118 and 100 ps, upper clock nets at most 48.6 um below Metal4,
+tap macro leads 0.733 to 0.812 ns), the peak memory of one sign-off run
+(11.5 GiB) with the release order that follows from it, `SIGNOFF PASS`
+from `make signoff` and `SIGNOFF PASS` from `signoff run signoff/eq_bank.toml
+--release`. `signoff/pending` lists no item.
 
 Open, not judged by sign-off and not listed in `signoff/pending`:
 
@@ -176,17 +182,16 @@ Open, not judged by sign-off and not listed in `signoff/pending`:
   4), and bank 5, the farthest from the clock pin, cannot reach the aim
   (0.798 ns at the tree stage of run f6, 0.795 ns in run f7).
 
-Open for release 1.2 (`runs/floorplan_south.rst`, section 14):
+Open for release 1.2 (`runs/floorplan_south.rst`, section 15):
 
-- The release run of the release commit `4060aef`: one clean
-  `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8`, then
-  `signoff run signoff/eq_bank.toml --release` on the same database once
-  that has ended, then `make views`. `runs/signoff.csv` holds run f7's
-  figures, and the pictures are run f7's.
 - Two tree nets stay over the aim of 140 ps at the slow corner, under
   the 150 ps target: node 140's first driver (0.148 ns, five arms and
   470 um of shifted wire) and bank 1's branch net after its delay cell
-  (0.141 ns). A driver limit of about 180 fF is the next tree change.
+  (0.141 ns). Trial t5, a driver limit of 180 fF in place of 200 fF on
+  f7's placement, took every net of node 140 under 0.120 ns on its final
+  extraction (final setup +0.471 ns, no overflow) and left bank 1's
+  branch net at 0.142 ns, whose driver is a `sg13g2_dlygate4sd1_1`
+  (section 14). Neither change is in the release.
 - The pair of sign-off runs that the out-of-memory killer broke in run f6
   was not measured; one sign-off run peaked at 11.5 GiB, and sign-off runs
   are run one after the other.
@@ -194,9 +199,7 @@ Open for release 1.2 (`runs/floorplan_south.rst`, section 14):
 Releases are numbered major.minor.patch: a patch release rebuilds the same
 design and interface with fixes to the flow or constraints.
 
-## Release 1.2 (not released)
-
-![Routed block, run f7](doc/images/eq_bank_routed_1_2.png)
+## Release 1.2
 
 Release 1.2 keeps the RTL, the interface, the outline and the pins of
 release 1.1 and changes the floorplan in one place. The two state macros
@@ -211,19 +214,27 @@ gives a node up to four drivers, stops the tree stage on an arm still
 beyond reach, keeps the tap macro branches off the trunk's end net and to
 one on every net but the trunk's first, and aims them at 0.9 ns for the
 ECO's one-way branch step. The ECO gives every gate of a net that still
-breaks the antenna rule a diode. The picture is run f7's routed block
-(its placement, and so `doc/images/eq_bank_placed_1_2.png`, is run f6's
-byte for byte). Five trials chose the pockets and the density, and four
-tree trials the split (`runs/floorplan_south.rst`).
+breaks the antenna rule a diode. Five trials chose the pockets and the
+density, and four tree trials the split (`runs/floorplan_south.rst`).
 
-Run f7 is the flow of `9208884` in a clean checkout with the locked files
-beside it, from synthesis at `THREADS=8 ROUTE_THREADS=8`, 09:06 UTC on
-2026-12-27 to the views at 13:21 UTC (the ECO run twice, the second time
-from 12:10), then the record run, 13:21 to 14:06 UTC. Its figures are
-given in the following table beside release 1.1's, from sign-off unless
-named; run f6's are in the run record.
+| Item | Value |
+|---|---|
+| Release commit | `4060aef` (flow, constraints, scripts, `runs/signoff.csv` from run f7's record run, and the run record as built) |
+| Documents commit | the head: this README, the run record, integration notes, `signoff/pending` and the run table from release run 22, and the comments of `flow/scripts/clock_tree.tcl` (`0bee4a3`, the same tree database) |
+| Run | release run 22: clean checkout of `4060aef`, `build/` a link to an empty folder under /var/cache, the locked files beside it, `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8`, 15:06 to 17:38 UTC on 2026-12-27 (placement 15:24, route 16:11, ECO 16:56, views 17:03, sign-off 17:03 to 17:32) |
+| Verdict, `make signoff` | `SIGNOFF PASS eq_bank: 30 passed` (record check included, against run f7's figures in `runs/signoff.csv`; not applicable: frozen, rebuilt, levels, faults), and every own script passed |
+| Verdict, `--release` | `signoff run signoff/eq_bank.toml --release` in a second clean checkout of `4060aef`, with the locked files beside it, on the same database, 17:38 to 18:08 UTC: `SIGNOFF PASS eq_bank: 30 passed` (the lock compared, release bars applied) |
+| Own scripts | floorplan and slice check, scan shift, four states, clock report (on sign-off's extraction of the ECO database, slow, typical and fast), grid current, stream compare, pin compare: all pass |
+| Views | `make views`: LEF, GDS, netlists, slow and fast Liberty (one corner a session), SPEF and SDC; every read-back and the port comparison passed |
+| Date | 2026-12-27 |
 
-| Item | Target | 1.1, release run 20 | 1.2 candidate, run f7 | Status |
+Its figures are given in the following table beside release 1.1's, from
+sign-off unless named. Sign-off's 93 figures of release run 22 equal run
+f7's record run but for the simulation's run time, and the clock report
+at each corner equals f7's line for line; runs f6 and f7 are in the run
+record.
+
+| Item | Target | 1.1, release run 20 | 1.2, release run 22 | Status |
 |---|---|---|---|---|
 | Blocked core beyond macros and halos (floorplan check) | 4 % | 12.25 % | 1.08 % | met |
 | Pins of the LEF abstract (`scripts/pin_compare.py`) | equal to 1.1 | | equal, 469 shapes | met |
@@ -240,21 +251,42 @@ named; run f6's are in the run record.
 | IR drop | 3 % | 0.177 % | 0.072 % | met |
 | DRC, LVS, antenna, routing | clean | clean | clean | met |
 | Utilization at floorplan | 52 % | 52.51 % | 52.51 % | met |
-| Sign-off | SIGNOFF PASS, record included | `SIGNOFF PASS`, 30 | `SIGNOFF PASS`, 29 (record written by this run) | no release run |
+| Sign-off | SIGNOFF PASS, record included; release bars | `SIGNOFF PASS`, 30; `--release` `SIGNOFF PASS` | `SIGNOFF PASS`, 30; `--release` `SIGNOFF PASS` (30 passed) | met |
 
 Without targets:
 
-| Figure | 1.1, release run 20 | 1.2 candidate, run f7 |
+| Figure | 1.1, release run 20 | 1.2, release run 22 |
 |---|---|---|
 | Wire length | 8,182,036 um | 7,843,583 um |
 | Cells, no fill | 77,034 | 76,408 |
+| Logic cells | 56,874 | 56,884 |
 | Repair buffers | 14,672 | 14,126 |
 | Hold buffers | 509 | 468 |
-| Clock buffers, gates | 2,829, 771 | 2,851, 747 |
+| Clock buffers, delay cells, gates | 2,829, 5, 771 | 2,851, 9, 747 |
+| Tie cells, port buffers | 283, 155 | 278, 155 |
+| Antenna diodes | 936 | 890 |
 | Last-level clock arms | | 141 (run f6: 128), 80 pad buffers (109) |
-| Peak memory of one sign-off run | | 11.5 GiB (`scripts/peak_memory.sh`, record run) |
+| Peak memory of one sign-off run | | 11.5 GiB (run f7's record run); 12.2 GiB (release run 22's `--release` run) |
 | Metal3 over bank 2's north edge (global route, mean) | 67.9 % | 55.1 % (trial f1) |
 | Metal3 in the channel and pockets (global route, mean) | | 47.4 %, 36.3 and 41.9 % (trial f1) |
+
+The cell counts are `scripts/cell_kinds.tcl` on each ECO database. The
+flow repeats at the release thread counts: release run 22's files were
+compared by md5 with run f7's (the flow of `9208884`, whose stages have
+the same inputs as `4060aef`'s; f7's ECO is its second, from its final
+database with the ECO of `9208884`):
+
+| File | Compared with | md5 | Result |
+|---|---|---|---|
+| 1_synth.v | run f7 (and f6) | 85065ab5 | equal |
+| 2_floorplan.odb to 5_slices.odb | run f7 | 6e0cc6e8, 0c943475, 9ec59c32, 72d258a7 | equal |
+| 6_place.odb | run f7 (and f6) | 043e1ac7 | equal |
+| 7_cts.odb | run f7 and trial t4 (4 threads) | 169d4f84 | equal |
+| 8_grt.odb, 9_route.odb | run f7 | 6670e67c, ac1c69aa | equal |
+| 10_final.odb, 10_final.v | run f7 | 7663ce53, 90a32681 | equal |
+| 11_eco.odb, 11_eco.v, 11_eco.gds | run f7 | 2e026376, 72739831, 6b9d3f83 | equal |
+| views/eq_bank_slow.lib, eq_bank_fast.lib | run f7 | c8eab937, cbf6e52e | equal |
+| routed and placed pictures | run f7 (f6 for the placed one) | 62374ae6, ee038f92 | equal |
 
 ## Release 1.1
 
@@ -429,8 +461,9 @@ caught.
 A release is built with `make signoff THREADS=8 ROUTE_THREADS=8
 SIGNOFF_CORES=8` from a clean checkout, and `signoff run
 signoff/eq_bank.toml --release` runs on the same database after it has
-ended, never beside it: one sign-off run peaked at 11.5 GiB of summed
-resident memory (`scripts/peak_memory.sh`, run f7's record run), and in
+ended, never beside it: one sign-off run peaked at 11.5 and 12.2 GiB of
+summed resident memory (`scripts/peak_memory.sh`, run f7's record run and
+release run 22's `--release` run), and in
 run f6 a pair of them side by side was stopped by the out-of-memory
 killer. At those thread counts two clean builds of one
 commit, in folders and environments of different sizes, wrote the same
@@ -452,5 +485,6 @@ Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 PDK in
   `doc/integration.rst`.
 - `runs/`: the run table (`placement_runs.csv`) and run records; release
   1.0.1 in `runs/release_1_0_1.rst`, the clock baseline in
-  `runs/clock_baseline.rst` and the designed tree of release 1.1 in
-  `runs/clock_tree_designed.rst`.
+  `runs/clock_baseline.rst`, the designed tree of release 1.1 in
+  `runs/clock_tree_designed.rst`, and the south band, the tree trials and
+  release run 22 of release 1.2 in `runs/floorplan_south.rst`.
