@@ -51,7 +51,7 @@ differs from `4060aef` in documents and in comments of
 `flow/scripts/clock_tree.tcl`, with which the tree stage wrote the same
 database (`0bee4a3`). The CI trial of `4b51664` (clean clone, empty HOME)
 passed in 18 minutes, and those of `9c4ff90`, `349a181`, `36c5cae` and
-`587d59c` in 23 to 27 minutes each.
+`587d59c` in 23 to 27 minutes each; the trial of `45e673a`, whose flow, checks and tests the head keeps, passed in 16 minutes.
 
 ## Outline at RTL freeze
 
