@@ -28,9 +28,11 @@ module call_scheduler #(
     input                         event_valid,
     input  [7:0]                  event_call,
     input                         event_enable,
+    input                         disable_write,
 
     input                         st_wr_done_valid,
     input  [7:0]                  st_wr_done_call,
+    output                        init_done,
     input                         sym_pop,
     output                        st_rd_valid,
     output [7:0]                  st_rd_call,
@@ -120,6 +122,7 @@ module call_scheduler #(
     wire [CALLS-1:0] phase_low;
     wire [CALLS-1:0] phase_high;
     wire [CALLS-1:0] call_half;
+    wire [CALLS-1:0] call_init_done;
 
     genvar c;
     generate
@@ -212,6 +215,7 @@ module call_scheduler #(
             assign phase_high[c]    = phase_q[1];
             assign call_half[c]     = half_q;
             assign init_pending[c]  = held;
+            assign call_init_done[c] = done & init_wait_q;
             assign launch_select[c] = pick;
         end
     endgenerate
@@ -224,6 +228,9 @@ module call_scheduler #(
     assign dec_block = |(call_select & call_block);
     assign dec_phase = {|(call_select & phase_high), |(call_select & phase_low)};
     assign dec_half  = |(call_select & call_half);
+
+    // state write of an initialization pass, for the sample port's marks
+    assign init_done = |call_init_done;
 
     // ========================================================================
     // Ready search
@@ -443,11 +450,13 @@ module call_scheduler #(
     // ========================================================================
 
     // The search still shows a call as ready in the three cycles after its
-    // disable event, so no pass is launched in those cycles.
+    // disable event, so no pass is launched in those cycles. A pass chosen
+    // in the cycle of the table write itself would read the new word at its
+    // launch, so any write with enable 0 also holds launches in that cycle.
     reg [1:0] disable_seen_q;
 
     wire disable_now = event_valid & ~event_enable;
-    wire blocked     = disable_now | (|disable_seen_q);
+    wire blocked     = disable_write | disable_now | (|disable_seen_q);
 
     // A lane launches nothing while its request entries hold a phase-2
     // staging write that has not gone out, so that a symbol's pass never

@@ -27,7 +27,8 @@ module config_table (
 
     output         event_valid,
     output [7:0]   event_call,
-    output         event_enable
+    output         event_enable,
+    output         disable_write
 );
 
     localparam CALLS  = 240;
@@ -38,6 +39,8 @@ module config_table (
     // ------------------------------------------------------------------------
 
     wire table_write = req_valid & req_write;
+
+    assign disable_write = table_write & ~req_data[0];
 
     // Reads of the table are AND-OR trees on one-hot selects that come from
     // registers: the request index arrives decoded from the ring node and

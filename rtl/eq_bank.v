@@ -86,6 +86,7 @@ module eq_bank #(
     wire                  event_valid;
     wire [7:0]            event_call;
     wire                  event_enable;
+    wire                  disable_write;
 
     ring_node #(
         .RING_ADDRESS (RING_ADDRESS)
@@ -134,7 +135,8 @@ module eq_bank #(
         .launch_cfg    (launch_cfg),
         .event_valid   (event_valid),
         .event_call    (event_call),
-        .event_enable  (event_enable)
+        .event_enable  (event_enable),
+        .disable_write (disable_write)
     );
 
     // ========================================================================
@@ -148,6 +150,9 @@ module eq_bank #(
     wire                        dec_block;
     wire [1:0]                  dec_phase;
     wire                        dec_half;
+    wire                        init_done;
+    wire                        st_wr_done_valid;
+    wire [7:0]                  st_wr_done_call;
     wire [LANES-1:0]            stg_valid;
     wire [LANES-1:0]            stg_full;
     wire [LANES-1:0]            stg_final;
@@ -161,35 +166,35 @@ module eq_bank #(
         .LANES      (LANES),
         .SLOT_WIDTH (SLOT_WIDTH)
     ) u_sample_in (
-        .clk          (core_clk),
-        .rst_n        (core_rst_sync_n),
-        .scan_en      (scan_en),
-        .sample_valid (sample_valid),
-        .sample_ready (sample_ready),
-        .sample_call  (sample_call),
-        .sample_i     (sample_i),
-        .sample_q     (sample_q),
-        .event_valid  (event_valid),
-        .event_call   (event_call),
-        .dec_valid    (dec_valid),
-        .dec_high     (dec_high),
-        .dec_low      (dec_low),
-        .dec_take     (dec_take),
-        .dec_block    (dec_block),
-        .dec_phase    (dec_phase),
-        .dec_half     (dec_half),
-        .stg_valid    (stg_valid),
-        .stg_full     (stg_full),
-        .stg_final    (stg_final),
-        .stg_slot     (stg_slot),
-        .stg_phase    (stg_phase),
-        .stg_half     (stg_half),
-        .stg_data     (stg_data),
-        .stg_done     (stg_done)
+        .clk            (core_clk),
+        .rst_n          (core_rst_sync_n),
+        .scan_en        (scan_en),
+        .sample_valid   (sample_valid),
+        .sample_ready   (sample_ready),
+        .sample_call    (sample_call),
+        .sample_i       (sample_i),
+        .sample_q       (sample_q),
+        .event_valid    (event_valid),
+        .event_call     (event_call),
+        .init_done      (init_done),
+        .init_done_call (st_wr_done_call),
+        .dec_valid      (dec_valid),
+        .dec_high       (dec_high),
+        .dec_low        (dec_low),
+        .dec_take       (dec_take),
+        .dec_block      (dec_block),
+        .dec_phase      (dec_phase),
+        .dec_half       (dec_half),
+        .stg_valid      (stg_valid),
+        .stg_full       (stg_full),
+        .stg_final      (stg_final),
+        .stg_slot       (stg_slot),
+        .stg_phase      (stg_phase),
+        .stg_half       (stg_half),
+        .stg_data       (stg_data),
+        .stg_done       (stg_done)
     );
 
-    wire                  st_wr_done_valid;
-    wire [7:0]            st_wr_done_call;
     wire                  sym_pop;
     wire                  st_rd_valid;
     wire [7:0]            st_rd_call;
@@ -221,8 +226,10 @@ module eq_bank #(
         .event_valid      (event_valid),
         .event_call       (event_call),
         .event_enable     (event_enable),
+        .disable_write    (disable_write),
         .st_wr_done_valid (st_wr_done_valid),
         .st_wr_done_call  (st_wr_done_call),
+        .init_done        (init_done),
         .sym_pop          (sym_pop),
         .st_rd_valid      (st_rd_valid),
         .st_rd_call       (st_rd_call),

@@ -39,14 +39,13 @@ module mac_lane #(
 );
 
     localparam        BANKS             = 6 / LANES;
-    localparam        STAGE_CYCLES      = (LANES == 3) ? 2 : 1;
     localparam        WRITE_DELAY       = (LANES == 3) ? 5 : 4;
-    localparam        PERIOD            = STAGE_CYCLES + 48 + WRITE_DELAY;
+    localparam        PERIOD            = 1 + 48 + WRITE_DELAY;
     localparam        OFFSET_LAST       = 48 / BANKS - 1;
     localparam        OFFSET_CENTER     = 24 / BANKS;
 
-    localparam [5:0]  CYCLE_FIRST_READ  = STAGE_CYCLES - 1;
-    localparam [5:0]  CYCLE_FIRST_WRITE = STAGE_CYCLES + WRITE_DELAY - 1;
+    localparam [5:0]  CYCLE_FIRST_READ  = 6'd0;
+    localparam [5:0]  CYCLE_FIRST_WRITE = WRITE_DELAY;
     localparam [5:0]  CYCLE_LAST        = PERIOD - 1;
     localparam [63:0] CENTER_WORD       = 64'h0000_0000_0004_0000;
 
@@ -81,9 +80,10 @@ module mac_lane #(
         end
     endfunction
 
-    // staging word of phase 0 (and 1 with three lanes) in bank b, pass cycle 0
+    // staging word read from bank b at launch
     function [10:0] stage_read_address;
         input [SLOT_WIDTH-1:0] slot;
+        input                  half;
         input                  bank_odd;
         reg   [10:0]           wide;
         begin
@@ -93,7 +93,7 @@ module mac_lane #(
             else if (LANES == 2)
                 stage_read_address = (wide << 4) + wide + 11'd16;
             else
-                stage_read_address = base_three(slot, bank_odd) + 11'd24;
+                stage_read_address = base_three(slot, bank_odd) + ((bank_odd == slot[0] && half) ? 11'd25 : 11'd24);
         end
     endfunction
 
@@ -116,6 +116,7 @@ module mac_lane #(
     function [10:0] stage_write_address;
         input [SLOT_WIDTH-1:0] slot;
         input [1:0]            phase;
+        input                  half;
         reg   [10:0]           wide;
         begin
             wide = {{(11-SLOT_WIDTH){1'b0}}, slot};
@@ -124,7 +125,19 @@ module mac_lane #(
             else if (LANES == 2)
                 stage_write_address = (wide << 4) + wide + 11'd16;
             else
-                stage_write_address = base_three(slot, (phase == 2'd1) ^ slot[0]) + ((phase == 2'd2) ? 11'd25 : 11'd24);
+                stage_write_address = base_three(slot, (phase == 2'd1) ^ slot[0]) + ((phase != 2'd1 && half) ? 11'd25 : 11'd24);
+        end
+    endfunction
+
+    // staging sample goes to bits 47:24
+    function stage_upper;
+        input [1:0] phase;
+        input       half;
+        begin
+            if (LANES == 3)
+                stage_upper = (phase == 2'd1) ? half : phase[1];
+            else
+                stage_upper = half;
         end
     endfunction
 
@@ -377,7 +390,6 @@ module mac_lane #(
     // ------------------------------------------------------------------------
 
     wire             stage_first_next = launch_valid & ~launch_init;
-    wire             stage_second_next;
     wire [BANKS-1:0] stage_read_next;
 
     // ------------------------------------------------------------------------
@@ -385,7 +397,8 @@ module mac_lane #(
     // ------------------------------------------------------------------------
 
     wire [BANKS-1:0] stage_write_bank         = stage_bank(stg_slot[0], stg_phase);
-    wire [10:0]      stage_write_address_next = stage_write_address(stg_slot, stg_phase);
+    wire [10:0]      stage_write_address_next = stage_write_address(stg_slot, stg_phase, stg_half);
+    wire             stage_write_upper        = stage_upper(stg_phase, stg_half);
     wire [BANKS-1:0] busy_next;
 
     assign stg_done = stg_valid & |(stage_write_bank & ~busy_next);
@@ -427,10 +440,7 @@ module mac_lane #(
 
             assign busy_next[b] = tap_read | tap_write | stage_read;
 
-            // Cycle 0 takes its staging address from the launch; the second
-            // staging cycle with three lanes reads phase 2 one word above.
-            wire [10:0] stage_address = stage_second_next ? ((b == 1 ? base1_q : base0_q) + 11'd25)
-                                                          : stage_read_address(launch_slot, b == 1);
+            wire [10:0] stage_address = stage_read_address(launch_slot, launch_half, b == 1);
 
             wire [10:0] address_next = tap_read   ? read_address_next
                                      : tap_write  ? write_address_next
@@ -470,7 +480,7 @@ module mac_lane #(
                     stage_select_q <= 1'b0;
                 end else begin
                     address_q      <= address_next;
-                    mask_q         <= {tap_write, tap_write | (stage_write & stg_half), tap_write | (stage_write & ~stg_half)};
+                    mask_q         <= {tap_write, tap_write | (stage_write & stage_write_upper), tap_write | (stage_write & ~stage_write_upper)};
                     stage_select_q <= stage_write;
                 end
             end
@@ -603,21 +613,25 @@ module mac_lane #(
     // Staging map
     // ------------------------------------------------------------------------
 
-    // Cycle 0 reads phases 0 to 2 (phases 0 and 1 with three lanes); the
-    // second staging cycle with three lanes reads phase 2 from the bank that
-    // held phase 0. The staging words then stand in the read registers in
-    // cycles 2 and 3.
-    wire [47:0] stage_word0;
-    wire [47:0] stage_word1;
-    wire [47:0] stage_word2;
+    // The launch cycle reads every staging word of the pass, and the words
+    // stand in the read registers in cycle 2. With three lanes, phases 0 and
+    // 2 of one half share a word in the bank of the slot's parity (half 1 one
+    // word above half 0), and phase 1 of both halves is in the other bank, so
+    // that one read of the two banks gives the whole symbol.
+    wire [23:0] stage_sample0;
+    wire [23:0] stage_sample1;
+    wire [23:0] stage_sample2;
 
     generate
         if (LANES == 2) begin : g_stage_two
-            assign stage_second_next = 1'b0;
-            assign stage_read_next   = {3{stage_first_next}};
-            assign stage_word0       = tap_rd_q[0*64 +: 48];
-            assign stage_word1       = tap_rd_q[1*64 +: 48];
-            assign stage_word2       = tap_rd_q[2*64 +: 48];
+            wire [47:0] stage_word0 = tap_rd_q[0*64 +: 48];
+            wire [47:0] stage_word1 = tap_rd_q[1*64 +: 48];
+            wire [47:0] stage_word2 = tap_rd_q[2*64 +: 48];
+
+            assign stage_read_next = {3{stage_first_next}};
+            assign stage_sample0   = pass_half_q ? stage_word0[47:24] : stage_word0[23:0];
+            assign stage_sample1   = pass_half_q ? stage_word1[47:24] : stage_word1[23:0];
+            assign stage_sample2   = pass_half_q ? stage_word2[47:24] : stage_word2[23:0];
         end else begin : g_stage_parity
             reg pass_odd_q;
 
@@ -629,32 +643,30 @@ module mac_lane #(
             end
 
             if (LANES == 1) begin : g_stage_one
-                assign stage_second_next = 1'b0;
-                assign stage_read_next   = {6{stage_first_next}} & (launch_slot[0] ? 6'b111000 : 6'b000111);
-                assign stage_word0       = pass_odd_q ? tap_rd_q[3*64 +: 48] : tap_rd_q[0*64 +: 48];
-                assign stage_word1       = pass_odd_q ? tap_rd_q[4*64 +: 48] : tap_rd_q[1*64 +: 48];
-                assign stage_word2       = pass_odd_q ? tap_rd_q[5*64 +: 48] : tap_rd_q[2*64 +: 48];
+                wire [47:0] stage_word0 = pass_odd_q ? tap_rd_q[3*64 +: 48] : tap_rd_q[0*64 +: 48];
+                wire [47:0] stage_word1 = pass_odd_q ? tap_rd_q[4*64 +: 48] : tap_rd_q[1*64 +: 48];
+                wire [47:0] stage_word2 = pass_odd_q ? tap_rd_q[5*64 +: 48] : tap_rd_q[2*64 +: 48];
+
+                assign stage_read_next = {6{stage_first_next}} & (launch_slot[0] ? 6'b111000 : 6'b000111);
+                assign stage_sample0   = pass_half_q ? stage_word0[47:24] : stage_word0[23:0];
+                assign stage_sample1   = pass_half_q ? stage_word1[47:24] : stage_word1[23:0];
+                assign stage_sample2   = pass_half_q ? stage_word2[47:24] : stage_word2[23:0];
             end else begin : g_stage_three
-                assign stage_second_next = run_q & (cycle_q == 6'd0) & ~pass_init_q;
-                assign stage_read_next   = {2{stage_first_next}} | ({2{stage_second_next}} & {pass_odd_q, ~pass_odd_q});
-                assign stage_word0       = pass_odd_q ? tap_rd_q[1*64 +: 48] : tap_rd_q[0*64 +: 48];
-                assign stage_word1       = pass_odd_q ? tap_rd_q[0*64 +: 48] : tap_rd_q[1*64 +: 48];
-                assign stage_word2       = pass_odd_q ? tap_rd_q[1*64 +: 48] : tap_rd_q[0*64 +: 48];
+                wire [47:0] stage_word_pair   = pass_odd_q ? tap_rd_q[1*64 +: 48] : tap_rd_q[0*64 +: 48];
+                wire [47:0] stage_word_single = pass_odd_q ? tap_rd_q[0*64 +: 48] : tap_rd_q[1*64 +: 48];
+
+                assign stage_read_next = {2{stage_first_next}};
+                assign stage_sample0   = stage_word_pair[23:0];
+                assign stage_sample1   = pass_half_q ? stage_word_single[47:24] : stage_word_single[23:0];
+                assign stage_sample2   = stage_word_pair[47:24];
             end
         end
     endgenerate
 
-    wire [23:0] stage_sample0 = pass_half_q ? stage_word0[47:24] : stage_word0[23:0];
-    wire [23:0] stage_sample1 = pass_half_q ? stage_word1[47:24] : stage_word1[23:0];
-    wire [23:0] stage_sample2 = pass_half_q ? stage_word2[47:24] : stage_word2[23:0];
-
     // The delay line holds x_new(k) in line3_q while tap k is in the stage;
     // it starts from the staging samples s0, s1, s2 and then shifts x_old.
     wire stage_load_early = run_q & (cycle_q == 6'd2) & ~pass_init_q;
-    wire stage_load_late  = run_q & (cycle_q == (STAGE_CYCLES + 6'd1)) & ~pass_init_q;
-
     wire line_early_clk;
-    wire line_late_clk;
 
     clock_gate u_gate_line_early (
         .clk         (clk),
@@ -662,19 +674,6 @@ module mac_lane #(
         .test_enable (scan_en),
         .gated_clk   (line_early_clk)
     );
-
-    generate
-        if (STAGE_CYCLES == 2) begin : g_line_late
-            clock_gate u_gate_line_late (
-                .clk         (clk),
-                .enable      (stage_load_late | tap_on_q),
-                .test_enable (scan_en),
-                .gated_clk   (line_late_clk)
-            );
-        end else begin : g_line_shared
-            assign line_late_clk = line_early_clk;
-        end
-    endgenerate
 
     reg [23:0] line1_q;
     reg [23:0] line2_q;
@@ -684,17 +683,12 @@ module mac_lane #(
         if (!rst_n) begin
             line1_q <= 24'd0;
             line2_q <= 24'd0;
+            line3_q <= 24'd0;
         end else begin
             line1_q <= stage_load_early ? stage_sample0 : tap_word[63:40];
             line2_q <= stage_load_early ? stage_sample1 : line1_q;
+            line3_q <= stage_load_early ? stage_sample2 : line2_q;
         end
-    end
-
-    always @(posedge line_late_clk or negedge rst_n) begin
-        if (!rst_n)
-            line3_q <= 24'd0;
-        else
-            line3_q <= stage_load_late ? stage_sample2 : line2_q;
     end
 
     // ========================================================================

@@ -39,8 +39,12 @@ module ring_node #(
     // FIFO resets
     // ------------------------------------------------------------------------
 
-    // Either pin clears both sides of both FIFOs at once, so that neither
-    // side can replay an entry or see a stale pointer of the other.
+    // Either pin clears both sides of both FIFOs, so that neither side can
+    // replay an entry or see a stale pointer of the other. The clear from
+    // the other domain's pin comes at any time and reaches the FIFO's
+    // registers a little apart. A running domain therefore samples FIFO
+    // state only in registers that the same FIFO reset clears, and only one
+    // register, not cleared by it, samples each of those.
     wire fifo_rst_n_in = ring_rst_n & core_rst_n;
     wire fifo_ring_rst_n;
     wire fifo_core_rst_n;
@@ -145,6 +149,8 @@ module ring_node #(
     // Core-side pop
     // ------------------------------------------------------------------------
 
+    reg        pop_valid_q;
+    reg [20:0] pop_word_q;
     reg        req_valid_q;
     reg        req_write_q;
     reg [7:0]  req_call_q;
@@ -154,19 +160,33 @@ module ring_node #(
 
     wire [2:0] response_count;
 
-    // Reads in the request register and in the table's two read stages
-    // have no response entry yet, so they count against the free entries.
-    // The table's response therefore always finds a free entry.
-    wire [2:0] reads_in_flight = {2'd0, req_valid_q & ~req_write_q} + {2'd0, rsp_busy} + {2'd0, rsp_valid};
-    wire [2:0] response_claim  = response_count + reads_in_flight;
+    // Reads in the pop and request registers and in the table's two read
+    // stages have no response entry yet, so they count against the free
+    // entries. The table's response therefore always finds a free entry.
+    wire [3:0] reads_in_flight = {3'd0, pop_valid_q & ~pop_word_q[20]} + {3'd0, req_valid_q & ~req_write_q} +
+                                 {3'd0, rsp_busy} + {3'd0, rsp_valid};
+    wire [3:0] response_claim  = {1'b0, response_count} + reads_in_flight;
 
-    assign request_pop = request_ready & (request_head[20] | (response_claim < 3'd4));
+    assign request_pop = request_ready & (request_head[20] | (response_claim < 4'd4));
 
-    // The head word is taken in every cycle and only req_valid_q samples
-    // request_pop, which a ring reset can drop at any moment. A packet at
-    // the head is then applied whole or not at all.
+    // A ring reset clears the read side while the core runs, and
+    // request_pop can rise for a moment as the clear spreads. pop_valid_q
+    // samples it and is cleared by the same FIFO reset, so such a value is
+    // gone long before the next edge. Only req_valid_q samples pop_valid_q,
+    // and neither it nor the words are cleared by a ring reset, so the
+    // table takes a request whole or not at all. The head word holds still
+    // between edges, because its select has no reset.
+    always @(posedge core_clk or negedge fifo_core_rst_n) begin
+        if (!fifo_core_rst_n) begin
+            pop_valid_q <= 1'b0;
+        end else begin
+            pop_valid_q <= request_pop;
+        end
+    end
+
     always @(posedge core_clk or negedge core_rst_sync_n) begin
         if (!core_rst_sync_n) begin
+            pop_word_q  <= 21'd0;
             req_valid_q <= 1'b0;
             req_write_q <= 1'b0;
             req_call_q  <= 8'd0;
@@ -174,12 +194,13 @@ module ring_node #(
             req_low_q   <= 16'd0;
             req_data_q  <= 12'd0;
         end else begin
-            req_valid_q <= request_pop;
-            req_write_q <= request_head[20];
-            req_call_q  <= request_head[19:12];
-            req_high_q  <= 15'd1 << request_head[19:16];
-            req_low_q   <= 16'd1 << request_head[15:12];
-            req_data_q  <= request_head[11:0];
+            pop_word_q  <= request_head;
+            req_valid_q <= pop_valid_q;
+            req_write_q <= pop_word_q[20];
+            req_call_q  <= pop_word_q[19:12];
+            req_high_q  <= 15'd1 << pop_word_q[19:16];
+            req_low_q   <= 16'd1 << pop_word_q[15:12];
+            req_data_q  <= pop_word_q[11:0];
         end
     end
 
@@ -216,9 +237,11 @@ module ring_node #(
 
     // Response stage
     reg        stage_valid_q;
-    reg        stage_second_q;
     reg [20:0] stage_data_q;
+    reg [12:0] second_data_q;
     reg        out_valid_q;
+    reg        out_forward_q;
+    reg        out_second_q;
     reg [15:0] out_data_q;
 
     assign response_load = ~stage_valid_q & response_ready;
@@ -226,15 +249,8 @@ module ring_node #(
     // A response starts only when this slot and the next are both idle
     wire response_start = stage_valid_q & ~hold_forward_q & ~forward_next;
 
-    // The data word follows only a header that was sent. A core reset that
-    // clears stage_valid_q at an edge can capture the header and the flag
-    // apart, and a data word alone would be framed as a header downstream.
-    wire response_second = stage_second_q & out_valid_q;
-
     // Either reset drops a response that has not started, like those still
-    // in the FIFO. The stage data and the second-word flag are kept through
-    // a core reset, so that a response whose header has left always
-    // completes. The stage data uses a data enable, not a clock gate,
+    // in the FIFO. The stage data uses a data enable, not a clock gate,
     // because a core reset can drop response_ready at any moment.
     always @(posedge ring_clk or negedge fifo_ring_rst_n) begin
         if (!fifo_ring_rst_n) begin
@@ -248,13 +264,9 @@ module ring_node #(
 
     always @(posedge ring_clk or negedge ring_rst_sync_n) begin
         if (!ring_rst_sync_n) begin
-            stage_second_q <= 1'b0;
-            stage_data_q   <= 21'd0;
-        end else begin
-            stage_second_q <= response_start;
-            if (response_load) begin
-                stage_data_q <= response_head;
-            end
+            stage_data_q <= 21'd0;
+        end else if (response_load) begin
+            stage_data_q <= response_head;
         end
     end
 
@@ -263,22 +275,37 @@ module ring_node #(
     // ------------------------------------------------------------------------
 
     wire [15:0] response_header = {MASTER_ADDRESS, OPCODE_RESPONSE, 2'd0, stage_data_q[20:13]};
-    wire [15:0] response_word   = {3'd0, stage_data_q[12:0]};
+
+    // A core reset can clear stage_valid_q right at the edge that would start
+    // a response, so only out_valid_q samples the start. The idle output
+    // word is always the waiting header, and the data word comes from a copy
+    // taken at that same edge, since the stage can load again while the
+    // clear spreads. A header was therefore sent exactly when out_valid_q is
+    // high with neither a forwarded word nor a data word, and the data word
+    // follows it whole. None of these is cleared by a core reset, so a
+    // started response always completes.
+    wire response_second = out_valid_q & ~out_forward_q & ~out_second_q;
 
     always @(posedge ring_clk or negedge ring_rst_sync_n) begin
         if (!ring_rst_sync_n) begin
-            out_valid_q <= 1'b0;
-            out_data_q  <= 16'd0;
+            out_valid_q   <= 1'b0;
+            out_forward_q <= 1'b0;
+            out_second_q  <= 1'b0;
+            out_data_q    <= 16'd0;
+            second_data_q <= 13'd0;
         end else begin
-            out_valid_q <= hold_forward_q | response_start | response_second;
+            out_valid_q   <= hold_forward_q | response_start | response_second;
+            out_forward_q <= hold_forward_q;
+            out_second_q  <= response_second;
             if (response_second) begin
-                out_data_q <= response_word;
-            end else if (response_start) begin
-                out_data_q <= response_header;
+                out_data_q <= {3'd0, second_data_q};
             end else if (hold_forward_q) begin
                 out_data_q <= hold_data_q;
             end else begin
-                out_data_q <= 16'd0;
+                out_data_q <= response_header;
+            end
+            if (!response_second) begin
+                second_data_q <= stage_data_q[12:0];
             end
         end
     end

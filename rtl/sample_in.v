@@ -18,6 +18,8 @@ module sample_in #(
 
     input                         event_valid,
     input  [7:0]                  event_call,
+    input                         init_done,
+    input  [7:0]                  init_done_call,
     output                        dec_valid,
     output [14:0]                 dec_high,
     output [15:0]                 dec_low,
@@ -76,6 +78,26 @@ module sample_in #(
     reg [31:0] skid1_q;
 
     // ========================================================================
+    // Stale marks
+    // ========================================================================
+
+    // A sample is judged by its call's state when it transfers, but the
+    // decision reads the call's state when the sample reaches the decision
+    // register. The state can change in between only by an enable event or
+    // by the state write of an initialization pass, so a held sample whose
+    // call sees either while it waits is marked and dropped.
+    wire [7:0] skid0_call = skid0_q[31:24];
+    wire [7:0] skid1_call = skid1_q[31:24];
+
+    wire port_hit  = (event_valid & (event_call == port_call_q)) | (init_done & (init_done_call == port_call_q));
+    wire skid0_hit = (event_valid & (event_call == skid0_call)) | (init_done & (init_done_call == skid0_call));
+    wire skid1_hit = (event_valid & (event_call == skid1_call)) | (init_done & (init_done_call == skid1_call));
+
+    reg skid0_mark_q;
+    reg skid1_mark_q;
+    reg dec_mark_q;
+
+    // ========================================================================
     // Decision register
     // ========================================================================
 
@@ -98,7 +120,7 @@ module sample_in #(
     // A call of 240 or above selects nothing, so its take term is low and
     // the sample is dropped.
     wire changing = event_valid & (event_call == call);
-    wire drop     = ~dec_take | changing;
+    wire drop     = ~dec_take | changing | dec_mark_q;
 
     // ------------------------------------------------------------------------
     // Lane and slot, lane = call mod LANES and slot = call div LANES
@@ -138,7 +160,7 @@ module sample_in #(
     // scheduler can take the same decision from register outputs alone.
     wire [LANES-1:0] lane_full;
     wire             lane_busy = |(lane & lane_full);
-    wire             stall     = ~changing & (dec_block | (dec_take & lane_busy));
+    wire             stall     = ~changing & ~dec_mark_q & (dec_block | (dec_take & lane_busy));
     wire             go        = dec_valid_q & ~stall;
     wire             accept    = go & ~drop;
 
@@ -193,6 +215,22 @@ module sample_in #(
     wire [31:0] skid_head     = skid_read_q ? skid1_q : skid0_q;
     wire [31:0] dec_word_next = skid_any ? skid_head : port_word;
 
+    wire head_mark     = skid_read_q ? (skid1_mark_q | skid1_hit) : (skid0_mark_q | skid0_hit);
+    wire dec_mark_next = skid_any ? head_mark : port_hit;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid0_mark_q <= 1'b0;
+            skid1_mark_q <= 1'b0;
+            dec_mark_q   <= 1'b0;
+        end else begin
+            skid0_mark_q <= (transfer & ~skid_write_q) ? port_hit : skid0_mark_q | skid0_hit;
+            skid1_mark_q <= (transfer & skid_write_q) ? port_hit : skid1_mark_q | skid1_hit;
+            if (dec_load)
+                dec_mark_q <= dec_mark_next;
+        end
+    end
+
     // The decision register loads by enable, not through a clock gate,
     // because its enable comes late in the cycle from the decision and a
     // gate's enable is checked against the gate's early clock.
@@ -231,7 +269,7 @@ module sample_in #(
 
     assign sample_ready = ready_q;
     assign stg_full     = lane_full;
-    assign dec_valid    = dec_valid_q;
+    assign dec_valid    = dec_valid_q & ~dec_mark_q;
     assign dec_high     = dec_high_q;
     assign dec_low      = dec_low_q;
 

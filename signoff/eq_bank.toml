@@ -123,7 +123,7 @@ load_ff   = 10
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, each released through reset_sync in its own domain"
+reason = "asynchronous reset pins, each released through reset_sync in its own domain; either pin also clears both sides of the ring FIFOs at once, so a running domain samples FIFO state only in pop_valid_q and stage_valid_q, which the same FIFO reset clears, and only req_valid_q and out_valid_q sample those two, so a clear that spreads across an edge keeps or drops a request or a response whole"
 
 [[crossing]]
 scheme = "other"
