@@ -44,9 +44,9 @@ and the last column names the runs of that record that cover each finding.
        word, so the sample bus stalls and a worst-case frame takes 12,480
        cycles against 7,200.
      - major
-     - Each staging word holds two samples, one per symbol parity, written
-       through the bit mask. The bus stalls only when a call has two
-       complete symbols waiting.
+     - Each symbol parity has its own staging bits, written through the
+       bit mask. The bus stalls only when a call has two complete symbols
+       waiting.
      - run ``double``; figure ``burst_cycles``
    * - 3
      - A four-phase ring-to-core handshake takes five to six ring cycles,

@@ -56,15 +56,28 @@ in order: samples are taken in the order transferred.
 
 A sample for a call index of 240 or above, for a disabled call, or for a
 call whose initialization pass has not written its state, is accepted and
-dropped. Otherwise it is the next sample of the call, phases 0, 1 and 2 in
+dropped. The call's state is the one at the edge at which the sample
+transfers, also for a sample that waits inside the block before it can be
+written. Otherwise it is the next sample of the call, phases 0, 1 and 2 in
 turn. The third completes a symbol, which fills one staging half. Halves are
 used alternately, starting with half 0 after initialization.
 
-``sample_ready`` falls only while a sample that cannot be written is held
-inside the block. A sample cannot be written while both staging halves of its
-call hold complete symbols that no pass has read, which is the only case in
-which the bus stalls for longer than a few cycles. A symbol's staging half
-is free again once its pass has read it, about two cycles after launch.
+``sample_ready`` falls only while a sample that cannot yet be written is held
+inside the block. A sample waits in two cases:
+
+* A sample that starts a symbol waits while both staging halves of its call
+  hold complete symbols that no pass has read. A symbol's staging half is
+  free again once its pass has read it, about two cycles after launch.
+* A sample waits while its lane holds two staging writes, each of which goes
+  out only in a cycle in which its own tap bank is free.
+
+With one or two lanes no tap bank is busy for more than two cycles in a row,
+so the second case holds ``sample_ready`` low for at most 2 consecutive
+cycles. With three lanes a staging write can wait up to 44 cycles for its
+bank while its lane streams taps (specification, section 6.1), and
+``sample_ready`` can then stay low for up to 44 consecutive cycles. At three
+lanes this bank wait is therefore a second case of a long stall, and it can
+recur in every pass period while the passes of one lane follow each other.
 
 3. Symbol bus
 =============
@@ -91,18 +104,29 @@ taps advance only for symbols that will be delivered.
 ``timing_call`` and ``timing_step`` valid in the same cycle. The bus has no
 ready. A symbol's timing step appears after its soft symbol has entered the
 symbol queue, whether or not the decoder has taken it, so timing steps keep
-coming while ``symbol_ready`` is low, until the launches stop. The timing
-steps of one call leave in symbol order.
+coming while ``symbol_ready`` is low, until the launches stop. Timing steps
+leave in the order of their symbols, which is launch order.
 
 5. Ring
 =======
 
 Packets, forwarding and responses are specified in the specification's
-section on the ring. A write takes effect in the configuration table a few
-``core_clk`` cycles after its data word, and a later read of the same call
-returns it. A response carries the configuration word and, in bit 12, the
-call's pending initialization, which is 1 from the enabling write until the
-initialization pass has written its state words.
+section on the ring. A write takes effect in the configuration table at the
+fifth ``core_clk`` edge after the ``ring_clk`` edge that follows the one
+taking its data word, or one ``core_clk`` edge later where the ring FIFO's
+pointer synchronizer resolves late. With no earlier packet waiting in the
+ring FIFO, this is at most one ``ring_clk`` cycle and six ``core_clk``
+cycles (108.6 ns) after the ``ring_clk`` edge that takes the data word. A
+later read of the same call returns the new word. ``ring_out_data`` has no
+meaning while ``ring_out_valid`` is low.
+
+A response carries the configuration word and, in bit 12, the call's
+pending initialization. The bit is 1 from the enabling write until the
+initialization pass has written its state words. A disabling write that
+cancels an initialization that has not launched clears the bit at once, so
+a read behind the write on the ring returns 0. A launched initialization
+pass keeps the bit at 1 until it writes its state words, whether or not the
+call is disabled meanwhile.
 
 6. Where requests meet
 ======================

@@ -286,6 +286,11 @@ symbols are cleared. A pass of the call already launched completes, and its
 symbol and timing step are delivered. A pending initialization pass that has
 not launched is cancelled.
 
+No pass is launched with a word whose enable bit is 0. A write with enable 0
+holds back every launch in the cycle in which the table takes it, and a
+write that disables a call holds them back in the three cycles after that
+as well.
+
 Enabling the call again requests a new initialization pass. It waits on the
 error interlock, so it launches only after the state write of any pass still
 in flight.
@@ -297,8 +302,12 @@ in flight.
 -----------------------------
 
 A tap word holds one tap. A staging word holds two samples of one phase, one
-for even symbols (half 0) and one for odd symbols (half 1). Bit 0 is at the
-west of every macro. The layouts are given in the following table.
+for even symbols (half 0) and one for odd symbols (half 1). With three lanes,
+two of a slot's staging words instead each hold phases 0 and 2 of one half
+(phase 0 in bits 23:0, phase 2 in bits 47:24), and the third holds phase 1
+of both halves, so that a pass reads its three samples from its two banks
+in one cycle. Bit 0 is at the west of every macro. The layouts are given in
+the following table.
 
 ======== ============================= ==================================
 Bits     Tap word                      Staging word
@@ -311,8 +320,8 @@ Bits     Tap word                      Staging word
 63:52    sample, imaginary             unused (63:48)
 ======== ============================= ==================================
 
-A staging write sets only its half through the bit mask (bits 23:0 or
-47:24). Bits 63:48 of a staging word are never written and are ignored.
+A staging write sets only its own 24 bits through the bit mask (bits 23:0
+or 47:24). Bits 63:48 of a staging word are never written and are ignored.
 
 5.2 Tap maps
 ------------
@@ -328,9 +337,9 @@ LANES   Tap k                            Staging word p (p = 0, 1, 2)
         address 8 s + k div 6            address 1920 + s div 2
 2       b = k mod 3,                     b = p, address 17 s + 16
         address 17 s + k div 3
-3       b = k mod 2,                     even s: p = 0, 1, 2 at b = 0, 1, 0,
-        address B(b, s) + k div 2        offsets 24, 24, 25; odd s: b = 1,
-                                         0, 1, offsets 24, 24, 25
+3       b = k mod 2,                     p = 0 and 2 of half h at
+        address B(b, s) + k div 2        b = s mod 2, offset 24 + h;
+                                         p = 1 at the other bank, offset 24
 ======= ================================ ===================================
 
 With three lanes ``B(0, s) = 25 s + ceil(s / 2)`` and
@@ -363,33 +372,38 @@ SRAM contents are undefined at power-up and are not changed by either reset.
 6.1 Pass
 --------
 
-A pass reads the call's three staging words (its parity half), then taps 0
-to 47 in order, one a cycle. The write-back of tap ``k`` follows its read by
+A pass reads the call's three staging samples (its parity half) in its launch
+cycle, then taps 0 to 47 in order, one a cycle. The write-back of tap ``k`` follows its read by
 ``d`` cycles. An initialization pass has the same schedule, with the
 initial words of section 3.7 written in place of the computed ones.
 
 =================== ====== ====== ======
 Item                L = 1  L = 2  L = 3
 =================== ====== ====== ======
-Staging read cycles 1      1      2
 Write delay ``d``   4      4      5
-Pass period         53     53     55
+Pass period         53     53     54
 =================== ====== ====== ======
 
-``d`` is not a multiple of the bank count per lane where that matters: with
-three banks (``d = 4``) every cycle of the tap stream has one read bank, one
-write bank and one free bank, which takes the staging writes. With two banks
-(``d = 5``, odd) the read and the write are always on different banks, and a
-staging write waits for a cycle in which its bank is free. With six banks
-four banks are free in every cycle.
+``d`` is not a multiple of the bank count per lane where that matters. With
+six banks four banks are free in every cycle of the tap stream, and with
+three banks (``d = 4``) every cycle has one read bank, one write bank and one
+free bank. A staging write goes to the bank of its own word. With six or
+three banks, staging reads included, no bank is busy for more than two
+cycles in a row. With two banks (``d = 5``, odd) the read and the write are
+always on different banks. Both banks are then busy in the 43 cycles in
+which the reads and write-backs of a pass overlap, and each bank also in the
+cycle next to that stretch. A staging write can therefore wait up to 44
+cycles for its bank.
 
 A lane launches its next pass no earlier than one pass period after the
 last, so that the first staging read never meets the last write-back. The
 period limit is 59 cycles. The first symbol of a 240-call burst leaves about
 64 cycles after the burst's last sample of the first call, and
 64 + 119 x 59 = 7,085 cycles fits the 7,200-cycle burst target at two lanes.
-At one lane the burst takes about 64 + 239 x 53 = 12,731 cycles and spills
-into a second frame.
+At three lanes, with 80 calls a lane, the burst takes about
+64 + 79 x 54 = 4,330 cycles, and the same 7,200-cycle target applies. At one
+lane the burst takes about 64 + 239 x 53 = 12,731 cycles and spills into a
+second frame.
 
 6.2 Scheduling
 --------------
@@ -426,8 +440,9 @@ macro contents. The loop unit holds its result while the buffer is full.
 
 The latency budget counts cycles from the clock edge at which a symbol's
 third sample is transferred to the first edge at which ``symbol_valid`` is
-high for that symbol, without contention. It is at most 64 cycles. The plan
-is given in the following table. The exact figure is measured by the
+high for that symbol, without contention. It is at most 64 cycles at every
+lane count, since every lane count reads a pass's staging samples in its
+launch cycle. The plan is given in the following table. The exact figure is measured by the
 testbench.
 
 ==================================== ========
@@ -476,9 +491,9 @@ clocks or ends on the first stage of a synchronizer.
 ----------
 
 Each domain has its own active-low reset, asserted asynchronously and
-released through ``reset_sync`` in its domain. The ring FIFO and the
-response FIFO are cleared by either reset, on both sides at once, so that no
-stale entry can be replayed. The effects are given in the following table.
+released through ``reset_sync`` in its domain. Either reset also clears
+both sides of the ring FIFO and of the response FIFO, so that no stale entry
+can be replayed. The effects are given in the following table.
 
 =========================== ================================ ================================
 Item                        core_rst_n alone                 ring_rst_n alone
@@ -494,25 +509,38 @@ SRAM contents               Kept (undefined)                 Kept
 =========================== ================================ ================================
 
 Each reset must be held low for at least 120 ns (three ``ring_clk``
-periods, over ten ``core_clk`` periods). Assertion clears every register of
-its domains at once, the FIFO pointers and their synchronizers included.
-Each domain leaves reset on the second rising edge of its own clock after
-the reset pin rises. The outcomes at the ports after release are as follows.
+periods, over ten ``core_clk`` periods). Each domain leaves reset on the
+second rising edge of its own clock after the reset pin rises.
+
+A reset net reaches its registers at slightly different times, and the
+FIFO clear from the other domain's pin can land anywhere in the running
+domain's clock cycle. A running domain therefore samples FIFO state only in
+registers that the same FIFO reset clears: the pop register on the core side
+and the response stage on the ring side. A value that one of them takes
+while the clear spreads is cleared again long before the next edge, as long
+as each FIFO reset net reaches all its registers well within one period of
+their clock. Each of the two is sampled by one register alone, the request
+register and the output valid register, which the other domain's pin does
+not clear. A clear that lands on their edge can therefore keep or drop a
+request or a response, but only whole.
+
+The outcomes at the ports after release are as follows.
 
 * ``sample_ready`` is low until the core has left reset and rises no
   earlier than the third ``core_clk`` edge after ``core_rst_n`` rises.
   Every call is then disabled, so samples are accepted and dropped.
-* After ``ring_rst_n`` rises, the ring node waits for one idle cycle after
-  it has left reset before it takes a header. A packet that starts in the
-  first two ``ring_clk`` cycles after release is therefore dropped whole,
-  and one that starts later, after an idle cycle, is served.
+* After ``ring_rst_n`` rises, the ring node takes a header only after an
+  idle word sampled at the third ``ring_clk`` edge after release or later. A
+  packet that starts at one of the first three edges is dropped whole, with
+  every packet that follows it without an idle cycle between.
 * After ``core_rst_n`` rises, a packet for the block whose data word is
-  taken by the ring input register before the FIFO's write side has left
-  reset (at the second ``ring_clk`` edge after release) is dropped whole.
-  Later packets are served.
+  taken by the ring input register at the first ``ring_clk`` edge after
+  release or earlier is dropped whole. Packets whose data word is taken from
+  the second edge on are served.
 * A read response counts as started once its header has left on
   ``ring_out``. A response still waiting in the node is dropped by either
-  reset.
+  reset. A core reset asserted at the edge that would start a response
+  either lets the whole response leave or drops it whole.
 
 8. Ring
 =======
@@ -559,10 +587,14 @@ so the FIFO cannot fill while reads can be answered. A read is answered by a
 response packet that waits in a four-entry response FIFO into the ring
 domain and is sent in the first two consecutive idle output slots. The
 configuration table writes the response into that FIFO two ``core_clk``
-cycles after it takes the read. Reads that are taken but not yet written
-count against the free entries. While no entry is left for one more read,
-the core stops draining read packets, and a packet that then arrives at a
-full ring FIFO is dropped.
+cycles after it takes the read. The response header can leave from the sixth
+``ring_clk`` edge after the edge that takes the read's data word, or from the
+seventh where a pointer synchronizer resolves late. With the ring otherwise
+idle it leaves at that edge, and it is presented on ``ring_out`` 7
+``ring_clk`` cycles after the read's data word was presented on ``ring_in``.
+Reads that are taken but not yet written count against the free entries.
+While no entry is left for one more read, the core stops draining read
+packets, and a packet that then arrives at a full ring FIFO is dropped.
 
 9. Ports
 ========
