@@ -21,7 +21,7 @@ VERDICT       := python3 scripts/check_verdict.py
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 COMMON    := flow/scripts/common.tcl flow/constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn slices place cts grt route final eco gds views views-check pin-order picture route-check-probe tree-stop-probe stream-compare \
+.PHONY: bench-lanes ring-skew ci-rtl all synth floorplan scan pdn slices place cts grt route final eco gds views views-check pin-order picture route-check-probe tree-stop-probe stream-compare \
         synth-lanes check-floorplan early layout-checks ci-function ci-flow test signoff clean
 
 all: place
@@ -235,10 +235,21 @@ layout-checks: place
 
 ci-flow: check-floorplan early layout-checks
 
-# The function checks and the flow share the machine, four threads each, and
-# both run to the end even when one fails.
+# RTL runs that sign-off's bench cannot make: the bench at three lanes, and
+# the ring node's resets with one group of flops cleared later than another
+# (verification, sections 3 and 7).
+bench-lanes:
+	BENCH_LANES_DIR=build/bench_lanes THREADS=$(THREADS) scripts/bench_lanes.sh
+
+ring-skew:
+	RING_SKEW_OUT=build/ring_skew RING_SKEW_JOBS=$(THREADS) scripts/ring_skew_sim.sh
+
+ci-rtl: bench-lanes ring-skew
+
+# The function checks, the flow and the RTL runs share the machine, four
+# threads each, and all run to the end even when one fails.
 test:
-	$(MAKE) --no-print-directory -j 2 -k -O ci-function ci-flow
+	$(MAKE) --no-print-directory -j 3 -k -O ci-function ci-flow ci-rtl
 
 # ----------------------------------------------------------------------------
 # Sign-off

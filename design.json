@@ -57,7 +57,7 @@
       "+test=stalls",
       "+test=queue_full",
       "+test=double",
-      "+test=reenable",
+      "+test=reenable +then=held_samples,disable_race,latency,own_pass,init_flight",
       "+test=extremes",
       "+test=converge",
       "+test=core_reset",

@@ -16,6 +16,12 @@ specification and the interface document, and it does not look inside the
 design. Expected soft symbols and timing steps come from the reference
 model's case files in ``tests/cases``.
 
+The bench has a parameter ``LANES`` (default 1). It is passed to the
+instance only where the macro ``BENCH_LANES`` is defined, because sign-off
+runs the bench on the design as built, with no parameter override. A bench
+built with ``LANES`` other than 1 and without the macro stops with
+``BENCH FAIL``.
+
 ``core_clk`` runs at the period of the ``+period_ns`` plusarg (11.428 ns by
 default) and ``ring_clk`` at 40 ns, with a phase that drifts against the
 core clock. Either clock can be stopped low for a while, which stands for a
@@ -27,19 +33,29 @@ the ``test_mode`` run, whose clocks are stopped at first, they fall at
 
 The plusargs are given in the following table.
 
-================ ============= ==================================================
-Plusarg          Default       Meaning
-================ ============= ==================================================
-``+test=NAME``   ``workload``  Run to execute (section 3)
-``+seed=N``      1             Seed of ``$urandom``
-``+cases=DIR``   tests/cases   Folder of the case files
-``+ring_trace``  off           Prints every ring cycle, for debugging
-================ ============= ==================================================
+===================== ============= =============================================
+Plusarg               Default       Meaning
+===================== ============= =============================================
+``+test=NAME``        ``workload``  Test to execute (section 3)
+``+then=NAME,NAME``   none          Tests that follow it in the same run
+``+seed=N``           1             Seed of ``$urandom``
+``+cases=DIR``        tests/cases   Folder of the case files
+``+ring_trace``       off           Prints every ring cycle, for debugging
+===================== ============= =============================================
+
+Each test named in ``+then`` starts after the one before it has drained and
+made its closing checks. Both resets are then asserted for 200 ns, every
+count and model of the bench is set as at time 0, and ``$urandom`` is seeded
+again. The test then runs as it would alone, apart from the phase of the two
+clocks and the contents of the memories, which no reset clears. An unknown
+name, or ``test_mode`` (which must start with the clocks stopped), ends the
+run with ``BENCH FAIL`` before it starts.
 
 A run ends with the line ``BENCH PASS``, or with ``BENCH FAIL`` lines that
 name the time, the call and the expected and seen values. A run stops after
-12 errors, and a watchdog of 1 to 5 ms of simulated time ends a run that
-hangs. The bench reads its case files and writes no file.
+12 errors over all its tests, and a watchdog of 1 to 5 ms of simulated time
+for each test ends a run that hangs. The bench reads its case files and
+writes no file.
 
 2. Checking
 ===========
@@ -301,7 +317,8 @@ Run             Case       Checks                                               
                            disabled, none of its waiting symbols delivered.
                            Two symbols of a call sent 0 to 28 cycles after its
                            disabling write. Every restarted stream exact from
-                           symbol 0.
+                           symbol 0. Followed in the same run by the five
+                           tests described below.
 ``extremes``    extremes   Calls 0 to 15, all symbols, full-scale samples that     6
                            saturate the accumulator and coefficients.
 ``converge``    converge   Calls 0 to 5, all symbols. Calls 4 and 5 ramp the       15
@@ -340,26 +357,36 @@ Run             Case       Checks                                               
 
 The results on the RTL at its default ``LANES = 1`` are given in the
 following table, for seed 1. Every run also passed with seeds 2 to 6. The
-wall times were taken with the sign-off command's bench check, with other
-jobs loading the machine, and vary with its load.
+core cycles are counted from the release of the resets of each test. The
+wall times are those that Verilator reported for each run of one bench
+check of the sign-off command, which ran four at a time, and they vary with
+the load of the machine.
 
-=============== ============ ========== =======
-Run             Core cycles  Wall time  Result
-=============== ============ ========== =======
-``workload``    178,368      10.8 s     pass
-``stalls``      45,946       3.1 s      pass
-``queue_full``  41,319       3.1 s      pass
-``double``      58,011       3.6 s      pass
-``reenable``    24,598       1.2 s      pass
-``extremes``    23,401       1.1 s      pass
-``converge``    97,927       5.7 s      pass
-``core_reset``  12,442       0.6 s      pass
-``ring_reset``  17,038       0.8 s      pass
-``reset_sweep`` 41,389       2.5 s      pass
-``ring``        12,411       0.7 s      pass
-``test_mode``   14,047       1.9 s      pass
-Total           566,897      35.2 s
-=============== ============ ========== =======
+=================== ============ ========== =======
+Run                 Core cycles  Wall time  Result
+=================== ============ ========== =======
+``workload``        178,368      9.8 s      pass
+``stalls``          45,946       2.7 s      pass
+``queue_full``      41,319       2.4 s      pass
+``double``          58,011       3.4 s      pass
+``reenable``        24,598       4.2 s      pass
+``held_samples``    6,185
+``disable_race``    26,822
+``latency``         7,140
+``own_pass``        4,711
+``init_flight``     6,598
+``extremes``        23,401       1.5 s      pass
+``converge``        97,927       5.3 s      pass
+``core_reset``      12,460       0.6 s      pass
+``ring_reset``      17,038       0.8 s      pass
+``reset_sweep``     41,438       2.2 s      pass
+``ring``            12,411       0.7 s      pass
+``test_mode``       14,047       0.7 s      pass
+Total               618,420      34.2 s
+=================== ============ ========== =======
+
+The wall time and result of ``reenable`` are those of its whole run, with
+the five tests that follow it.
 
 In the sign-off of release run 16 at commit 420b256 (``SIGNOFF PASS``),
 on the RTL of commit 652b341 and the bench of commit f963780 (the locked
@@ -369,6 +396,80 @@ bench all 24 (8 runs on the synthesized netlist, each from seeds 1 to 3
 and from all ones), coverage reached 99.7 % of lines and 98.6 % of
 branches, and the mutants check caught 96.7 % of all and 95.0 % of control
 mutants, with the two survivors of section 6.
+
+Five more tests check the sample decision, a disabling write that meets a
+launch, and the latency at every lane count. The design description holds
+at most twelve runs, so they follow the ``reenable`` test in its run
+(``+test=reenable +then=held_samples,disable_race,latency,own_pass,init_flight``),
+each from a reset of both domains (section 1). Each can also be run alone
+with ``+test=NAME``. ``scripts/bench_lanes.sh`` builds the bench with
+``LANES = 3`` and the same Verilator options, runs the five alone, and exits
+non-zero unless every run ends with ``BENCH PASS``. Its output goes to
+``BENCH_LANES_DIR``, by default ``build/bench_lanes``. The tests are
+described in the following table.
+
+================= ========== ====================================================
+Test              Case       Checks
+================= ========== ====================================================
+``held_samples``  random     With ``symbol_ready`` low, the symbol queue and both
+                             staging halves of call 8, 12 or 16 fill, so that the
+                             call's next sample waits in the block. A sample of
+                             another call transfers right behind it: of call 9
+                             while disabled, enabled and initialized while the
+                             sample waits; of call 10 inside a partial symbol,
+                             disabled and enabled again while it waits; of call
+                             11 24 cycles after its enabling write, with its
+                             initialization pending. After the release each of
+                             the three calls must deliver 4 symbols exact from
+                             symbol 0, so the waiting sample must be dropped.
+``disable_race``  workload   Calls 0 (word ``081``, then ``ffe``) and 209
+                             (``ed7``, then ``000``). In each round the call is
+                             enabled, delivers 3 or 8 symbols and sends two
+                             samples of the next, and the disabling write
+                             follows. The third sample transfers from 3 cycles
+                             before the ring edge of the write's data word, one
+                             cycle later in each round, until the symbol is no
+                             longer delivered. A delivered symbol and timing step
+                             must be those of the old word. The sweep is made in
+                             each half of the core period in which that edge
+                             falls, and it fails unless a round that delivers is
+                             followed by one that does not.
+``latency``       workload   One symbol of each of 20 calls on every lane, on
+                             even and odd slots, each with the block otherwise
+                             idle. Every latency (interface, section 7) must be
+                             at most 64 cycles.
+``own_pass``      random     Calls 0, 53, 104, 129, 186 and 239 in turn, each
+                             sending 5 symbols back to back with the block
+                             otherwise idle. The first sample of symbol ``n``
+                             waits until the pass of symbol ``n - 2`` launches,
+                             which follows the state write of the pass of
+                             symbol ``n - 3``, so from the fourth symbol on,
+                             samples of the call wait inside the block while its
+                             own pass writes its state. Every stream must be
+                             exact, and the test fails unless ``sample_ready``
+                             fell while each call held.
+``init_flight``   random     Calls 2, 61, 104, 129, 170 and 233 are enabled in
+                             turn. For each such call ``c`` the calls
+                             ``c + LANES`` and ``c + 2 LANES`` of its lane are
+                             live and idle, the first of them having written its
+                             state last. Three symbols of the first and one of
+                             the second are sent 24 cycles after the data word of
+                             the enabling write, while the initialization pass
+                             is in flight. The first's third symbol waits for
+                             its halves, which no pass can read before the
+                             initialization ends, and the other samples wait
+                             behind it. Both streams must be exact, then ``c``
+                             must deliver a symbol exact from symbol 0, and the
+                             test fails unless ``sample_ready`` fell while the
+                             first call held.
+================= ========== ====================================================
+
+The sweep of ``disable_race`` relies on the ring period being 3.5 core
+periods to within 0.01 %. Within one half of the core period the write then
+reaches the configuration table in the same core cycle in every round, so
+the last round that delivers and the first that does not bracket the launch
+chosen in the cycle of the table write. The raced symbols are those at
+which the reference model gives different timing steps for the two words.
 
 4. Figures
 ==========
@@ -443,6 +544,11 @@ The following are not checked by the bench.
 * Saturation of the timing loop's frequency and step. The converge case
   saturates the carrier loop's frequency both ways, but the timing detector
   cannot be driven hard enough for long enough within its 300 symbols.
+* At ``LANES = 3``, a sample of a call enabled while the sample waits behind
+  a staging write that waits for a free bank. No short run held the bus long
+  enough for the call's initialization to finish before the sample moved on.
+* The runs of section 3 at ``LANES`` other than 1, except the five tests
+  that follow ``reenable``, and those five at ``LANES = 2``.
 
 6. Mutants
 ==========
@@ -465,3 +571,192 @@ at a tap macro                 the bit mask at zero, which changes no bit, and
 (``tap_ram``)                  the macro returns the stored word as before.
 ============================== ===============================================
 
+7. Reset skew runs
+==================
+
+Either reset pin clears both sides of both ring node FIFOs, so a pin of one
+domain clears registers of the other domain while that domain runs. RTL
+simulation clears every flop at the same instant, which no reset net does.
+The reset skew runs simulate ``ring_node`` alone with the clear reaching
+groups of flops at different times, and with each flop seeing a signal that
+changes between edges at its own offset from the edge. They are run by
+``scripts/ring_skew_sim.sh`` in Icarus, which ends with ``RING SKEW PASS``
+or ``RING SKEW FAIL``. The option ``--rtl DIR`` (or ``RING_SKEW_RTL``)
+runs them on the units in another folder, and the output goes to
+``RING_SKEW_OUT``, by default ``build/ring_skew``.
+
+7.1 Model
+---------
+
+``tb/ring_reset/skew_patch.py`` writes a copy of ``ring_node``,
+``async_fifo`` and ``sync_bit`` into the output folder. In the copy each
+clocked block takes its clear through a transport delay of its own, so that
+the block is one leaf of its reset net. Each flop bit takes its next value
+through a transport delay of its own, which places that bit's setup window.
+A signal that changes shortly before an edge is then taken as new by some
+flops and as old by others. The FIFO entries on gated clocks,
+``clock_gate``, ``reset_sync`` and the clock gate cell model of the scan
+bench are copied unchanged.
+
+Blocks are named by the first register that they assign. The bench
+``tb/ring_reset/ring_skew_tb.sv`` sets the clear delay of each block on a
+FIFO reset net through a fixed leaf name, so the same bench runs on the RTL
+of release 1.2 and on later RTL. The request leaf is the core-side register
+that samples ``request_pop``, which is the block of ``pop_valid_q`` or,
+where there is none, that of ``req_valid_q``. The patch stops with an error
+when a leaf has no block, when the request leaf does not sample
+``request_pop``, or when a block on a FIFO reset net is not a leaf.
+
+The bench holds one ``ring_node`` with the reset synchronizers of
+``eq_bank``, and a model of the configuration table's request and response
+pipeline. The model samples every bit of the request port through a delay
+of its own, as the table's flops would. ``req_valid`` and ``req_write`` are
+sampled three times, for the write gates, the read stage and the event
+register of the table, which gives 57 sampled bits. The delays are given in
+the following table.
+
+=========================== ===============================================
+Flops                       Delay
+=========================== ===============================================
+Reset leaves, late group    S, 0.3 or 0.05 ns
+Reset leaves, other group   0
+Flop bits                   W x p for every bit of ``ring_node`` and
+                            ``async_fifo`` and every sampled bit at the
+                            table, where p in [0, 1) follows the
+                            golden-ratio sequence over the bits, or
+                            W x (1 - p) in the reverse order
+Synchronizer bits           W / 2 x p, plus 0, W / 4 and W / 2 for pointer
+                            bits 0, 1 and 2, mirrored in the reverse order
+=========================== ===============================================
+
+W is 0.2 ns. The groups on each FIFO reset net are given in the following
+table.
+
+=========== ================= ================================= =================================
+Pin         Net               Group A                           Group B
+=========== ================= ================================= =================================
+ring_rst_n  fifo_core_rst_n   Request FIFO read pointer,        Request FIFO write pointer
+                              response FIFO write pointer,      synchronizers, response FIFO read
+                              request leaf                      pointer synchronizers
+core_rst_n  fifo_ring_rst_n   ``stage_valid_q``, response FIFO  Response FIFO write pointer
+                              read pointer, request FIFO write  synchronizers, request FIFO read
+                              pointer                           pointer synchronizers
+=========== ================= ================================= =================================
+
+7.2 Trials
+----------
+
+A trial starts with both clocks stopped and both resets low. The clocks
+start at a fixed phase (first core edge after 2 ns, first ring edge
+after 7.3 ns), the resets rise after 120 ns, and calls 0 to 3 are written
+and read, so that every FIFO entry holds a known word. The traffic of the
+case follows, one pin is asserted alone for 120 ns at the swept time, and
+the packets sent after its release must be served. A first trial without
+the reset gives the reference edge, and every trial must repeat its first
+response up to the assertion. The cases are given in the following table.
+
+================= ============ ===================================== ==========================================
+Case              Pin          Traffic at the assertion              Sweep of the assertion
+================= ============ ===================================== ==========================================
+``ring_drained``  ring_rst_n   Writes to calls 10 to 14 applied, the 572 steps of 0.02 ns over the ``core_clk``
+                               FIFO empty with both pointers at 5    period up to a core edge
+``ring_response`` ring_rst_n   Three read responses held behind      As above
+                               foreign packets
+``ring_requests`` ring_rst_n   A write every three ring cycles       572 steps of 0.02 ns up to the core edge
+                                                                     at which the table takes a write
+``core_response`` core_rst_n   Three reads answered back to back on  3,200 steps of 0.025 ns, from 60 ns before
+                               an idle ring                          to 20 ns after the edge that starts the
+                                                                     first response
+``core_requests`` core_rst_n   Writes alternating with foreign       1,600 steps of 0.025 ns over the
+                               packets                               ``ring_clk`` period up to the edge that
+                                                                     pushes a write
+================= ============ ===================================== ==========================================
+
+Each case is run eight times: S at 0.3 and 0.05 ns, group A or group B
+late, and both orders of the sampling delays. The 40 runs hold 52,128
+trials.
+
+7.3 Checks
+----------
+
+The checks are given in the following table. The drop rules of
+section 2.2 apply to packets sent during and after a reset.
+
+=============================== ================================================
+Check                           Rule
+=============================== ================================================
+Request taken by the table      The call and, for a write, the word of a packet
+                                that was sent and not yet applied, with
+                                ``req_high`` and ``req_low`` selecting the call.
+                                Packets apply in ring order and at most once.
+FIFO empty at a ring reset      In ``ring_drained``, no request from the
+                                assertion until the data word of the first
+                                packet after the release
+Packets in the FIFO             No packet whose data word came before an
+                                assertion is taken by the request register
+                                later than S + W after it
+Words on ``ring_out``           A forwarded word in its slot, or a header
+                                ``{4'h0, 2'b10, 2'b00, call}`` of a pending read
+                                followed in the next slot by its data word.
+                                A header alone only where a ring reset cuts it.
+Responses                       A response queued before an assertion starts
+                                no later than the first ring edge after the
+                                assertion plus S + W, and every response that
+                                no reset drops is sent
+Table flops                     At a core edge with ``core_rst_sync_n`` high,
+                                the write gates, read stage and event register
+                                see the same request (none, read or write)
+Unknowns                        No X on ``ring_out_valid`` at a ring edge or on
+                                ``req_valid`` at a core edge
+=============================== ================================================
+
+7.4 Results
+-----------
+
+The failing trials of the eight runs of each case are given in the
+following table. Both columns come from the runs of 2026-12-28, one on the
+RTL of release 1.2 (``ring_node.v`` MD5 ``4c4a611568a14875a102f9435c7714a5``)
+and one on the RTL with ``ring_node.v`` MD5
+``de479121933fd00b187626118b45be8e``, whose other four units are as in
+release 1.2. The runs took 142 s and 152 s on four jobs.
+
+================= =================== ================ ================
+Case              Trials              Release 1.2      Later RTL
+================= =================== ================ ================
+``ring_drained``  4,576               70               0
+``ring_response`` 4,576               35               0
+``ring_requests`` 4,576               70               0
+``core_response`` 25,600              24               0
+``core_requests`` 12,800              0                0
+================= =================== ================ ================
+
+On release 1.2 the ring reset lets the request register take the FIFO's
+head entry as the pointers clear, for assertions 0.10 to 0.40 ns before a
+core edge. In ``ring_drained`` the table then takes "write call 11, word
+0x0b1" again. The core reset tears the response that starts at the swept
+edge: a header with call bits lost (``081a`` for call 30), a header whose
+opcode is lost, or a data word mixed from the next response (``01c7`` for
+``03c5``). ``ring_response`` fails only with group B late.
+
+On the later RTL every case passes. A copy of it in which ``req_valid_q`` is
+cleared by ``fifo_core_rst_n`` in place of ``core_rst_sync_n`` fails
+``ring_requests`` in 58 trials, for assertions 0.02 to 0.48 ns before the
+edge at which the table takes a write. Every one of them is found by the
+table flop check alone, since the same copy passes every case without it.
+
+7.5 Not covered
+---------------
+
+* Metastability. Every flop takes the old or the new value, never X, and no
+  synchronizer resolves late.
+* Orders beyond the two sampling orders. The delays are fixed within a run,
+  and each reset net is skewed as two groups, not leaf by leaf.
+* Table flops on the other request bits. ``req_call``, ``req_high``,
+  ``req_low`` and ``req_data`` are sampled once each, and each of the three
+  flops on ``req_valid`` and ``req_write`` stands for a group with one delay.
+* Skew between the ``core_rst_sync_n`` leaves of ``ring_node`` and of the
+  table, which clear at the same instant.
+* Skew at release, which is delayed like assertion but not swept against
+  the clock edges, and skew among the flops of ``reset_sync``.
+* One traffic pattern per case at one phase of the clocks. The phase of the
+  other clock moves only with the sweep.

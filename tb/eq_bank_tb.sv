@@ -4,7 +4,9 @@
 
 `timescale 1ns / 1ps
 
-module eq_bank_tb;
+module eq_bank_tb #(
+  parameter int LANES = 1
+);
 
   // ==========================================================================
   // Constants
@@ -96,7 +98,15 @@ module eq_bank_tb;
   wire         ring_out_valid;
   wire  [15:0] ring_out_data;
 
+  // Sign-off runs the bench on the design as built, with no parameter
+  // override, so LANES reaches the instance only where BENCH_LANES is defined.
+`ifdef BENCH_LANES
+  eq_bank #(
+    .LANES (LANES)
+  ) dut (
+`else
   eq_bank dut (
+`endif
     .sample_valid   (sample_valid),
     .sample_ready   (sample_ready),
     .sample_call    (sample_call),
@@ -135,7 +145,7 @@ module eq_bank_tb;
   bit     checks_on;
   bit     finished;
   real    core_period;
-  real    watchdog_ns;
+  real    watchdog_end;
 
   function automatic void fail(input string message);
     errors++;
@@ -173,14 +183,19 @@ module eq_bank_tb;
     end
   end
 
-  // watchdog
+  // Watchdog. Each test of a run sets its own deadline when it starts. A
+  // following test can bring the deadline forward, so the wait is at most
+  // 1 us at a time.
   initial begin
     #1;
-    while (watchdog_ns == 0.0) #1000;
-    #(watchdog_ns);
-    if (!finished) begin
-      $display("BENCH FAIL watchdog: run %s still busy after %0.1f ns", test_name, $realtime);
-      $finish;
+    while (!finished) begin
+      if (watchdog_end > 0.0 && $realtime >= watchdog_end) begin
+        $display("BENCH FAIL watchdog: run %s still busy after %0.1f ns", test_name, $realtime);
+        $finish;
+        break;
+      end
+      if (watchdog_end > $realtime && watchdog_end - $realtime < 1000.0) #(watchdog_end - $realtime);
+      else #1000;
     end
   end
 
@@ -314,6 +329,7 @@ module eq_bank_tb;
   int         cur_taken     [0:NCALL-1];
   int         old_tag       [0:NCALL-1];
   longint     disable_cycle [0:NCALL-1];
+  real        disable_phase [0:NCALL-1];
   bit         may_hold      [0:NCALL-1];
   int         holding_calls;
   longint     stall_excuse_until;
@@ -351,6 +367,7 @@ module eq_bank_tb;
   // called for the ring edge that takes the data word of an applied write
   function automatic void held_disable(input int call);
     disable_cycle[call] = core_cycle;
+    disable_phase[call] = ($realtime - core_edge_time) / core_period;
     if (may_hold[call]) begin
       may_hold[call] = 1'b0;
       holding_calls--;
@@ -488,6 +505,7 @@ module eq_bank_tb;
   int          sample_gap_pct;
   int          ready_pct;
   longint      core_cycle;
+  real         core_edge_time;
   int          core_since;
   bit          core_reset_prev;
   longint      sample_transfers;
@@ -570,6 +588,7 @@ module eq_bank_tb;
     bit taken;
 
     core_cycle = core_cycle + 1;
+    core_edge_time = $realtime;
     if (!core_rst_n) core_since = 0;
     else if (core_since < FOREVER) core_since++;
 
@@ -2341,14 +2360,418 @@ module eq_bank_tb;
   endtask
 
   // ==========================================================================
+  // Run: held_samples
+  // ==========================================================================
+
+  localparam int  HOLD_SYMBOLS  = QUEUE_DEPTH + 2;
+  localparam int  FRESH_SYMBOLS = 4;
+
+  // With symbol_ready low, the symbol queue and both staging halves of the
+  // call fill, so that the first sample of its next symbol cannot be
+  // written. That symbol's samples are returned, none of them sent.
+  task automatic hold_fill(input int call, output sample_t next [$]);
+    int waited;
+
+    ready_pct = 0;
+    core_wait(4);
+    for (int n = 0; n < HOLD_SYMBOLS; n++) send_symbol(call);
+    waited = 0;
+    while (sample_fifo.size() != 0 && waited < 4000) begin
+      core_wait(1);
+      waited++;
+    end
+    core_wait(200);
+    if (sample_fifo.size() != 0 || tim_total - sym_total != longint'(QUEUE_DEPTH))
+      fail($sformatf("call %0d: %0d samples unsent and %0d symbols queued, expected a full queue and both halves full",
+                     call, sample_fifo.size(), tim_total - sym_total));
+
+    next.delete();
+    for (int p = 0; p < 3; p++) next.push_back(make_sample(call, next_send[call], p));
+    next_send[call]++;
+  endtask
+
+  // The held call's sample goes in first and waits in the block, and the
+  // other sample must transfer right behind it.
+  task automatic hold_behind(input int call, input sample_t head, input sample_t behind);
+    int waited;
+
+    sample_fifo.push_back(head);
+    sample_fifo.push_back(behind);
+    waited = 0;
+    while (sample_fifo.size() != 0 && waited < 40) begin
+      core_wait(1);
+      waited++;
+    end
+    if (sample_fifo.size() != 0)
+      fail($sformatf("sample of call %0d not taken behind the held sample of call %0d", behind.call, call));
+    core_wait(8);
+    if (!may_hold[call]) fail($sformatf("bench: call %0d took too few samples to hold one", call));
+  endtask
+
+  // Nothing has left the queue, so both samples are still inside when
+  // symbol_ready rises. Fresh symbols of the other call follow the rest of
+  // the held call's symbol.
+  task automatic hold_release(input int call, input sample_t next [$], input int fresh_call);
+    if (!may_hold[call] || tim_total - sym_total != longint'(QUEUE_DEPTH))
+      fail($sformatf("call %0d no longer holds its sample before symbol_ready rises", call));
+    ready_pct = 100;
+    sample_fifo.push_back(next[1]);
+    sample_fifo.push_back(next[2]);
+    for (int n = 0; n < FRESH_SYMBOLS; n++) send_symbol(fresh_call);
+    wait_quiet(4000);
+  endtask
+
+  // A sample is judged by its call's state when it transfers. Three cases
+  // put a sample of another call behind the held one: the call disabled
+  // and enabled while it waits, the call disabled and enabled again with a
+  // partial symbol, and the call's initialization pending at the transfer.
+  task automatic run_held_samples();
+    int          held [3];
+    int          first;
+    int          second;
+    int          third;
+    int          prior;
+    int          delivered;
+    sample_t     next    [$];
+    sample_t     partial [$];
+    sample_t     behind;
+    real         send_time;
+
+    load_case("random");
+    lanes  = LANES;
+    held   = '{8, 12, 16};
+    first  = 9;
+    second = 10;
+    third  = 11;
+    ready_pct = 100;
+    configure('{held[0], held[1], held[2], second});
+    poll_init('{held[0], held[1], held[2], second});
+    start_lives('{held[0], held[1], held[2], second});
+
+    // disabled call enabled while its sample waits
+    note($sformatf("call %0d disabled, its sample behind the held sample of call %0d", first, held[0]));
+    hold_fill(held[0], next);
+    behind = junk_sample(first);
+    behind.data = {12'(-1111), 12'(1111)};
+    hold_behind(held[0], next[0], behind);
+    ring_write(first, case_word(first));
+    poll_init('{first});
+    life_start(first);
+    hold_release(held[0], next, first);
+
+    // enabled call with a partial symbol, disabled and enabled again
+    note($sformatf("call %0d disabled and enabled with a partial symbol behind the held sample of call %0d",
+                   second, held[1]));
+    send_symbol(second);
+    wait_quiet(4000);
+    for (int p = 0; p < 3; p++) partial.push_back(make_sample(second, next_send[second], p));
+    next_send[second]++;
+    sample_fifo.push_back(partial[0]);
+    hold_fill(held[1], next);
+    hold_behind(held[1], next[0], partial[1]);
+    prior = cur_sym[second];
+    life_disable(second);
+    ring_write(second, case_word(second) & 12'hFFE);
+    ring_flush();
+    core_wait(STALL_GRACE);
+    ring_write(second, case_word(second));
+    poll_init('{second});
+    delivered = life_close(second, prior);
+    if (delivered != 0)
+      fail($sformatf("call %0d delivered %0d symbols of a partial symbol", second, delivered));
+    life_start(second);
+    hold_release(held[1], next, second);
+
+    // sample transferred while the initialization is pending
+    note($sformatf("call %0d initializing, its sample behind the held sample of call %0d", third, held[2]));
+    hold_fill(held[2], next);
+    enable_time[third] = -1.0;
+    ring_write(third, case_word(third));
+    while (enable_time[third] < 0.0) core_wait(1);
+    poison_deadline = enable_time[third] + real'(POISON_LIMIT) * core_period;
+    send_time = enable_time[third] + real'(POISON_FEED - 2) * core_period;
+    while ($realtime < send_time) core_wait(1);
+    behind = junk_sample(third);
+    behind.tag = POISON;
+    hold_behind(held[2], next[0], behind);
+    poll_init('{third});
+    life_start(third);
+    hold_release(held[2], next, third);
+  endtask
+
+  // ==========================================================================
+  // Run: disable_race
+  // ==========================================================================
+
+  // A disabling write meets the launch of the call's pass. The third sample
+  // of the symbol transfers RACE_FIRST core cycles after the ring edge that
+  // takes the write's data word, one cycle later in each round, until the
+  // symbol is no longer delivered. A delivered symbol and its timing step
+  // must be those of the old word. The raced symbols are those at which the
+  // old and the disabling word give different timing steps.
+  localparam int  RACE_FIRST  = -3;
+  localparam int  RACE_LAST   = 16;
+  localparam real PHASE_GUARD = 0.02;
+
+  // The ring period is 3.5 core periods to within 0.01 %, so over the few
+  // ring cycles of a write the core edges that follow its data word depend
+  // only on the half of the core period in which that word's edge falls
+  // (the phase class). Rounds of one class see the write reach the table in
+  // the same core cycle, so the last round that delivers and the first that
+  // does not bracket the launch chosen in that cycle.
+  function automatic real core_phase(input real edge_time);
+    real cycles;
+    cycles = (edge_time - core_edge_time) / core_period;
+    return cycles - $floor(cycles);
+  endfunction
+
+  function automatic int phase_class(input real phase);
+    if (phase > PHASE_GUARD && phase < 0.5 - PHASE_GUARD) return 0;
+    if (phase > 0.5 + PHASE_GUARD && phase < 1.0 - PHASE_GUARD) return 1;
+    return -1;
+  endfunction
+
+  task automatic race_once(input int call, input logic [11:0] off_word, input int symbols, input int offset,
+                           input int want, output int delivered, output int measured);
+    sample_t symbol [$];
+    real     edge_time;
+    longint  edge_cycle;
+    int      prior;
+    int      ticks;
+
+    // a new life with a few symbols delivered
+    symbol.delete();
+    ring_write(call, case_word(call));
+    poll_init('{call});
+    life_start(call);
+    for (int n = 0; n < symbols; n++) send_symbol(call);
+    wait_quiet(4000);
+    for (int p = 0; p < 3; p++) symbol.push_back(make_sample(call, next_send[call], p));
+    next_send[call]++;
+    sample_fifo.push_back(symbol[0]);
+    sample_fifo.push_back(symbol[1]);
+    while (sample_fifo.size() != 0) core_wait(1);
+
+    // The header goes out on the next ring edge, so the data word is taken
+    // three edges after this one. An edge of the wanted phase class is found.
+    ring_flush();
+    ticks = 0;
+    do begin
+      ring_tick();
+      ticks++;
+      edge_time = $realtime - 1.0 + 3.0 * RING_PERIOD;
+    end while (phase_class(core_phase(edge_time)) != want && ticks < 400);
+    if (ticks >= 400) fail("bench: no ring edge of the wanted phase");
+    edge_cycle = core_cycle + longint'($floor((edge_time - core_edge_time) / core_period));
+
+    prior = cur_sym[call];
+    life_disable(call);
+    ring_write(call, off_word);
+    if (edge_cycle + longint'(offset) - 2 < core_cycle) fail("bench: race offset too early to schedule");
+    while (core_cycle < edge_cycle + longint'(offset) - 2) core_wait(1);
+    sample_fifo.push_back(symbol[2]);
+    while (sample_fifo.size() != 0) core_wait(1);
+    measured = int'(last_transfer_cycle - edge_cycle);
+
+    ring_flush();
+    core_wait(150);
+    if (disable_cycle[call] != edge_cycle || phase_class(disable_phase[call]) != want)
+      fail($sformatf("bench: data word for call %0d taken at core cycle %0d, phase %0.3f, expected %0d",
+                     call, disable_cycle[call], disable_phase[call], edge_cycle));
+    delivered = life_close(call, prior);
+  endtask
+
+  task automatic race_sweep(input int call, input logic [11:0] off_word, input int symbols);
+    int delivered;
+    int measured;
+    bit found;
+
+    for (int want = 0; want < 2; want++) begin
+      found = 1'b0;
+      for (int offset = RACE_FIRST; offset <= RACE_LAST && !found; offset++) begin
+        race_once(call, off_word, symbols, offset, want, delivered, measured);
+        if (measured != offset)
+          fail($sformatf("bench: third sample of call %0d at offset %0d, expected %0d", call, measured, offset));
+        if (delivered == 0 && offset == RACE_FIRST)
+          fail($sformatf("call %0d: no symbol at offset %0d, so the sweep starts past the launch that meets the write",
+                         call, offset));
+        if (delivered == 0) begin
+          found = 1'b1;
+          note($sformatf("call %0d, word %h to %h, phase class %0d: last symbol at offset %0d, none at %0d",
+                         call, case_word(call), off_word, want, offset - 1, offset));
+        end
+      end
+      if (!found)
+        fail($sformatf("call %0d: symbol delivered at every offset up to %0d, the sweep never met the disabling write",
+                       call, RACE_LAST));
+    end
+  endtask
+
+  task automatic run_disable_race();
+    load_case("workload");
+    lanes = LANES;
+    ready_pct = 100;
+    race_sweep(0, 12'hFFE, 3);
+    race_sweep(209, 12'h000, 8);
+  endtask
+
+  // ==========================================================================
+  // Run: latency
+  // ==========================================================================
+
+  localparam int  LATENCY_CALLS = 20;
+
+  // Single symbols of twenty calls on every lane, spread over even and odd
+  // slots, each with the block otherwise idle
+  task automatic run_latency();
+    int     calls [$];
+    int     spacing;
+    int     over  [3];
+    longint worst [3];
+    int     worst_call [3];
+    int     lane;
+
+    load_case("workload");
+    lanes = LANES;
+    spacing = NCALL / LANES / LATENCY_CALLS;
+    for (int l = 0; l < LANES; l++)
+      for (int k = 0; k < LATENCY_CALLS; k++) calls.push_back((k * spacing + k % 2) * LANES + l);
+    ready_pct = 100;
+    configure(calls);
+    poll_init(calls);
+    start_lives(calls);
+    core_wait(200);
+
+    for (int l = 0; l < 3; l++) begin
+      over[l]       = 0;
+      worst[l]      = 0;
+      worst_call[l] = -1;
+    end
+    foreach (calls[k]) begin
+      send_symbol(calls[k]);
+      wait_quiet(4000);
+      core_wait(100);
+      lane = calls[k] % LANES;
+      if (last_latency[calls[k]] > worst[lane]) begin
+        worst[lane]      = last_latency[calls[k]];
+        worst_call[lane] = calls[k];
+      end
+      if (last_latency[calls[k]] > longint'(LATENCY_MAX) || last_latency[calls[k]] <= 0) over[lane]++;
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      note($sformatf("lane %0d of %0d: latency up to %0d cycles (call %0d)", l, LANES, worst[l], worst_call[l]));
+      if (over[l] > 0)
+        fail($sformatf("lane %0d of %0d: %0d of %0d symbols over the %0d-cycle latency, worst %0d (call %0d)",
+                       l, LANES, over[l], LATENCY_CALLS, LATENCY_MAX, worst[l], worst_call[l]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: own_pass
+  // ==========================================================================
+
+  localparam int  OWN_SYMBOLS = 5;
+
+  // Symbols of one call back to back with the block otherwise idle. From the
+  // fourth on, the first sample of symbol n waits until the pass of symbol
+  // n - 2 launches, which follows the state write of the pass of symbol
+  // n - 3, so samples of the call wait inside the block while its own pass
+  // writes its state. They are samples of a live call and must all be kept.
+  task automatic run_own_pass();
+    int     calls [$];
+    longint held_before;
+
+    load_case("random");
+    lanes = LANES;
+    calls = '{0, 53, 104, 129, 186, 239};
+    ready_pct = 100;
+    configure(calls);
+    poll_init(calls);
+    start_lives(calls);
+
+    foreach (calls[k]) begin
+      held_before = held_stall_cycles;
+      for (int n = 0; n < OWN_SYMBOLS; n++) send_symbol(calls[k]);
+      wait_quiet(4000);
+      note($sformatf("call %0d: %0d symbols back to back, sample bus held for %0d cycles",
+                     calls[k], OWN_SYMBOLS, held_stall_cycles - held_before));
+      if (held_stall_cycles == held_before)
+        fail($sformatf("bench: no sample of call %0d waited for its own pass", calls[k]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: init_flight
+  // ==========================================================================
+
+  // Another call of the lane is enabled while two live calls of the lane are
+  // idle, the first of them having written its state last. Samples of both
+  // follow while the initialization pass is in flight: three symbols of the
+  // first and one of the second. The first's third symbol waits for its
+  // halves, which no pass can read before the initialization ends, and the
+  // rest waits behind it. Every sample is of a live call and must be kept,
+  // and the enabled call's stream must then be exact from symbol 0.
+  task automatic run_init_flight();
+    int     starting [$];
+    int     first;
+    int     second;
+    int     live [$];
+    real    send_time;
+    longint held_before;
+
+    load_case("random");
+    lanes = LANES;
+    starting = '{2, 61, 104, 129, 170, 233};
+    foreach (starting[k]) begin
+      live.push_back(starting[k] + LANES);
+      live.push_back(starting[k] + 2 * LANES);
+    end
+    ready_pct = 100;
+    configure(live);
+    poll_init(live);
+    start_lives(live);
+
+    foreach (starting[k]) begin
+      first  = starting[k] + LANES;
+      second = starting[k] + 2 * LANES;
+      send_symbol(second);
+      wait_quiet(4000);
+      send_symbol(first);
+      wait_quiet(4000);
+
+      // Samples start where the poison window ends. The write has then
+      // reached the core, whose lane is idle, and the state write is still
+      // at least 25 cycles away.
+      enable_time[starting[k]] = -1.0;
+      ring_write(starting[k], case_word(starting[k]));
+      while (enable_time[starting[k]] < 0.0) core_wait(1);
+      send_time = enable_time[starting[k]] + real'(POISON_FEED) * core_period;
+      while ($realtime < send_time) core_wait(1);
+      held_before = held_stall_cycles;
+      for (int n = 0; n < 3; n++) send_symbol(first);
+      send_symbol(second);
+      wait_quiet(4000);
+      note($sformatf("call %0d initializing: samples of calls %0d and %0d held for %0d cycles",
+                     starting[k], first, second, held_stall_cycles - held_before));
+      if (held_stall_cycles == held_before)
+        fail($sformatf("bench: no sample of call %0d waited during the initialization of call %0d",
+                       first, starting[k]));
+
+      poll_init('{starting[k]});
+      life_start(starting[k]);
+      send_symbol(starting[k]);
+      wait_quiet(4000);
+    end
+  endtask
+
+  // ==========================================================================
   // Top sequence
   // ==========================================================================
 
-  initial begin
-    errors            = 0;
-    checks_on         = 1'b0;
-    finished          = 1'b0;
-    watchdog_ns       = 0.0;
+  // Bench state at the start of a test, with both resets asserted. Each
+  // test that follows the main one starts from here again.
+  task automatic bench_init();
     core_rst_n        = 1'b0;
     ring_rst_n        = 1'b0;
     scan_en           = 1'b0;
@@ -2364,6 +2787,7 @@ module eq_bank_tb;
     sample_gap_pct    = 0;
     ready_pct         = 0;
     core_cycle        = 0;
+    core_edge_time    = 0.0;
     core_since        = 0;
     core_reset_prev   = 1'b0;
     sample_transfers  = 0;
@@ -2443,6 +2867,7 @@ module eq_bank_tb;
       cur_taken[c]      = 0;
       old_tag[c]        = 0;
       disable_cycle[c]  = FOREVER;
+      disable_phase[c]  = 0.0;
       may_hold[c]       = 1'b0;
       next_send[c]      = 0;
       old_open[c]       = 1'b0;
@@ -2463,6 +2888,87 @@ module eq_bank_tb;
       third_time[k] = 0;
       sym_time[k]   = 0;
     end
+    poison_call = -1;
+    sample_fifo.delete();
+    ring_fifo.delete();
+    response_fifo.delete();
+    recent_writes.delete();
+  endtask
+
+  function automatic real watchdog_budget(input string name);
+    case (name)
+      "test_mode":    return 1.0e6;
+      "workload":     return 5.0e6;
+      "stalls":       return 3.0e6;
+      "queue_full":   return 2.0e6;
+      "double":       return 3.0e6;
+      "reenable":     return 2.0e6;
+      "extremes":     return 2.0e6;
+      "converge":     return 3.0e6;
+      "core_reset":   return 2.0e6;
+      "ring_reset":   return 2.0e6;
+      "reset_sweep":  return 3.0e6;
+      "ring":         return 2.0e6;
+      "held_samples": return 1.0e6;
+      "disable_race": return 2.0e6;
+      "latency":      return 1.0e6;
+      "own_pass":     return 1.0e6;
+      "init_flight":  return 1.0e6;
+      default:        return 0.0;
+    endcase
+  endfunction
+
+  // one test, then drain and close
+  task automatic run_test(input string name);
+    case (name)
+      "workload":     run_workload();
+      "stalls":       run_stalls();
+      "queue_full":   run_queue_full();
+      "double":       run_double();
+      "reenable":     run_reenable();
+      "extremes":     run_case_through("extremes");
+      "converge":     run_case_through("converge");
+      "core_reset":   run_core_reset();
+      "ring_reset":   run_ring_reset();
+      "reset_sweep":  run_reset_sweep();
+      "ring":         run_ring();
+      "test_mode":    run_test_mode();
+      "held_samples": run_held_samples();
+      "disable_race": run_disable_race();
+      "latency":      run_latency();
+      "own_pass":     run_own_pass();
+      "init_flight":  run_init_flight();
+      default:        ;
+    endcase
+
+    foreign_on = 1'b0;
+    ready_pct = 100;
+    ring_flush();
+    wait_responses();
+    read_settled();
+    final_checks();
+    note($sformatf("%0d core cycles, %0d samples, max latency %0d", core_cycle, sample_transfers, max_latency));
+    note($sformatf("ring: %0d block packets applied, %0d dropped, %0d undecided, %0d words forwarded, %0d undecided headers",
+                   block_applied, block_dropped, block_maybe, foreign_forwarded, maybe_headers));
+    note($sformatf("ring: %0d read responses, %0d finished during a core reset, %0d right after an enabling write",
+                   responses_seen, responses_reset, pending_reads));
+    note($sformatf("sample port: %0d back-to-back transfers of one call (longest run %0d), %0d cycles held, %0d releases, %0d cycles low otherwise (longest %0d)",
+                   same_call_pairs, same_call_longest, held_stall_cycles, held_releases, free_stall_cycles, free_stall_longest));
+    note($sformatf("sample port: dropped %0d above 239, %0d of disabled calls, %0d during initialization, %0d after a disable",
+                   dropped_high, dropped_disabled, dropped_initializing, dropped_in_flight));
+  endtask
+
+  string follow_on [$];
+
+  initial begin
+    string then_list;
+    int    from;
+
+    errors       = 0;
+    checks_on    = 1'b0;
+    finished     = 1'b0;
+    watchdog_end = 0.0;
+    bench_init();
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
@@ -2470,27 +2976,35 @@ module eq_bank_tb;
     ring_trace = $test$plusargs("ring_trace");
     void'($urandom(seed));
 
-    case (test_name)
-      "test_mode":   watchdog_ns = 1.0e6;
-      "workload":    watchdog_ns = 5.0e6;
-      "stalls":      watchdog_ns = 3.0e6;
-      "queue_full":  watchdog_ns = 2.0e6;
-      "double":      watchdog_ns = 3.0e6;
-      "reenable":    watchdog_ns = 2.0e6;
-      "extremes":    watchdog_ns = 2.0e6;
-      "converge":    watchdog_ns = 3.0e6;
-      "core_reset":  watchdog_ns = 2.0e6;
-      "ring_reset":  watchdog_ns = 2.0e6;
-      "reset_sweep": watchdog_ns = 3.0e6;
-      "ring":        watchdog_ns = 2.0e6;
-      default: begin
-        $display("BENCH FAIL unknown run %s", test_name);
+    // tests that follow the main one, named in +then=NAME,NAME
+    if ($value$plusargs("then=%s", then_list)) begin
+      from = 0;
+      for (int k = 0; k <= then_list.len(); k++) begin
+        if (k == then_list.len() || then_list[k] == ",") begin
+          follow_on.push_back(then_list.substr(from, k - 1));
+          from = k + 1;
+        end
+      end
+    end
+    if (watchdog_budget(test_name) == 0.0) begin
+      $display("BENCH FAIL unknown run %s", test_name);
+      $finish;
+    end
+    foreach (follow_on[k]) begin
+      if (watchdog_budget(follow_on[k]) == 0.0 || follow_on[k] == "test_mode") begin
+        $display("BENCH FAIL unknown run \"%s\" in +then, or one that cannot follow another", follow_on[k]);
         $finish;
       end
-    endcase
+    end
+    watchdog_end = watchdog_budget(test_name);
     note($sformatf("run %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period));
+`ifndef BENCH_LANES
+    if (LANES != 1) begin
+      $display("BENCH FAIL LANES %0d set, but the instance takes it only with BENCH_LANES defined", LANES);
+      $finish;
+    end
+`endif
 
-    poison_call = -1;
     fork
       foreign_traffic();
       stall_phaser();
@@ -2518,39 +3032,23 @@ module eq_bank_tb;
     ring_rst_n = 1'b1;
     if (test_mode) clocks_start();
     repeat (6) ring_tick();
+    run_test(test_name);
 
-    case (test_name)
-      "workload":    run_workload();
-      "stalls":      run_stalls();
-      "queue_full":  run_queue_full();
-      "double":      run_double();
-      "reenable":    run_reenable();
-      "extremes":    run_case_through("extremes");
-      "converge":    run_case_through("converge");
-      "core_reset":  run_core_reset();
-      "ring_reset":  run_ring_reset();
-      "reset_sweep": run_reset_sweep();
-      "ring":        run_ring();
-      "test_mode":   run_test_mode();
-      default:       ;
-    endcase
+    // Each following test starts from a reset of both domains and the bench
+    // state of time 0, with the random sequence seeded again.
+    foreach (follow_on[k]) begin
+      test_name = follow_on[k];
+      bench_init();
+      void'($urandom(seed));
+      watchdog_end = $realtime + watchdog_budget(test_name);
+      note($sformatf("run %s follows, seed %0d", test_name, seed));
+      #(201.0);
+      core_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      repeat (6) ring_tick();
+      run_test(test_name);
+    end
 
-    // drain and close
-    foreign_on = 1'b0;
-    ready_pct = 100;
-    ring_flush();
-    wait_responses();
-    read_settled();
-    final_checks();
-    note($sformatf("%0d core cycles, %0d samples, max latency %0d", core_cycle, sample_transfers, max_latency));
-    note($sformatf("ring: %0d block packets applied, %0d dropped, %0d undecided, %0d words forwarded, %0d undecided headers",
-                   block_applied, block_dropped, block_maybe, foreign_forwarded, maybe_headers));
-    note($sformatf("ring: %0d read responses, %0d finished during a core reset, %0d right after an enabling write",
-                   responses_seen, responses_reset, pending_reads));
-    note($sformatf("sample port: %0d back-to-back transfers of one call (longest run %0d), %0d cycles held, %0d releases, %0d cycles low otherwise (longest %0d)",
-                   same_call_pairs, same_call_longest, held_stall_cycles, held_releases, free_stall_cycles, free_stall_longest));
-    note($sformatf("sample port: dropped %0d above 239, %0d of disabled calls, %0d during initialization, %0d after a disable",
-                   dropped_high, dropped_disabled, dropped_initializing, dropped_in_flight));
     finished = 1'b1;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
