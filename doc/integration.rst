@@ -16,18 +16,21 @@ handed over as the views of section 8, all written from the database that
 sign-off judges (``11_eco.odb``). The ports and their transfer rules are
 given in the interface document, and the function in the specification.
 
-The block is signed off as release 1.2: release run 22, one clean
-``make signoff`` of commit 4060aef, printed ``SIGNOFF PASS`` and passed
-the project's own checks, and the release bars passed on the same
-database. Release 1.2 moves the two state macros onto a pin escape
-channel along the south edge (section 7); its ports, pins, outline and
-function are those of release 1.1 (release run 20, commit 4b51664), which
-has the designed clock tree of the specification, section 12.2, and
-those of release 1.0.1 (release run 16, commit 420b256). The views handed
-over are release 1.2's. The figures of this document come from release
-run 22 where it names it, from release run 20 or release run 16 where
-those are named, and the pin, grid and outline figures are the same in
-all three. What is left open is listed in section 11.
+The views handed over are release 1.3's, written by release run 23 from
+the RTL of commit ddaf1f8 with the flow, floorplan, pins and outline of
+release 1.2. Release 1.3 mends five faults of release 1.2's RTL, at the
+sample port, the launch of a disabled call, the three-lane latency and
+the ring node's resets. Two effects can be seen at the ports: a ring write
+reaches the configuration table one ``core_clk`` cycle later, and
+``ring_out_data`` has no meaning while ``ring_out_valid`` is low (the
+interface, section 5). Release 1.2 (release run 22, commit 4060aef) moved
+the two state macros onto a pin escape channel along the south edge
+(section 7), and release 1.1 (release run 20, commit 4b51664) has the
+designed clock tree of the specification, section 12.2. The figures of this
+document come from release run 23 where it names it, and from release
+runs 22, 20 or 16 where those are named. The pin, grid and outline figures
+are the same in all four. Its sign-off state, and what is left open, are
+given in section 11.
 
 2. Outline and pins
 ===================
@@ -107,13 +110,15 @@ TopMetal2 shape.
 The static IR drop limit is 3 % of the supply on each rail, and the drops
 of the chip and the block add. The block's own drop with each strap fed
 only at its two ends is derived in the floorplan document (section 3.3) as
-7.2 mV, 0.6 % of the supply. Sign-off read 0.072 % (release run 22;
-0.177 % in release run 20 and 0.066 % in release run 16) with every strap fed over its full length, the
+7.2 mV, 0.6 % of the supply. Sign-off read 0.116 % (release run 23;
+0.072 % in release run 22, 0.177 % in release run 20 and 0.066 % in
+release run 16) with every strap fed over its full length, the
 case that a TopMetal2 grid across every strap comes close to. The chip's
 grid may therefore take up to 2.4 % (29 mV) from the supply to the
 block's straps. On the testbench's workload at the typical corner the
-block draws 31.0 mW in the sign-off of release run 22, about 26 mA at
-1.2 V (release 1.1: 30.7 mW; release 1.0.1: 39.9 mW, 33 mA), and the
+block draws 31.1 mW in the sign-off of release run 23, about 26 mA at
+1.2 V (release 1.2: 31.0 mW; release 1.1: 30.7 mW; release 1.0.1:
+39.9 mW, 33 mA), and the
 floorplan document's estimate of the worst case is 150 mA.
 
 4. Clocks and resets
@@ -127,13 +132,15 @@ clock tree path arcs. The clocks are given in the following table.
 Clock      Period      Uncertainty   Pin capacitance  Tree latency, slow
                        (setup, hold) (slow)           (min, max)
 ========== =========== ============= ================ ======================
-core_clk   11.428 ns   0.34, 0.05 ns 28.1 fF          1.18 ns, 2.07 ns
-ring_clk   40 ns       1.0, 0.05 ns  28.5 fF          0.71 ns, 0.79 ns
+core_clk   11.428 ns   0.34, 0.05 ns 28.1 fF          1.14 ns, 2.01 ns
+ring_clk   40 ns       1.0, 0.05 ns  28.3 fF          0.69 ns, 0.81 ns
 ========== =========== ============= ================ ======================
 
 The pin capacitance and latencies are those of the slow timing model of
-release run 22 (``views/eq_bank_slow.lib``, rising edge), where a buffer
-beside each clock pin drives the designed tree. Release 1.1's slow model
+release run 23 (``views/eq_bank_slow.lib``, rising edge), where a buffer
+beside each clock pin drives the designed tree. Release 1.2's slow model
+(release run 22) gave 28.1 fF, 1.18 and 2.07 ns for ``core_clk`` and
+28.5 fF, 0.71 and 0.79 ns for ``ring_clk``. Release 1.1's slow model
 (release run 20) gave 28.2 fF, 1.03 and 2.07 ns for ``core_clk`` and
 28.5 fF, 0.57 and 0.66 ns for ``ring_clk``; release 1.0.1's (release run
 16) 167 fF, 1.54 and 3.47 ns, and 52 fF, 0.42 and 0.93 ns. The early end of the
@@ -298,7 +305,7 @@ the earlier stages up to date.
 ------------------
 
 The port timing of the models was compared with the routed block at both
-corners on release run 22 (its ECO database at commit 4060aef, written
+corners on release run 23 (its ECO database from commit ddaf1f8, written
 by ``make views`` to ``views/port_timing.rpt``). A sample of the results is
 given in the following table, in ns from the clock pin. Block is the same
 figure on the database without input drivers or derates, and sign-off adds
@@ -307,23 +314,23 @@ the func SDC's drivers and 5 % derates.
 ====== ================ ========== ======= ======= ========
 Corner Port             Figure     Model   Block   Sign-off
 ====== ================ ========== ======= ======= ========
-slow   sample_i[0]      setup      -0.910  -0.910  -0.849
-slow   sample_i[0]      hold       1.026   1.026   1.252
-slow   symbol_ready     setup      2.043   2.043   2.475
-slow   symbol_i[0]      clock max  3.227   3.184   3.474
-slow   timing_step[15]  clock max  2.656   2.646   2.909
-slow   ring_in_data[0]  setup      -0.139  -0.139  -0.143
-slow   ring_out_data[0] clock max  2.188   2.164   2.406
-fast   sample_i[0]      hold       0.563   0.563   0.662
-fast   symbol_i[0]      clock min  1.373   1.358   1.335
-fast   ring_in_data[0]  hold       0.138   0.138   0.189
-fast   ring_out_data[0] clock min  0.961   0.951   0.949
+slow   sample_i[0]      setup      -0.922  -0.922  -0.868
+slow   sample_i[0]      hold       1.053   1.053   1.273
+slow   symbol_ready     setup      1.606   1.606   2.034
+slow   symbol_i[0]      clock max  3.187   3.143   3.432
+slow   timing_step[15]  clock max  2.771   2.760   3.029
+slow   ring_in_data[0]  setup      0.029   0.029   0.034
+slow   ring_out_data[0] clock max  2.400   2.375   2.627
+fast   sample_i[0]      hold       0.551   0.551   0.647
+fast   symbol_i[0]      clock min  1.350   1.335   1.312
+fast   ring_in_data[0]  hold       0.103   0.103   0.156
+fast   ring_out_data[0] clock min  1.027   1.017   1.012
 ====== ================ ========== ======= ======= ========
 
 Setup and hold agree with the block exactly at the 32 compared input
-figures, and clock to output within 0.048 ns at the 48 compared output
+figures, and clock to output within 0.050 ns at the 48 compared output
 figures, at both corners. Sign-off's figures differ from the model by up
-to 0.580 ns (``sample_q[11]`` setup at the slow corner), because the func
+to 0.653 ns (``sample_q[11]`` setup at the slow corner), because the func
 SDC puts a driver on each port, an ``sg13g2_buf_2`` on each clock port
 among them, and derates the block's clock tree by 5 %. At the chip that
 delay is the chip's own tree driving the clock pin's 28 fF, and the
@@ -363,41 +370,45 @@ The following figures are estimates or rest on an abstract:
 11. Open items
 ==============
 
-Release 1.2 is the ECO database of release run 22, one clean
-``make signoff`` of commit 4060aef: sign-off printed ``SIGNOFF PASS`` (30
-checks passed, the run record included), the project's own checks passed,
-and its release bars passed on the same database. Its state is given in
-the following table, with release 1.1 (release run 20, commit 4b51664)
-and release 1.0.1 (release run 16, commit 420b256) beside it. Release
+Release 1.3 is the ECO database of release run 23, the layout of commit
+ddaf1f8. Sign-off printed ``SIGNOFF PASS`` (29 checks passed, the run
+record written), but the project's own clock report found 7 tree pins
+over the 150 ps slew limit at the slow corner (0.201 ns at most), six of
+them the clock gates of one arm, so release 1.3 is not signed off. Release 1.2, the ECO database of
+release run 22 (commit 4060aef), is signed off, with the RTL that 1.3
+mends. Their state is given in the following table, with release 1.1
+(release run 20, commit 4b51664) beside them. Release
 1.0 (release run 13) is withdrawn: a clean run of its flow on another
 machine failed LVS and the run record, since its layout depended on the
 machine (``runs/release_1_0_1.rst``).
 
 ================================ ======================== ======================== ========================
-Item                             1.2, release run 22      1.1, release run 20      1.0.1, release run 16
+Item                             1.3, release run 23      1.2, release run 22      1.1, release run 20
 ================================ ======================== ======================== ========================
-Sign-off verdict                 ``SIGNOFF PASS``, 30     ``SIGNOFF PASS``, 30     ``SIGNOFF PASS``, 29
-                                 checks; release bars     checks; release bars     checks; release bars
-                                 ``SIGNOFF PASS``         ``SIGNOFF PASS``         ``SIGNOFF PASS``
-Setup (slow), hold (fast)        +0.520 ns, +0.036 ns     +0.335 ns, +0.016 ns     +0.154 ns, +0.056 ns
+Sign-off verdict                 ``SIGNOFF PASS``, 29     ``SIGNOFF PASS``, 30     ``SIGNOFF PASS``, 30
+                                 checks, record written;  checks; release bars     checks; release bars
+                                 release bars running     ``SIGNOFF PASS``         ``SIGNOFF PASS``
+Own clock report                 fail: slew 0.201 ns at   pass                     pass
+                                 7 tree pins (slow)
+Setup (slow), hold               +0.446 ns, +0.051 ns     +0.520 ns, +0.036 ns     +0.335 ns, +0.016 ns
 Electrical limits                none over, every port    none over, every port    none over, every port
                                  buffered                 buffered                 buffered
-Clock slew, typical (sign-off)   75.5 ps against 150 ps   70.4 ps against 150 ps   105.8 ps
-Port skew (sign-off)             0.131 ns against 0.5 ns  0.098 ns against 0.5 ns  0.170 ns
-core_clk register arrivals       1.944 to 2.307 ns        1.912 to 2.310 ns        2.171 to 4.192 ns
-(slow)
-Workload power                   30.99 mW                 30.74 mW                 39.91 mW
+Clock slew, typical (sign-off)   78.6 ps against 150 ps   75.5 ps against 150 ps   70.4 ps against 150 ps
+Port skew (sign-off)             0.105 ns against 0.5 ns  0.131 ns against 0.5 ns  0.098 ns against 0.5 ns
+core_clk register spread,        0.343 ns, 2.247 ns       0.362 ns, 2.307 ns       0.398 ns, 2.310 ns
+latest arrival (slow)
+Workload power                   31.06 mW                 30.99 mW                 30.74 mW
 Antenna, DRC (main decks), LVS   clean                    clean                    clean
 Outline                          3,959.04 x 1,992.06 um   the same                 the same
-State macros                     on the south pin escape  381.78 um up, over a     as 1.1
-                                 channel (section 7)      blocked band
+State macros                     as 1.2                   on the south pin escape  381.78 um up, over a
+                                                          channel (section 7)      blocked band
 Views                            every view built and     every view built and     every view built and
                                  read back, port          read back, port          read back, port
                                  comparison passed        comparison passed        comparison passed
-Repeatability                    every file equal to run  stage databases equal    a second clean build
-                                 f7's (synthesis to ECO,  to release run 19's      wrote the same routed,
-                                 GDS and timing models)   (synthesis to final) and final and ECO databases
-                                                          run 19c's (ECO, GDS)
+Repeatability                    not repeated             every file equal to run  stage databases equal
+                                                          f7's (synthesis to ECO,  to release run 19's
+                                                          GDS and timing models)   (synthesis to final) and
+                                                                                   run 19c's (ECO, GDS)
 ================================ ======================== ======================== ========================
 
 Open for integration:

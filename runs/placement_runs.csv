@@ -80,3 +80,6 @@ t4,36c5cae,1,grt,-0.050,-0.202,0.100,0,,1389705,58.34,tree of 36c5cae on f6's pl
 f7,9208884,1,signoff,0.520,0,0.036,0,0,1394671,58.41,clean run of 9208884 at THREADS=8 ROUTE_THREADS=8 (placement equal to f6's; tree equal to t4's): 141 last-level arms; global route -0.050 no overflow; final +0.513; first ECO (36c5cae) left 2 antenna nets; second ECO 15 gate diodes and none; signoff run --record SIGNOFF PASS (29 passed); own checks pass (clock slew 148/118/100 ps; leads 0.733 to 0.812 ns); power 30.99 mW; record run peak 11.5 GiB
 t5,0bee4a3+,1,grt,-0.055,-0.265,0.100,0,,1389284,58.34,tree trial on f7's placement: tree_parent_load 180 fF in place of 200 (not released); node 140 four drivers; 13 splits; 0 arms beyond reach; 71 pad buffers; final +0.471 (hold +0.054); node 140's nets under 0.120 ns and bank 1's branch net 0.142 ns on the final extraction (slow); 4 threads
 release22,4060aef,1,signoff,0.520,0,0.036,0,0,1394671,58.41,release run 22 of release 1.2: clean make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8 of 4060aef; every file equal to run f7's (md5); SIGNOFF PASS (30 passed; record included); own checks pass (clock slew 148/118/100 ps; leads 0.733 to 0.812 ns); --release SIGNOFF PASS (30 passed); power 30.99 mW
+f8,a60b4a3+rtl,1,eco (stopped),0.349,0,0.072,0,0,1404576,58.54,first mend of the RTL (request register on the FIFO reset; release 1.2's mac_lane) on release 1.2's flow: 57618 logic cells at synthesis; tree stage +0.010/+0.080; global route -0.028 no overflow; route 0 markers and 4 antenna nets; final +0.349; stopped in the ECO once release run 23 had passed global route
+release23-b,ddaf1f8,1,route (stopped),,,,,,,,route stage of release run 23 again at ROUTE_THREADS=4 from its global route database; stopped in its first detailed route once release run 23's route ended
+release23-c,ddaf1f8+drt,1,route (stopped),,,,,,,,route stage of release run 23 again with or_seed 43 and 44 for the antenna rounds (not committed); stopped in its first detailed route once release run 23's route ended

@@ -8,50 +8,53 @@ runs the call's carrier and timing loops, with their state in two 256x64
 macros. Configuration arrives over a 16-bit ring on its own clock. The block
 is hardened flat with one MAC lane (`LANES = 1`).
 
-![Routed block, release 1.2](doc/images/eq_bank_routed_1_2.png)
+![Routed block, release 1.3](doc/images/eq_bank_routed_1_3.png)
 
-The picture is the routed and filled block of release run 22, release
-1.2 (written by `flow/scripts/picture.tcl` from its ECO database; the
-file is byte for byte the picture of run f7, whose database it equals):
-six tap macros around the central channel, the two state macros on the
-pin escape channel along the south edge, and the signal wiring, Metal5 in
-the channel. Release 1.1's routed block (release run 20) is in
-`doc/images/eq_bank_routed_1_1.png`, release 1.0.1's in
-`doc/images/eq_bank_routed.png`, and the placed blocks of 1.2 and 1.0.1
-in `doc/images/eq_bank_placed_1_2.png` and `doc/images/eq_bank_placed.png`.
+The picture is the routed and filled block of release run 23, release
+1.3 (written by `flow/scripts/picture.tcl` from its ECO database): six
+tap macros around the central channel, the two state macros on the pin
+escape channel along the south edge, and the signal wiring, Metal5 in the
+channel. The routed blocks of release 1.2 (release run 22), 1.1 and 1.0.1
+are in `doc/images/eq_bank_routed_1_2.png`,
+`doc/images/eq_bank_routed_1_1.png` and `doc/images/eq_bank_routed.png`,
+and the placed blocks of 1.2 and 1.0.1 in
+`doc/images/eq_bank_placed_1_2.png` and `doc/images/eq_bank_placed.png`.
 
-**Status: release 1.2 is signed off.** Release run 22 is one clean
-`make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8` of the release
-commit `4060aef`, with `build/` a link to an empty folder and the locked
-files beside it, from synthesis to sign-off and the project's own checks
-(15:06 to 17:38 UTC on 2026-12-27). It printed
-`SIGNOFF PASS eq_bank: 30 passed`, the record check against run f7's
-`runs/signoff.csv` included, and every own script passed, the clock
-report on sign-off's own extraction at slow, typical and fast among them;
-`signoff run signoff/eq_bank.toml --release` in a second clean checkout of
-`4060aef`, on the same database, printed `SIGNOFF PASS eq_bank: 30 passed` (17:38 to 18:08 UTC, the lock compared and the release bars applied). Every file of the run, from
-the synthesis netlist through the ECO database, the GDS and the timing
-models, has run f7's md5, and sign-off's figures equal f7's (section
-"Release 1.2"). Release 1.2 frees the band under the state macros, which
-stand on a pin escape channel along the south edge (blocked core 1.08 %
-against 12.25 % in 1.1), with the RTL, interface, outline and pins of
-release 1.1; every last-level clock arm is within its slew reach, and the
-tree stage stops on one that is not. Its figures: setup +0.520 ns, hold
-+0.036 ns, clock slew within 148 ps at every tree pin and corner, core_clk
-registers within 0.362 ns (latest 2.307 ns), tap macro leads 0.733 to
-0.812 ns and 30.99 mW on the workload. Release 1.1 (commit `4b51664`,
-release run 20) was the signed-off release before it, and release 1.0.1
-(commit `420b256`, release run 16) before that.
+**Status: release 1.3 is not signed off; release 1.2 is the signed-off
+release, of the RTL before the mend.** Release 1.3 mends five faults of
+release 1.2's RTL (commit `ddaf1f8`: held samples judged at transfer, no
+launch with a disabling word, a 64-cycle latency at three lanes, and ring
+resets that keep or drop a request or a response whole) and lays the
+block out again from synthesis with release 1.2's outline, pins,
+floorplan and flow. Release run 23 built the layout with
+`make gds views THREADS=8 ROUTE_THREADS=8` in a clean checkout of
+`ddaf1f8`, with `build/` a link to an empty folder (01:28 to 04:41 UTC on
+2026-12-28). Sign-off of that database from the same checkout moved to
+`f667f11`, which adds the documents and tests and changes no stage input
+but the bench's list of runs in `design.json`, printed
+`SIGNOFF PASS eq_bank: 29 passed` with `--record` (04:44 to 05:26 UTC),
+and `signoff run signoff/eq_bank.toml --release` in a clean checkout of
+`d53333b`, which commits that record, ran on the same database
+(started at 05:27 UTC, not finished when this README was written). The project's own clock report on sign-off's extraction
+failed: 7 tree pins reach 0.165 to 0.201 ns of slew at the slow corner
+against 0.150 ns, six of them the clock gates of one arm whose driver
+stands some 300 um away (0.165 ns at 6 at typical; fast passes),
+listed in `signoff/pending` as `clock_slew`. Every other own script
+passed. Its figures: setup +0.446 ns, hold +0.051 ns, port skew 0.105 ns,
+typical clock slew at the register pins 78.6 ps and 31.06 mW on the
+workload (section "Release 1.3"). Release 1.2 (commit `4060aef`, release
+run 22) stays the signed-off release, with the RTL of 1.1 and the five
+faults that 1.3 mends.
 
-The README's release 1.2 figures come from release run 22 at `4060aef`,
-its release 1.1 figures from release run 20 at `4b51664` and its 1.0.1
-figures from release run 16 at `420b256` (runs f6 and f7, trials f1 to
-f5 and tree trials t1 to t5 in `runs/floorplan_south.rst`). The head
-differs from `4060aef` in documents and in comments of
-`flow/scripts/clock_tree.tcl`, with which the tree stage wrote the same
-database (`0bee4a3`). The CI trial of `4b51664` (clean clone, empty HOME)
-passed in 18 minutes, and those of `9c4ff90`, `349a181`, `36c5cae` and
-`587d59c` in 23 to 27 minutes each; the trial of `45e673a`, whose flow, checks and tests the head keeps, passed in 16 minutes.
+The README's release 1.3 figures come from release run 23 (layout of
+`ddaf1f8`, sign-off from `f667f11`), its release 1.2 figures from release
+run 22 at `4060aef`, its release 1.1 figures from release run 20 at
+`4b51664` and its 1.0.1 figures from release run 16 at `420b256`. The
+head differs from `f667f11` in documents, the run record, the picture,
+`signoff/pending`, `scripts/reset_spread.tcl` and `runs/signoff.csv`, none
+of them a stage input. The CI trial of `f667f11` (clean clone, empty HOME) passed in 31
+minutes while release run 23 ran beside it at lower priority; earlier
+trials took 16 to 27 minutes.
 
 ## Outline at RTL freeze
 
@@ -62,8 +65,11 @@ passed in 18 minutes, and those of `9c4ff90`, `349a181`, `36c5cae` and
 | Utilization at floorplan | 52.03 % (cells and macros over the core, release run 5) |
 | Logic cells at synthesis | 55,976 (900,265 um2 without ABC's buffers, release run 5) |
 
-RTL freeze was declared on the RTL of commit `c881b19`. Two changes have
-been made since, each for a sign-off report: commit `c4fd167` removes three
+RTL freeze was declared on the RTL of commit `c881b19`. Three changes have
+been made since. Commit `ddaf1f8` mends five faults of release 1.2's RTL
+(section "Release 1.3"); it changes the behaviour at the ports where
+those faults were, and 57,861 logic cells are synthesized (release run
+23). The other two were each made for a sign-off report: commit `c4fd167` removes three
 call scheduler registers that were constant or equal to another, which the
 rtl check could not match after synthesis had merged them, and commit
 `652b341` splits the per-call lookups of the sample port, the launch read
@@ -73,44 +79,45 @@ scheduler and configuration table (57,226 cells at synthesis against
 
 ## Targets and results
 
-The figures of release 1.2 are those of the sign-off of release run 22
-at commit `4060aef`, and those of release 1.1 of the sign-off of release
-run 20 at commit `4b51664`, unless another run is named. Release 1.0.1's
-figures are in section "Release 1.1" and in `runs/release_1_0_1.rst`.
+The figures of release 1.3 are those of the sign-off of release run 23
+(layout of `ddaf1f8`, sign-off from `f667f11`), and those of release 1.2
+of the sign-off of release run 22 at commit `4060aef`, unless another run
+is named. Release 1.1's figures are in section "Release 1.2", and release
+1.0.1's in section "Release 1.1" and in `runs/release_1_0_1.rst`.
 
-| Target | Required | 1.1, release run 20 | 1.2, release run 22 | Status (1.2) |
+| Target | Required | 1.2, release run 22 | 1.3, release run 23 | Status (1.3) |
 |---|---|---|---|---|
 | Lane cycles per symbol | at most 60 (59 planned) | 53 | 53 | met |
 | Burst of 240 calls, two lanes | within 7,200 cycles | not built (one lane) | not built (one lane) | not applicable |
 | Burst of 240 calls, one lane | within two frames, 21,874 cycles | 12,733 | 12,733 | met |
-| Symbol latency | at most 64 cycles | 64 | 64 | met |
-| Results bit-exact against the model | every symbol and timing step | bench 16 of 16 items, gate-level 24 of 24 | bench 16 of 16, gate-level 24 of 24 | met |
-| Coverage | 90 % lines and branches | 99.7 % lines, 98.6 % branches | 99.7 %, 98.6 % | met |
-| Mutants | 85 % all, 70 % control | 96.7 % and 95.0 %; one survivor in each draw, both argued equivalent in `doc/verification.rst`, section 6 | 96.7 % and 95.0 % (the same survivors) | met |
-| Cell count | about 32,000 (estimate) | 57,226 at synthesis; 77,034 routed | 57,226 at synthesis; 76,408 routed | over the estimate |
+| Symbol latency | at most 64 cycles | 64 | 64 (one lane); 64 at three lanes in `make bench-lanes` | met |
+| Results bit-exact against the model | every symbol and timing step | bench 16 of 16, gate-level 24 of 24 | bench 16 of 16, gate-level 24 of 24 | met |
+| Coverage | 90 % lines and branches | 99.7 %, 98.6 % | 99.7 %, 98.6 % | met |
+| Mutants | 85 % all, 70 % control | 96.7 % and 95.0 % | 96.7 % and 95.0 % (the same two survivors, `doc/verification.rst`, section 6) | met |
+| Cell count | about 32,000 (estimate) | 57,226 at synthesis; 76,408 routed | 57,861 at synthesis; 76,732 routed | over the estimate |
 | Outline | 3,959.04 x 1,992.06 um (RTL freeze) | 3,959.04 x 1,992.06 um (7,886,645 um2) | same | met |
-| Utilization at floorplan | 52 % | 52.51 % at the frozen outline | 52.51 % (same cells and macros) | met |
-| Blocked core beyond macros and halos (floorplan check) | 4 % (release 1.2) | 12.25 % | 1.08 % | met |
-| LEF pins | equal to release 1.1's (`scripts/pin_compare.py`) | | equal, 469 shapes | met |
+| Utilization at floorplan | 52 % | 52.51 % | 52.57 % (more cells at synthesis) | met |
+| Blocked core beyond macros and halos (floorplan check) | 4 % (release 1.2) | 1.08 % | 1.08 % | met |
+| LEF pins | equal to release 1.1's (`scripts/pin_compare.py`) | equal, 469 shapes | equal, 469 shapes | met |
 | Global-route overflow | none | 0 | 0 | met |
 | Detailed route | no markers, no antenna net, no short | 0 markers, 0 antenna nets, no short | 0 markers, 0 antenna nets, no short | met |
-| Setup at sign-off, slow | met | +0.335 ns | +0.520 ns | met |
-| Hold at sign-off, fast | met | +0.016 ns | +0.036 ns | met |
+| Setup at sign-off, slow | met | +0.520 ns | +0.446 ns | met |
+| Hold at sign-off | met | +0.036 ns | +0.051 ns (slow), +0.053 ns (fast) | met |
 | Electrical limits at sign-off | none over, every port buffered | none over, no port unbuffered | none over, no port unbuffered | met |
-| Port skew at sign-off | 0.5 ns | 0.098 ns | 0.131 ns | met |
-| Clock slew at sign-off | 150 ps at the typical corner | 70.4 ps | 75.5 ps | met |
-| Clock slew at every tree pin (clock report) | 150 ps at every corner | 147, 118, 111 ps | 148, 118, 100 ps (slow, typical, fast) | met |
-| core_clk register spread, latest arrival (clock report, slow) | 0.5 ns, 2.5 ns | 0.398, 2.310 ns | 0.362, 2.307 ns | met |
-| ring_clk register spread (clock report, slow) | 0.5 ns | 0.093 ns | 0.081 ns | met |
-| Tap macro lead (clock report, slow) | 0.8 +/- 0.1 ns | 0.792 to 0.845 ns | 0.733 to 0.812 ns | met |
-| Upper clock nets below Metal4 | 100 um a net | 62.4 um | 48.6 um | met |
-| Workload power (sign-off) | 36.0 mW (release 1.1 target) | 30.74 mW | 30.99 mW | met |
-| IR drop (sign-off) | pass | 0.177 % | 0.072 % | met |
+| Port skew at sign-off | 0.5 ns | 0.131 ns | 0.105 ns | met |
+| Clock slew at sign-off | 150 ps at the typical corner | 75.5 ps | 78.6 ps | met |
+| Clock slew at every tree pin (clock report) | 150 ps at every corner | 148, 118, 100 ps (slow, typical, fast) | 201, 165, fast within (7 and 6 tree pins over, six of them on one arm) | not met |
+| core_clk register spread, latest arrival (clock report, slow) | 0.5 ns, 2.5 ns | 0.362, 2.307 ns | 0.343, 2.247 ns | met |
+| ring_clk register spread (clock report, slow) | 0.5 ns | 0.081 ns | 0.128 ns | met |
+| Tap macro lead (clock report, slow) | 0.8 +/- 0.1 ns | 0.733 to 0.812 ns | 0.780 to 0.830 ns | met |
+| Upper clock nets below Metal4 | 100 um a net | 48.6 um | 56.3 um | met |
+| Workload power (sign-off) | 36.0 mW (release 1.1 target) | 30.99 mW | 31.06 mW (clock network 11.05) | met |
+| IR drop (sign-off) | pass | 0.072 % | 0.116 % | met |
 | LVS, grid, routing, crossings, equivalence, rtl, power | pass | pass | pass | met |
 | DRC, the kit's main decks | clean | clean | clean | met |
-| Repeatable build | one commit gives one layout | every stage database but the global route's, the GDS and the timing models equal to release run 19's or run 19c's (md5, section "Release 1.1"); the global route database can differ in its bytes while the route stage writes the same database (run 21) | every file from the synthesis netlist to the ECO database, the GDS and the timing models equal to run f7's (md5, section "Release 1.2"), the global route database included | met |
+| Repeatable build | one commit gives one layout | every file equal to run f7's (md5) | not repeated: release run 23 is the only build of `ddaf1f8` (section "Release 1.3") | open |
 | Hand-off views | built and read back | built; every read-back passed | built; every read-back passed | met |
-| Sign-off | SIGNOFF PASS, and the release bars | `SIGNOFF PASS` (30 passed, record check included); `--release`: `SIGNOFF PASS` (30 passed) | `SIGNOFF PASS` (30 passed, record check included); `--release`: `SIGNOFF PASS` (30 passed) | met |
+| Sign-off | SIGNOFF PASS, and the release bars | `SIGNOFF PASS` (30 passed, record check included); `--release`: `SIGNOFF PASS` (30 passed) | `SIGNOFF PASS` (29 passed, record written); `--release`: started, not finished | not met |
 
 ## Closed and open
 
@@ -156,6 +163,43 @@ tap macro leads 0.733 to 0.812 ns), the peak memory of one sign-off run
 from `make signoff` and `SIGNOFF PASS` from `signoff run signoff/eq_bank.toml
 --release`. `signoff/pending` lists no item.
 
+Release 1.3 (release run 23, `runs/rtl_mend_1_3.rst`): the five RTL
+mends of `ddaf1f8` with their tests (each seen to fail on release 1.2's
+RTL), global route without overflow, setup, hold, port budgets and skew,
+electrical limits, power, IR drop, DRC, LVS and antenna, `SIGNOFF PASS`
+with the record written and the release bars (started, not finished when this README was written), and every
+own script but the clock report. Open for release 1.3, listed in
+`signoff/pending`:
+
+- `clock_slew`: the own clock report reads 0.165 to 0.201 ns of slew at 7
+  tree pins at the slow corner (limit 0.150 ns; typical 0.165 ns at 6),
+  on sign-off's extraction of release run 23. Six are the clock gates of
+  one last-level arm, `clock_core_l3_67_0_clk`, whose `sg13g2_buf_16`
+  stands about 280 to 390 um east and 170 to 300 um north of them with
+  0.20 pF of wire; the seventh is a delay cell on bank 3's tap macro
+  branch. The tree stage passed its reach check on its placement
+  estimates. Why it placed that driver there was not found, and no ECO
+  step was written for it.
+
+Open for release 1.3, not judged by sign-off:
+
+- Release run 23 is the only build of `ddaf1f8`: its repeatability at the
+  release thread counts was not checked. Its route stage spent 37 minutes
+  in one single-threaded router worker of 10.5 GB (the cleanup iteration
+  after the second antenna round), and its ECO several shorter ones; two
+  side trials of the route stage were stopped when it ended
+  (`runs/rtl_mend_1_3.rst`, section 3).
+- The testbench's own `sample_ready` checks were written for one lane;
+  at three lanes they stop on the bank wait that the interface, section
+  2, allows, so only the five newest tests are run there
+  (`make bench-lanes`). The three-lane bank-wait case of the held-sample
+  fault was not built as a test.
+- The reset-skew runs model two groups of flops per reset net and a
+  0.2 ns sampling window; true metastability and leaf-by-leaf skew are not
+  modelled (verification plan, section 7). The FIFO reset nets reach
+  their clear pins within 0.620 ns (core side) and 0.530 ns (ring side)
+  on release run 23's final extraction (`scripts/reset_spread.tcl`).
+
 Open, not judged by sign-off and not listed in `signoff/pending`:
 
 - The LVS short of the clean run of `ea95a13` (release 1.0's flow) on
@@ -198,6 +242,55 @@ Open for release 1.2 (`runs/floorplan_south.rst`, section 15):
 
 Releases are numbered major.minor.patch: a patch release rebuilds the same
 design and interface with fixes to the flow or constraints.
+
+## Release 1.3
+
+Release 1.3 mends five faults of release 1.2's RTL and lays the block out
+again from synthesis, with the outline, pins, floorplan, flow,
+constraints and limits of release 1.2 (`runs/rtl_mend_1_3.rst`):
+
+- a sample held in the sample port's buffers is judged by its call's state
+  when it transferred, so a stale sample of a disabled or initializing
+  call no longer becomes phase 0 of the call's next life;
+- a table write with enable 0 holds back the launch chosen in its own
+  cycle, so no pass launches with a disabling word;
+- a three-lane pass reads its staging samples in its launch cycle, which
+  brings the three-lane latency from 65 to 64 cycles (one and two lanes
+  are proven equivalent to release 1.2's `mac_lane`);
+- a ring reset alone can no longer replay an old configuration write, and a
+  core reset can no longer tear a read response: a running domain samples
+  FIFO state only in registers that the same FIFO reset clears, and each of
+  those is sampled by one register alone (specification, section 7.3).
+
+Writes reach the configuration table one `core_clk` cycle later than in
+1.2, and `ring_out_data` no longer reads zero while `ring_out_valid` is
+low. The interface is otherwise that of 1.2. No ECO script or metal change
+of the 1.2 layout is left unused: the ECO stage measures the database it is
+given and was run unchanged.
+
+| Item | Value |
+|---|---|
+| RTL and flow commit | `ddaf1f8` (the mended RTL; flow, constraints and scripts of release 1.2) |
+| Tests and documents commit | `f667f11` (tests), `853850b` (interface and specification); `d53333b` commits the record |
+| Layout | release run 23: clean checkout of `ddaf1f8`, `build/` a link to an empty folder under /var/cache, `make gds views THREADS=8 ROUTE_THREADS=8`, 01:28 to 04:41 UTC on 2026-12-28 (global route 02:09, route 03:36, final 03:41, ECO and GDS 04:40) |
+| Verdict, sign-off | in the same checkout moved to `f667f11` (no stage input changed but the bench's runs in `design.json`, so `make` was not used), `signoff run signoff/eq_bank.toml -D build=build/eq_bank --record`: `SIGNOFF PASS eq_bank: 29 passed` (not applicable: frozen, rebuilt, levels, faults, record, which wrote `runs/signoff.csv`), 04:44 to 05:26 UTC |
+| Verdict, `--release` | in a clean checkout of `d53333b` with the locked files beside it, on the same database: started at 05:27 UTC, not finished when this README was written |
+| Own scripts | floorplan and slice check, scan shift, four states, grid current, stream compare, pin compare: pass; clock report: fail (`clock_slew`, 7 pins at slow, 6 at typical) |
+| Views | `make views`: LEF, GDS, netlists, slow and fast Liberty (one corner a session), SPEF and SDC; every read-back and the port comparison passed |
+
+Without targets, from sign-off and the flow's stage reports (the cell
+kinds of release 1.2's table were not counted for 1.3):
+
+| Figure | 1.2, release run 22 | 1.3, release run 23 |
+|---|---|---|
+| Wire length | 7,843,583 um | 8,088,194 um |
+| Cells, no fill | 76,408 | 76,732 |
+| Logic cells at synthesis | 57,226 | 57,861 |
+| Global route setup | -0.050 ns (run f7) | -0.033 ns |
+| Final stage setup, hold | +0.513 ns (run f7) | +0.446, +0.053 ns |
+| ECO | | 25 nets touched, 0 markers, 0 antenna nets |
+| core_clk latency (sign-off, slow) | | 1.988 ns |
+| FIFO reset spread at the clear pins (slow, `scripts/reset_spread.tcl` on the final extraction) | | 0.620 ns core side, 0.530 ns ring side |
 
 ## Release 1.2
 
@@ -426,7 +519,13 @@ The test command, which `.ci/run` calls, is
 It runs `signoff run signoff/eq_bank.toml --only lock,design,bench,coverage,mutants`
 and, side by side, the flow from synthesis through placement with the
 floorplan check, `signoff run --early` on the placed database and the
-placement, macro and grid checks. `make place` runs the flow alone, and each
+placement, macro and grid checks, and the RTL runs that sign-off's bench
+cannot make: `make bench-lanes` (the bench's five newest tests at three
+lanes, `scripts/bench_lanes.sh`) and `make ring-skew` (the ring node's
+resets with one group of flops cleared later than another and every flop
+sampling inside a 0.2 ns window, `scripts/ring_skew_sim.sh`; with
+`--rtl DIR` it runs on another copy of the units, and on release 1.2's it
+fails four of its five cases). `make place` runs the flow alone, and each
 stage is redone only when the content of its inputs changes. `make views`
 writes the hand-off views of the signed-off database and reads each one
 back, and `make pin-order` runs the pin placement on its own (the
@@ -486,5 +585,7 @@ Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 PDK in
 - `runs/`: the run table (`placement_runs.csv`) and run records; release
   1.0.1 in `runs/release_1_0_1.rst`, the clock baseline in
   `runs/clock_baseline.rst`, the designed tree of release 1.1 in
-  `runs/clock_tree_designed.rst`, and the south band, the tree trials and
-  release run 22 of release 1.2 in `runs/floorplan_south.rst`.
+  `runs/clock_tree_designed.rst`, the south band, the tree trials and
+  release run 22 of release 1.2 in `runs/floorplan_south.rst`, and the
+  mended RTL of release 1.3 with its layout runs in
+  `runs/rtl_mend_1_3.rst`.
