@@ -21,7 +21,7 @@ VERDICT       := python3 scripts/check_verdict.py
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 COMMON    := flow/scripts/common.tcl flow/constraints/func.sdc
 
-.PHONY: bench-lanes ring-skew ci-rtl all synth floorplan scan pdn slices place cts grt route final eco gds views views-check pin-order picture route-check-probe tree-stop-probe stream-compare \
+.PHONY: bench-lanes ring-skew ci-rtl all synth floorplan scan pdn slices place cts grt route final eco gds views views-check pin-order picture route-check-probe tree-stop-probe arm-reach-probe stream-compare \
         synth-lanes check-floorplan early layout-checks ci-function ci-flow test signoff clean
 
 all: place
@@ -128,6 +128,13 @@ TREE_PROBE_DATABASE ?= $(BUILD_DIR)/6_place.odb
 
 tree-stop-probe:
 	scripts/tree_stop_probe.sh $(TREE_PROBE_DATABASE) $(BUILD_DIR)/tree_stop_probe $(THREADS)
+
+# The reach checks of the tree stage stop on the last-level arm that broke
+# the slew limit in release run 23, with its buffer where that run put it,
+# once in the plan and once on the legal places, and the stage as
+# committed passes on the same placement (scripts/arm_reach_probe.sh).
+arm-reach-probe:
+	scripts/arm_reach_probe.sh $(TREE_PROBE_DATABASE) $(BUILD_DIR)/arm_reach_probe $(THREADS)
 
 # No routing in the stream that the database lacks, layer by layer: the top
 # cell's shapes and via cells of the GDS against the database's wires,

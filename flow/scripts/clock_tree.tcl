@@ -35,11 +35,28 @@
 # tree_wire_cap 0.155 fF/um: clock wire capacitance fitted to sign-off's
 #   extraction of release run 18 (with 0.55 ohm/um), used for every load
 #   estimate.
-# tree_reach_res, tree_reach_cap: the far path of a last-level arm at
-#   sign-off's worst values of release run 18 (see tree_reach).
+# tree_reach_res 0.6 ohm/um: the far path of a last-level arm with the
+#   vias along it, at sign-off's worst values of release run 18.
+# tree_arm_cap 0.21 fF/um: the wire of the reach model (tree_reach).
+#   Global route of release run 23's tree gave its last-level arms of 750
+#   um and more 0.200 to 0.215 fF/um of wire, and the arm that broke the
+#   slew limit 1,087 um of wire for a far gate 611 um away. The model
+#   counted the driver's load at 0.155 fF/um, left the spread wire off the
+#   far end, and gave that arm 0.113 ns (a reach of 690 um); with 0.21
+#   fF/um and half the spread at the far end it gives 0.146 ns, beyond
+#   the budget, and the global-route estimate read 0.205 ns (0.201 ns on
+#   sign-off's extraction). Over that tree's 142 arms the model now reads
+#   at or above the global-route estimate on every arm of 0.12 ns or more
+#   but that one and two others (0.121 and 0.132 ns, read at 0.119 and
+#   0.112).
 # tree_slew_budget 0.130 ns: the reach keeps an arm's far end 20 ps under
 #   the 150 ps limit, for the model's error (0.188 against 0.209 ns at the
 #   end of run 18's 919 um arm).
+# tree_arm_budget 0.120 ns: the budget of a last-level arm, whose gates
+#   the router joins through the busiest wiring of the channel. With 0.130
+#   the arm of node 66, planned at 509 of 543 um, read 0.147 ns on the
+#   global-route estimate of trial t6, the model's 0.123 ns less 0.024;
+#   0.120 keeps that error 30 ps under the 150 ps limit.
 # tree_parent_load 200 fF: the load up to which a sg13g2_buf_16 keeps its
 #   output slew at 0.1 ns (tree_delay_model below). Run b20 allowed 250 fF
 #   and its nodes reached an estimated 0.18 ns at their arm buffers.
@@ -72,8 +89,9 @@ set ::tree_segment      700.0
 set ::tree_heavy_segment 450.0
 set ::tree_wire_cap     0.155
 set ::tree_reach_res    0.60e-3
-set ::tree_reach_cap    0.22
+set ::tree_arm_cap      0.21
 set ::tree_slew_budget  0.130
+set ::tree_arm_budget   0.120
 set ::tree_parent_load  200.0
 set ::tree_node_load    150.0
 set ::tree_pin_margin   10.0
@@ -518,39 +536,128 @@ proc plan_nodes {items fanouts level parent} {
   }
 }
 
+# A node stands at the centre of its gates, where the buffers that drive
+# its arms are placed. A centre inside a macro was pushed to the nearest
+# side of the macro from that centre, whatever the side of its gates: in
+# release run 23 node 66's centre lay in tap bank 1's macro, its arm
+# buffers stood on the macro's east side, 150 um north of all the gates of
+# two of its arms, and one of those arms, 611 um long to its far gate,
+# reached 0.201 ns of slew at the slow corner. Such a node now stands on
+# the side of the macro, and at the point along it, from which its
+# farthest gate is nearest along the route; the arms and the feed are
+# then planned from there. Returns the count of nodes moved.
+proc place_nodes {levels} {
+  set moved 0
+  for {set index 0} {$index < [llength $::tree_nodes]} {incr index} {
+    lassign [lindex $::tree_nodes $index] level parent xy items
+    if {$level >= $levels} {
+      continue
+    }
+    set exit [node_exit $xy $items]
+    if {$exit ne $xy} {
+      lset ::tree_nodes $index 2 $exit
+      incr moved
+      puts [format "node %d: centre (%.0f, %.0f) um in a macro, placed at (%.0f, %.0f) um, farthest gate %.0f um\
+ (nearest side: %.0f um)" $index {*}[lmap v [concat $xy $exit] {expr {double($v) / [tree_dbu]}}] \
+        [farthest $exit $items] [farthest [free_point {*}$xy] $items]]
+    }
+  }
+  return $moved
+}
+
+# The free point for a node whose centre is inside an obstacle: points on
+# each side of that obstacle, every 10 um along it, are tried, and the one
+# whose farthest gate is nearest is taken.
+proc node_exit {xy items} {
+  lassign $xy x y
+  if {[free_point $x $y] eq [list $x $y]} {
+    return $xy
+  }
+  set step [expr {round(10.0 * [tree_dbu])}]
+  set best ""
+  set best_far 1e18
+  foreach box $::tree_boxes {
+    lassign $box x0 y0 x1 y1
+    if {!($x > $x0 && $x < $x1 && $y > $y0 && $y < $y1)} {
+      continue
+    }
+    set points {}
+    for {set px $x0} {$px <= $x1} {incr px $step} {
+      lappend points [list $px [expr {$y0 - 1}]] [list $px [expr {$y1 + 1}]]
+    }
+    for {set py $y0} {$py <= $y1} {incr py $step} {
+      lappend points [list [expr {$x0 - 1}] $py] [list [expr {$x1 + 1}] $py]
+    }
+    foreach point $points {
+      set free [free_point {*}$point]
+      if {[free_point {*}$free] ne $free} {
+        continue
+      }
+      set far [farthest $free $items]
+      if {$far < $best_far} {
+        set best $free
+        set best_far $far
+      }
+    }
+  }
+  if {$best eq ""} {
+    return [free_point $x $y]
+  }
+  return $best
+}
+
 # ----------------------------------------------------------------------------
 # Reach
 # ----------------------------------------------------------------------------
 # The longest wire that a buffer can drive to a lumped load (fF) and keep
-# the slew at its far end within the budget. The wire's own slew, taken as
+# the slew at its far end within the budget (tree_slew_budget unless one
+# is given). The wire's own slew, taken as
 # 2.2 Elmore delays, adds in quadrature to the driver's output slew, which
 # grows with the load from the delay model's 0.1 ns at its limit. The
 # driver sees the whole net, the wire that spreads among the loads
-# (spread, um) included, at the fitted 0.155 fF/um. The path to the far
-# load takes sign-off's worst values of release run 18: 0.22 fF/um, above
-# 95 % of its clock nets over 300 um (coupling over macros and busy Metal4
-# reached 0.27), and 0.6 ohm/um with the vias along the path. The model
-# gives 0.188 ns at the end of run 18's 919 um arm, where sign-off found
-# 0.209, and 0.100 ns at a 537 um arm with 300 um of spread (0.104).
-proc tree_reach {load {master sg13g2_buf_16} {spread 0.0}} {
-  set limit [lindex [model_entry $master] 2]
-  set r $::tree_reach_res
-  set c [expr {$::tree_reach_cap / 1000.0}]
-  set typical [expr {$::tree_wire_cap / 1000.0}]
-  set lumped [expr {$load / 1000.0}]
+# (spread, um) included, and half of the spread hangs at the far end of
+# the path. Every wire is counted at tree_arm_cap, 0.21 fF/um, and the
+# path at 0.6 ohm/um with its vias (reason at tree_arm_cap).
+proc tree_reach {load {master sg13g2_buf_16} {spread 0.0} {budget {}}} {
+  if {$budget eq ""} {
+    set budget $::tree_slew_budget
+  }
   set low 0.0
   set high 5000.0
   while {$high - $low > 1.0} {
     set length [expr {($low + $high) / 2.0}]
-    set driver [expr {0.1 * ($typical * ($length + $spread) + $lumped) / $limit}]
-    set elmore [expr {$r * $length * ($c * $length / 2.0 + $lumped)}]
-    if {hypot($driver, 2.2 * $elmore) <= $::tree_slew_budget} {
+    if {[tree_far_slew $length $load $master $spread] <= $budget} {
       set low $length
     } else {
       set high $length
     }
   }
   return $low
+}
+
+# The far-end slew of the reach model, in ns, for a path of length um to
+# a lumped load (fF) with spread um of wire among the loads.
+proc tree_far_slew {length load master spread} {
+  set limit [lindex [model_entry $master] 2]
+  set r $::tree_reach_res
+  set c [expr {$::tree_arm_cap / 1000.0}]
+  set lumped [expr {$load / 1000.0}]
+  set driver [expr {0.1 * ($c * ($length + $spread) + $lumped) / $limit}]
+  set elmore [expr {$r * $length * ($c * $length / 2.0 + $lumped + $c * $spread / 2.0)}]
+  return [expr {hypot($driver, 2.2 * $elmore)}]
+}
+
+# The reach that the plan gives a last-level arm: the model's, less
+# tree_legal_margin (20 um) for legalization, which moves the tree cells
+# from their planned places (largest move 26 um, median 2.7 um in the
+# tree stage of release run 23), so that the arm is still within the
+# model's reach where its cells end up (tree_beyond_as_placed). Without
+# the margin three arms planned to the last 10 um of their reach came out
+# 1 to 2 um beyond it on their legal places.
+set ::tree_legal_margin 20.0
+proc arm_reach {items} {
+  set reach [tree_reach [pins_load $items] sg13g2_buf_16 [group_spread $items] $::tree_arm_budget]
+  return [expr {$reach - $::tree_legal_margin}]
 }
 
 proc manhattan {a b} {
@@ -729,6 +836,7 @@ proc build_clock {clock_name prefix} {
   set ::tree_nodes {}
   set ::tree_drive_of [dict create]
   plan_nodes $loads $fanouts 0 -1
+  puts "$clock_name: [place_nodes [llength $fanouts]] nodes moved out of a macro toward their gates"
 
   # Repeaters for each level's arms, the same number on every arm of a
   # level, so that every gate sees the same stages.
@@ -807,7 +915,7 @@ proc build_clock {clock_name prefix} {
       set budget [expr {$budget - [dict get $used $key]}]
       set load [estimated_load $xy $items]
       set spread [group_spread $items]
-      set reach [tree_reach [pins_load $items] sg13g2_buf_16 $spread]
+      set reach [arm_reach $items]
       lassign [arm_start $parent_xy $xy $items $reach $budget] start shift
       dict set used $key [expr {[dict get $used $key] + $shift}]
       set far [farthest $start $items]
@@ -990,7 +1098,7 @@ proc arm_needs {parent budget} {
   set needs {}
   foreach child [lsearch -all -exact -index 1 $::tree_nodes $parent] {
     lassign [lindex $::tree_nodes $child] level - xy items
-    set reach [tree_reach [pins_load $items] sg13g2_buf_16 [group_spread $items]]
+    set reach [arm_reach $items]
     lassign [arm_start $parent_xy $xy $items $reach $budget] point shift
     lappend needs [list $child $shift [farthest $point $items] $reach]
   }
@@ -1220,4 +1328,89 @@ proc model_entry {master} {
     }
   }
   error "no delay model for $master"
+}
+
+# ----------------------------------------------------------------------------
+# Reach as placed
+# ----------------------------------------------------------------------------
+# The plan checks each arm's reach from the points that it chose. The same
+# check is made again on the legal places of the cells, so that no arm or
+# tap macro branch leaves the tree stage beyond its reach, whatever moved
+# its driver or its loads: every net driven by a last-level arm buffer or
+# by a cell of a tap macro branch, from its driver's centre to its
+# farthest load. The trunk and the upper arms are not judged here: their
+# repeaters stand tree_segment or tree_heavy_segment apart, not by the
+# model's reach, and the trunk's first net, with five branches, read
+# 0.102 ns on run f7's final extraction for 677 um. A net driven by a cell outside the
+# delay model (a delay cell of a branch) must have its loads within
+# tree_chain_reach of it, since such cells stand in a row beside each
+# other. Arms are judged at tree_arm_budget and branches at
+# tree_slew_budget, as they were planned. Returns one line for each net
+# beyond its reach.
+set ::tree_chain_reach 50.0
+
+proc inst_xy {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc reach_as_placed {net budget} {
+  set driver [net_driver $net]
+  set items [sink_items [net_loads $net]]
+  if {$driver eq "" || [llength $items] == 0} {
+    return ""
+  }
+  set xy [inst_xy $driver]
+  set master [[$driver getMaster] getName]
+  set far [farthest $xy $items]
+  if {[lsearch -exact $::tree_delay_model $master] >= 0} {
+    set reach [tree_reach [pins_load $items] $master [group_spread $items] $budget]
+  } else {
+    set reach $::tree_chain_reach
+  }
+  if {$far <= $reach} {
+    return ""
+  }
+  return [format "%s (%s, %d loads): farthest pin %s at %.0f um, reach %.0f um" [$net getName] $master \
+    [llength $items] [farthest_pin $xy $items] $far $reach]
+}
+
+proc tree_beyond_as_placed {} {
+  set block [ord::get_db_block]
+  set last [dict create]
+  foreach arm $::tree_arms {
+    lassign $arm prefix level
+    if {![dict exists $last $prefix] || $level > [dict get $last $prefix]} {
+      dict set last $prefix $level
+    }
+  }
+  set nets {}
+  foreach arm $::tree_arms {
+    lassign $arm prefix level buffer
+    if {$level == [dict get $last $prefix]} {
+      lappend nets [list [[$buffer findITerm X] getNet] $::tree_arm_budget]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[regexp {^clock_early_} [$net getName]]} {
+      lappend nets [list $net $::tree_slew_budget]
+    }
+  }
+  set beyond {}
+  foreach entry [lsort -unique $nets] {
+    set line [reach_as_placed {*}$entry]
+    if {$line ne ""} {
+      lappend beyond $line
+    }
+  }
+  return $beyond
 }

@@ -616,6 +616,18 @@ legalize 7_cts
 check_placement -verbose -report_file_name $reports/7_cts_check.rpt
 global_connect
 
+# No last-level arm or tap macro branch net leaves the stage beyond its reach
+# on the legal places of its cells (tree_beyond_as_placed).
+set beyond [tree_beyond_as_placed]
+foreach line $beyond {
+  puts "beyond its reach as placed: $line"
+}
+if {[llength $beyond] > 0} {
+  write_db $build/7_cts_failed.odb
+  error "[llength $beyond] clock tree nets beyond their reach as placed, first [lindex $beyond 0]"
+}
+puts "clock tree nets within their reach as placed: last-level arms and tap macro branches"
+
 set moved {}
 foreach inst $slices {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED} ||
