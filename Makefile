@@ -102,7 +102,7 @@ final: route
 # from 8 to 0 (runs/signoff_release6.rst, section 3).
 eco: final
 	$(REDO) $(STAMPS)/eco \
-	  --in $(COMMON) flow/scripts/eco.tcl flow/scripts/branch_tune.tcl flow/scripts/route_check.tcl flow/scripts/spef.tcl flow/scripts/reports.tcl $(BUILD_DIR)/10_final.odb \
+	  --in $(COMMON) flow/scripts/eco.tcl flow/scripts/branch_tune.tcl flow/scripts/clock_tree.tcl flow/scripts/route_check.tcl flow/scripts/spef.tcl flow/scripts/reports.tcl $(BUILD_DIR)/10_final.odb \
        $(BUILD_DIR)/10_final.slow.spef $(BUILD_DIR)/10_final.fast.spef \
 	  --var ECO_SKIP=$(ECO_SKIP) \
 	  --out $(BUILD_DIR)/11_eco.odb $(BUILD_DIR)/11_eco.def $(BUILD_DIR)/11_eco.v \

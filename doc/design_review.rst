@@ -431,3 +431,19 @@ and the last column names the runs of that record that cover each finding.
        item 9).
      - the per-net slews of release 1.2's full run (the south band's run
        record)
+   * - 42
+     - Release 1.3, release run 23: the six clock gates of last-level arm
+       ``clock_core_l3_67_0`` read 0.165 to 0.201 ns of slew at the slow
+       corner. The arm's node had its centre inside tap bank 1's macro and
+       was pushed to the macro's nearest side, 150 um north of the arm's
+       gates; the reach model, at 0.155 fF/um for the driver's load, kept
+       the arm (611 um to its far gate) within a reach of 690 um, while
+       global route gave it 1,087 um of wire at 0.20 fF/um.
+     - major
+     - A node inside a macro stands where its farthest gate is nearest; the
+       reach model takes 0.21 fF/um with half the spread wire at the far
+       end, arms are planned at 0.120 ns less 20 um; every arm and branch
+       is judged again on its legal place at the end of the tree stage
+       (specification, section 12.2, items 4 and 5).
+     - ``make arm-reach-probe`` on run 23's placement; tree trials t6 and
+       t7 and run f10 (release 1.3's run record)

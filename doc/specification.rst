@@ -875,18 +875,28 @@ order.
 4. *Levels.* The gates of a clock are split into groups of equal count,
    four-way at each level and eight-way at the last, until no group holds
    more than 8 gates (levels of 4, 4 and 8 for the 765 gates of
-   ``core_clk``). Each group's node stands at the centre of its gates, and
-   a node has one ``sg13g2_buf_16`` arm for each child, which drives the
+   ``core_clk``). Each group's node stands at the centre of its gates;
+   where that centre lies inside a macro, the node stands at the point of
+   the macro's sides from which its farthest gate is nearest along the
+   route, not on the side nearest the centre (in release run 23 node 66
+   stood on tap bank 1's east side, 150 um north of all the gates of two
+   of its arms, one of which broke the slew limit). A node has one ``sg13g2_buf_16`` arm for each child, which drives the
    wire to the child's node or, at the last level, to its gates. Every arm
    above the last level gets the same number of repeaters, enough for
    700 um between buffers, so that every gate sees the same stages; the
    arms before the eight-way level, whose ends carry eight arm buffers, get
    a repeater every 450 um.
 5. *Slew reach.* The last level has no repeater. Each of its arms is
-   bounded by the longest wire whose far end stays within 0.130 ns of slew
-   at the slow corner: the far path is taken at 0.6 ohm/um and 0.22 fF/um,
-   the worst values of sign-off's extraction of release run 18, and the
-   driver's slew grows with its whole net at 0.155 fF/um. An arm beyond
+   bounded by the longest wire whose far end stays within 0.120 ns of slew
+   at the slow corner, less 20 um for legalization. Every wire is taken at
+   0.21 fF/um, what global route gave the last-level arms of 750 um and
+   more in release run 23, and the far path at 0.6 ohm/um with its vias;
+   the driver's slew grows with its whole net, and half the wire among the
+   gates hangs at the far end. Release run 23's model (0.155 fF/um for the
+   driver's load, no spread wire at the far end, 0.130 ns) kept an arm of
+   611 um to its far gate within a reach of 690 um; global route gave it
+   1,087 um of wire and 0.205 ns, and sign-off's extraction 0.201 ns. The
+   new model puts that arm beyond its reach (0.146 ns). An arm beyond
    its reach has its buffer moved along the arm until it reaches, and the
    wire behind it joins the parent node's net. Lengths are counted round
    the macros, since Metal4, the only upright clock layer, is blocked over
@@ -907,7 +917,19 @@ order.
    reached 0.165 and 0.166 ns of slew (trial f1 of release 1.2). An arm
    that is still beyond its reach, a single gate too far for any shift,
    stops the tree stage with an error that names the arm, its farthest
-   gate and the figures.
+   gate and the figures. At the end of the stage, after legalization and
+   repair, every last-level arm and every tap macro branch net is judged
+   again from its driver's legal place to its farthest load (arms at
+   0.120 ns, branches at 0.130 ns, the load of a branch's delay cell
+   within 50 um of it), and one beyond its reach stops the stage.
+   ``make arm-reach-probe`` shows both checks stopping on release run
+   23's arm with its buffer where that run put it, and the stage passing
+   on the same placement. The ECO stage makes the same check once it has
+   legalized its cells, since its branch step resizes the buffer beside
+   each tap macro and may add a cell after it; on release run 23's final
+   database the check finds 20 nets beyond their reach, among them that
+   arm and the branch nets of banks 3 and 4 (796 to 808 um, reach
+   758 um).
 6. *Trunk.* A ``sg13g2_buf_16`` 8 um inside the clock pin drives the trunk
    to the centre of all the gates, with repeaters at most 700 um apart.
    ``ring_clk`` has six gates and needs no level: its root drives them.
@@ -931,7 +953,7 @@ order.
    first net takes branches up to the fanout limit, and every other net
    one (in run f6 the trunk's second net, with two branches, reached
    0.142 ns). The branch is a ``sg13g2_buf_16`` at the end of that net, with
-   repeaters within the slew reach, and a buffer beside the macro's clock
+   repeaters within the slew reach (0.130 ns by the model of item 5), and a buffer beside the macro's clock
    pin, so that its long wire is a net above the leaves. Delay cells go in
    ahead of the branch while it is more than 0.3 ns early, and the last
    step (no cell, ``sg13g2_buf_2``, ``_4``, ``_8`` or

@@ -274,6 +274,31 @@ foreach inst $locked {
 }
 check_placement -verbose -report_file_name $reports/11_eco_check.rpt
 
+# The tree stage's reach check again on the legal places, since the branch
+# step resizes the buffer beside each macro and may add a cell after it,
+# and legalization moves the new cells: no last-level arm or tap macro
+# branch net leaves the ECO beyond its reach (tree_beyond_as_placed). The
+# arms are found by name, ${prefix}_l${level}_${arm}_0 at each clock's
+# deepest level.
+source flow/scripts/clock_tree.tcl
+set ::tree_boxes [tree_obstacles]
+set ::tree_macro_boxes [macro_boxes]
+set ::tree_arms {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clock_[a-z]+)_l([0-9]+)_[0-9]+_0$} [$inst getName] -> prefix level]} {
+    lappend ::tree_arms [list $prefix $level $inst]
+  }
+}
+set beyond [tree_beyond_as_placed]
+foreach line $beyond {
+  puts "beyond its reach as placed: $line"
+}
+if {[llength $beyond] > 0} {
+  write_db $build/11_eco_failed.odb
+  error "[llength $beyond] clock tree nets beyond their reach as placed after the ECO, first [lindex $beyond 0]"
+}
+puts "clock tree nets within their reach as placed after the ECO: [llength $::tree_arms] arm buffers and the tap macro branches"
+
 # ----------------------------------------------------------------------------
 # Touched nets
 # ----------------------------------------------------------------------------
