@@ -47,8 +47,8 @@
 #   the budget, and the global-route estimate read 0.205 ns (0.201 ns on
 #   sign-off's extraction). Over that tree's 142 arms the model now reads
 #   at or above the global-route estimate on every arm of 0.12 ns or more
-#   but that one and two others (0.121 and 0.132 ns, read at 0.119 and
-#   0.112).
+#   but that one and three others (0.121, 0.132 and 0.142 ns, read at
+#   0.119, 0.112 and 0.139 ns), which tree_arm_budget covers.
 # tree_slew_budget 0.130 ns: the reach keeps an arm's far end 20 ps under
 #   the 150 ps limit, for the model's error (0.188 against 0.209 ns at the
 #   end of run 18's 919 um arm).
