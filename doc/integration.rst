@@ -16,9 +16,10 @@ handed over as the views of section 8, all written from the database that
 sign-off judges (``11_eco.odb``). The ports and their transfer rules are
 given in the interface document, and the function in the specification.
 
-The views handed over are release 1.3's, written by release run 23 from
-the RTL of commit ddaf1f8 with the flow, floorplan, pins and outline of
-release 1.2. Release 1.3 mends five faults of release 1.2's RTL, at the
+The views handed over are release 1.3's, written by run f10 from the RTL
+of commit ddaf1f8 with the outline, pins and floorplan of release 1.2 and
+the mended clock tree stage of commit 1037436 (ECO stage of commit
+380b7c7). Release 1.3 mends five faults of release 1.2's RTL, at the
 sample port, the launch of a disabled call, the three-lane latency and
 the ring node's resets. Two effects can be seen at the ports: a ring write
 reaches the configuration table one ``core_clk`` cycle later, and
@@ -27,9 +28,9 @@ interface, section 5). Release 1.2 (release run 22, commit 4060aef) moved
 the two state macros onto a pin escape channel along the south edge
 (section 7), and release 1.1 (release run 20, commit 4b51664) has the
 designed clock tree of the specification, section 12.2. The figures of this
-document come from release run 23 where it names it, and from release
-runs 22, 20 or 16 where those are named. The pin, grid and outline figures
-are the same in all four. Its sign-off state, and what is left open, are
+document come from run f10 where it names it, and from release runs 23,
+22, 20 or 16 where those are named. The pin, grid and outline figures
+are the same in all five. Its sign-off state, and what is left open, are
 given in section 11.
 
 2. Outline and pins
@@ -110,14 +111,14 @@ TopMetal2 shape.
 The static IR drop limit is 3 % of the supply on each rail, and the drops
 of the chip and the block add. The block's own drop with each strap fed
 only at its two ends is derived in the floorplan document (section 3.3) as
-7.2 mV, 0.6 % of the supply. Sign-off read 0.116 % (release run 23;
-0.072 % in release run 22, 0.177 % in release run 20 and 0.066 % in
+7.2 mV, 0.6 % of the supply. Sign-off read 0.076 % (run f10; 0.116 % in
+release run 23, 0.072 % in release run 22, 0.177 % in release run 20 and 0.066 % in
 release run 16) with every strap fed over its full length, the
 case that a TopMetal2 grid across every strap comes close to. The chip's
 grid may therefore take up to 2.4 % (29 mV) from the supply to the
 block's straps. On the testbench's workload at the typical corner the
-block draws 31.1 mW in the sign-off of release run 23, about 26 mA at
-1.2 V (release 1.2: 31.0 mW; release 1.1: 30.7 mW; release 1.0.1:
+block draws 31.0 mW in the sign-off of run f10, about 26 mA at
+1.2 V (release run 23: 31.1 mW; release 1.2: 31.0 mW; release 1.1: 30.7 mW; release 1.0.1:
 39.9 mW, 33 mA), and the
 floorplan document's estimate of the worst case is 150 mA.
 
@@ -132,13 +133,15 @@ clock tree path arcs. The clocks are given in the following table.
 Clock      Period      Uncertainty   Pin capacitance  Tree latency, slow
                        (setup, hold) (slow)           (min, max)
 ========== =========== ============= ================ ======================
-core_clk   11.428 ns   0.34, 0.05 ns 28.1 fF          1.14 ns, 2.01 ns
-ring_clk   40 ns       1.0, 0.05 ns  28.3 fF          0.69 ns, 0.81 ns
+core_clk   11.428 ns   0.34, 0.05 ns 28.1 fF          1.10 ns, 2.01 ns
+ring_clk   40 ns       1.0, 0.05 ns  28.5 fF          0.69 ns, 0.82 ns
 ========== =========== ============= ================ ======================
 
 The pin capacitance and latencies are those of the slow timing model of
-release run 23 (``views/eq_bank_slow.lib``, rising edge), where a buffer
-beside each clock pin drives the designed tree. Release 1.2's slow model
+run f10 (``views/eq_bank_slow.lib``, rising edge), where a buffer
+beside each clock pin drives the designed tree. Release run 23's slow
+model gave 28.1 fF, 1.14 and 2.01 ns for ``core_clk`` and 28.3 fF, 0.69
+and 0.81 ns for ``ring_clk``. Release 1.2's slow model
 (release run 22) gave 28.1 fF, 1.18 and 2.07 ns for ``core_clk`` and
 28.5 fF, 0.71 and 0.79 ns for ``ring_clk``. Release 1.1's slow model
 (release run 20) gave 28.2 fF, 1.03 and 2.07 ns for ``core_clk`` and
@@ -305,38 +308,41 @@ the earlier stages up to date.
 ------------------
 
 The port timing of the models was compared with the routed block at both
-corners on release run 23 (its ECO database from commit ddaf1f8, written
-by ``make views`` to ``views/port_timing.rpt``). A sample of the results is
-given in the following table, in ns from the clock pin. Block is the same
-figure on the database without input drivers or derates, and sign-off adds
-the func SDC's drivers and 5 % derates.
+corners on run f10 (its ECO database, written by ``make views`` to
+``views/port_timing.rpt``). A sample of the results is given in the
+following table, in ns from the clock pin. Block is the same figure on
+the database without input drivers or derates, and sign-off adds the func
+SDC's drivers and 5 % derates.
 
 ====== ================ ========== ======= ======= ========
 Corner Port             Figure     Model   Block   Sign-off
 ====== ================ ========== ======= ======= ========
-slow   sample_i[0]      setup      -0.922  -0.922  -0.868
-slow   sample_i[0]      hold       1.053   1.053   1.273
-slow   symbol_ready     setup      1.606   1.606   2.034
-slow   symbol_i[0]      clock max  3.187   3.143   3.432
-slow   timing_step[15]  clock max  2.771   2.760   3.029
-slow   ring_in_data[0]  setup      0.029   0.029   0.034
-slow   ring_out_data[0] clock max  2.400   2.375   2.627
-fast   sample_i[0]      hold       0.551   0.551   0.647
-fast   symbol_i[0]      clock min  1.350   1.335   1.312
-fast   ring_in_data[0]  hold       0.103   0.103   0.156
-fast   ring_out_data[0] clock min  1.027   1.017   1.012
+slow   sample_i[0]      setup      -0.792  -0.792  -0.744
+slow   sample_i[0]      hold       0.922   0.922   1.135
+slow   symbol_ready     setup      1.652   1.652   2.102
+slow   symbol_i[0]      clock max  3.161   3.118   3.405
+slow   timing_step[15]  clock max  2.790   2.779   3.049
+slow   ring_in_data[0]  setup      0.026   0.026   0.030
+slow   ring_out_data[0] clock max  2.366   2.342   2.592
+fast   sample_i[0]      hold       0.503   0.502   0.596
+fast   symbol_i[0]      clock min  1.340   1.325   1.303
+fast   ring_in_data[0]  hold       0.104   0.104   0.157
+fast   ring_out_data[0] clock min  0.996   0.987   0.983
 ====== ================ ========== ======= ======= ========
 
-Setup and hold agree with the block exactly at the 32 compared input
-figures, and clock to output within 0.050 ns at the 48 compared output
-figures, at both corners. Sign-off's figures differ from the model by up
-to 0.653 ns (``sample_q[11]`` setup at the slow corner), because the func
-SDC puts a driver on each port, an ``sg13g2_buf_2`` on each clock port
-among them, and derates the block's clock tree by 5 %. At the chip that
-delay is the chip's own tree driving the clock pin's 28 fF, and the
-chip's derates apply to the model's arcs. The models of release 1.1
-(release run 20) and release 1.0.1 (release run 16) agreed with their
-blocks in the same way (clock to output within 0.045 and 0.046 ns).
+Setup and hold agree with the block to the picosecond at the 32 compared
+input figures (the report's difference column reads 0.000 at each), and
+clock to output within 0.050 ns at the 48 compared output figures, at
+both corners. Sign-off's figures differ from the model by up to 0.515 ns
+(``sample_q[11]`` setup at the slow corner), because the func SDC puts a
+driver on each port, an ``sg13g2_buf_2`` on each clock port among them,
+and derates the block's clock tree by 5 %. At the chip that delay is the
+chip's own tree driving the clock pin's 28 fF, and the chip's derates
+apply to the model's arcs. The models of release run 23 (up to 0.653 ns
+from sign-off at the same port, within 0.050 ns of the block), release
+1.1 (release run 20) and release 1.0.1 (release run 16) agreed with their
+blocks in the same way (clock to output within 0.050, 0.045 and
+0.046 ns).
 
 9. Pin-order and slice scripts
 ==============================
@@ -370,34 +376,41 @@ The following figures are estimates or rest on an abstract:
 11. Open items
 ==============
 
-Release 1.3 is the ECO database of release run 23, the layout of commit
-ddaf1f8. Sign-off printed ``SIGNOFF PASS`` (29 checks passed, the run
-record written), but the project's own clock report found 7 tree pins
-over the 150 ps slew limit at the slow corner (0.201 ns at most), six of
-them the clock gates of one arm, so release 1.3 is not signed off. Release 1.2, the ECO database of
-release run 22 (commit 4060aef), is signed off, with the RTL that 1.3
-mends. Their state is given in the following table, with release 1.1
-(release run 20, commit 4b51664) beside them. Release
-1.0 (release run 13) is withdrawn: a clean run of its flow on another
-machine failed LVS and the run record, since its layout depended on the
-machine (``runs/release_1_0_1.rst``).
+Release 1.3 is the ECO database of run f10, the layout of commit
+ddaf1f8's RTL with the tree stage of commit 1037436 and the ECO stage of
+commit 380b7c7. Sign-off printed ``SIGNOFF PASS`` (29 checks passed, the
+run record written) and every own script passed, the clock report at
+0.144 ns of slew at most at the slow corner. Release run 24, the clean
+build and sign-off of the record commit 0a4529a with the release bars,
+had not ended when this document was written, so release 1.3 is not yet
+signed off. Its first layout, release run 23, passed sign-off but failed
+the clock report at 7 tree pins (0.201 ns at most). Release 1.2, the ECO
+database of release run 22 (commit 4060aef), is signed off, with the RTL
+that 1.3 mends. Their state is given in the following table, with release
+1.1 (release run 20, commit 4b51664) beside them. Release 1.0 (release
+run 13) is withdrawn: a clean run of its flow on another machine failed
+LVS and the run record, since its layout depended on the machine
+(``runs/release_1_0_1.rst``).
 
 ================================ ======================== ======================== ========================
-Item                             1.3, release run 23      1.2, release run 22      1.1, release run 20
+Item                             1.3, run f10             1.2, release run 22      1.1, release run 20
 ================================ ======================== ======================== ========================
 Sign-off verdict                 ``SIGNOFF PASS``, 29     ``SIGNOFF PASS``, 30     ``SIGNOFF PASS``, 30
                                  checks, record written;  checks; release bars     checks; release bars
-                                 release bars running     ``SIGNOFF PASS``         ``SIGNOFF PASS``
-Own clock report                 fail: slew 0.201 ns at   pass                     pass
-                                 7 tree pins (slow)
-Setup (slow), hold               +0.446 ns, +0.051 ns     +0.520 ns, +0.036 ns     +0.335 ns, +0.016 ns
+                                 release run 24 not       ``SIGNOFF PASS``         ``SIGNOFF PASS``
+                                 ended
+Own clock report                 pass: slew 0.144,        pass                     pass
+                                 0.111, 0.098 ns at the
+                                 slow, typical and fast
+                                 corners
+Setup (slow), hold               +0.353 ns, +0.047 ns     +0.520 ns, +0.036 ns     +0.335 ns, +0.016 ns
 Electrical limits                none over, every port    none over, every port    none over, every port
                                  buffered                 buffered                 buffered
-Clock slew, typical (sign-off)   78.6 ps against 150 ps   75.5 ps against 150 ps   70.4 ps against 150 ps
-Port skew (sign-off)             0.105 ns against 0.5 ns  0.131 ns against 0.5 ns  0.098 ns against 0.5 ns
-core_clk register spread,        0.343 ns, 2.247 ns       0.362 ns, 2.307 ns       0.398 ns, 2.310 ns
+Clock slew, typical (sign-off)   81.7 ps against 150 ps   75.5 ps against 150 ps   70.4 ps against 150 ps
+Port skew (sign-off)             0.131 ns against 0.5 ns  0.131 ns against 0.5 ns  0.098 ns against 0.5 ns
+core_clk register spread,        0.338 ns, 2.241 ns       0.362 ns, 2.307 ns       0.398 ns, 2.310 ns
 latest arrival (slow)
-Workload power                   31.06 mW                 30.99 mW                 30.74 mW
+Workload power                   30.98 mW                 30.99 mW                 30.74 mW
 Antenna, DRC (main decks), LVS   clean                    clean                    clean
 Outline                          3,959.04 x 1,992.06 um   the same                 the same
 State macros                     as 1.2                   on the south pin escape  381.78 um up, over a
@@ -405,15 +418,15 @@ State macros                     as 1.2                   on the south pin escap
 Views                            every view built and     every view built and     every view built and
                                  read back, port          read back, port          read back, port
                                  comparison passed        comparison passed        comparison passed
-Repeatability                    not repeated             every file equal to run  stage databases equal
-                                                          f7's (synthesis to ECO,  to release run 19's
+Repeatability                    not yet repeated         every file equal to run  stage databases equal
+                                 (release run 24)         f7's (synthesis to ECO,  to release run 19's
                                                           GDS and timing models)   (synthesis to final) and
                                                                                    run 19c's (ECO, GDS)
 ================================ ======================== ======================== ========================
 
 Open for integration:
 
-* The model's early ``core_clk`` latency (1.18 ns) is the early end of
+* The model's early ``core_clk`` latency (1.10 ns) is the early end of
   the tree, on the tap macros' branches, which lead their read registers
   by about 0.8 ns on purpose (section 4 and the specification, section
   12.2). Port timing counts from the registers at the interfaces.

@@ -83,3 +83,8 @@ release22,4060aef,1,signoff,0.520,0,0.036,0,0,1394671,58.41,release run 22 of re
 f8,a60b4a3+rtl,1,eco (stopped),0.349,0,0.072,0,0,1404576,58.54,first mend of the RTL (request register on the FIFO reset; release 1.2's mac_lane) on release 1.2's flow: 57618 logic cells at synthesis; tree stage +0.010/+0.080; global route -0.028 no overflow; route 0 markers and 4 antenna nets; final +0.349; stopped in the ECO once release run 23 had passed global route
 release23-b,ddaf1f8,1,route (stopped),,,,,,,,route stage of release run 23 again at ROUTE_THREADS=4 from its global route database; stopped in its first detailed route once release run 23's route ended
 release23-c,ddaf1f8+drt,1,route (stopped),,,,,,,,route stage of release run 23 again with or_seed 43 and 44 for the antenna rounds (not committed); stopped in its first detailed route once release run 23's route ended
+release23,ddaf1f8,1,signoff,0.446,0,0.051,0,0,1396319,58.43,release run 23 of release 1.3: clean make gds views THREADS=8 ROUTE_THREADS=8 of ddaf1f8; 57861 logic cells at synthesis; global route -0.033 no overflow; route 1 antenna net; ECO 25 nets; signoff run --record from f667f11 SIGNOFF PASS (29 passed); own clock report failed: 7 tree pins over 150 ps at slow (0.201 ns; arm clock_core_l3_67_0 and bank 3's branch); power 31.06 mW
+f9,966fdd5,1,eco,0.446,0,0.053,0,0,1396319,58.43,clean rebuild of 966fdd5 at THREADS=8 ROUTE_THREADS=8: every stage figure as release run 23's (tree -0.010/+0.075; global route -0.033/+0.100; route 0 markers and 1 antenna net; final +0.446/+0.053; ECO 25 nets 0 markers 0 antenna); used to find the causes of the clock slew miss
+t6,966fdd5+,1,cts,-0.003,,0.076,,,,,tree trial on f9's placement: nodes inside a macro moved to the side point nearest their farthest gate; reach at 0.21 fF/um with half the wire at the far end; arm budget 0.130; arm 67 0.147 ns on global route; 3 arms 1 to 2 um beyond reach as placed; 8 threads
+t7,1037436,1,cts,-0.034,,0.080,,,,,tree trial on f9's placement with the committed tree stage (arm budget 0.120; 20 um margin; check as placed): 19 arms moved along; node 140 four drivers; worst last-level arm 0.133 ns on global route (arm 67); 8 threads
+f10,380b7c7,1,signoff,0.353,0,0.047,0,0,1396645,58.43,f9's placement with the tree stage of 1037436 and the ECO of 380b7c7 at THREADS=8 ROUTE_THREADS=8: tree equal to t7's; global route -0.050 no overflow; route 0 markers 0 antenna nets; final +0.353/+0.047; ECO 17 nets 0 markers 0 antenna; signoff run --record SIGNOFF PASS (29 passed); own checks pass (clock slew 144/111/98 ps; leads 0.776 to 0.841 ns); power 30.98 mW

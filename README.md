@@ -10,51 +10,53 @@ is hardened flat with one MAC lane (`LANES = 1`).
 
 ![Routed block, release 1.3](doc/images/eq_bank_routed_1_3.png)
 
-The picture is the routed and filled block of release run 23, release
-1.3 (written by `flow/scripts/picture.tcl` from its ECO database): six
-tap macros around the central channel, the two state macros on the pin
-escape channel along the south edge, and the signal wiring, Metal5 in the
-channel. The routed blocks of release 1.2 (release run 22), 1.1 and 1.0.1
+The picture is the routed and filled block of run f10, release 1.3's
+mended layout (written by `flow/scripts/picture.tcl` from its ECO
+database): six tap macros around the central channel, the two state
+macros on the pin escape channel along the south edge, and the signal
+wiring, Metal5 in the channel. The routed blocks of release 1.2 (release run 22), 1.1 and 1.0.1
 are in `doc/images/eq_bank_routed_1_2.png`,
 `doc/images/eq_bank_routed_1_1.png` and `doc/images/eq_bank_routed.png`,
 and the placed blocks of 1.2 and 1.0.1 in
 `doc/images/eq_bank_placed_1_2.png` and `doc/images/eq_bank_placed.png`.
 
-**Status: release 1.3 is not signed off; release 1.2 is the signed-off
-release, of the RTL before the mend.** Release 1.3 mends five faults of
-release 1.2's RTL (commit `ddaf1f8`: held samples judged at transfer, no
-launch with a disabling word, a 64-cycle latency at three lanes, and ring
-resets that keep or drop a request or a response whole) and lays the
-block out again from synthesis with release 1.2's outline, pins,
-floorplan and flow. Release run 23 built the layout with
-`make gds views THREADS=8 ROUTE_THREADS=8` in a clean checkout of
-`ddaf1f8`, with `build/` a link to an empty folder (01:28 to 04:41 UTC on
-2026-12-28). Sign-off of that database from the same checkout moved to
-`f667f11`, which adds the documents and tests and changes no stage input
-but the bench's list of runs in `design.json`, printed
-`SIGNOFF PASS eq_bank: 29 passed` with `--record` (04:44 to 05:26 UTC),
-and `signoff run signoff/eq_bank.toml --release` in a clean checkout of
-`d53333b`, which commits that record, ran on the same database
-(started at 05:27 UTC, not finished when this README was written). The project's own clock report on sign-off's extraction
-failed: 7 tree pins reach 0.165 to 0.201 ns of slew at the slow corner
-against 0.150 ns, six of them the clock gates of one arm whose driver
-stands some 300 um away (0.165 ns at 6 at typical; fast passes),
-listed in `signoff/pending` as `clock_slew`. Every other own script
-passed. Its figures: setup +0.446 ns, hold +0.051 ns, port skew 0.105 ns,
-typical clock slew at the register pins 78.6 ps and 31.06 mW on the
-workload (section "Release 1.3"). Release 1.2 (commit `4060aef`, release
-run 22) stays the signed-off release, with the RTL of 1.1 and the five
-faults that 1.3 mends.
+**Status: release 1.3 passes sign-off and every own script on run f10,
+its mended layout, but its release run has not ended; release 1.2 stays
+the signed-off release, of the RTL before the mend.** Release 1.3 mends
+five faults of release 1.2's RTL (commit `ddaf1f8`: held samples judged
+at transfer, no launch with a disabling word, a 64-cycle latency at three
+lanes, and ring resets that keep or drop a request or a response whole)
+and lays the block out again from synthesis with release 1.2's outline,
+pins, floorplan and flow. Its first layout, release run 23, missed the
+project's own clock report at 7 tree pins (0.201 ns of slew at the slow
+corner against 0.150 ns). The tree stage (commit `1037436`) and the ECO
+stage (commit `380b7c7`) were mended for it (`runs/clock_slew_1_3.rst`).
+Run f10 laid the mended stages out on release run 23's placement with
+`make gds views THREADS=8 ROUTE_THREADS=8` (08:36 to 10:17 UTC on
+2026-12-28), and `signoff run signoff/eq_bank.toml --record` on its ECO
+database printed `SIGNOFF PASS eq_bank: 29 passed`. Every own script
+passed, the clock report at 0.144, 0.111 and 0.098 ns of slew at the
+slow, typical and fast corners. Its figures: setup +0.353 ns, hold
++0.047 ns, port skew 0.131 ns, typical clock slew at the register pins
+81.7 ps and 30.98 mW on the workload (section "Release 1.3"). Commit
+`0a4529a` holds that record. Release run 24, a clean
+`make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8` of `0a4529a`
+followed by `signoff run signoff/eq_bank.toml --release` on the same
+database, started at 15:08 UTC on 2026-12-28 and had not ended when this
+README was written; `clock_slew` stays in `signoff/pending` until it
+meets it. Release 1.2 (commit `4060aef`, release run 22) stays the
+signed-off release, with the RTL of 1.1 and the five faults that 1.3
+mends.
 
-The README's release 1.3 figures come from release run 23 (layout of
-`ddaf1f8`, sign-off from `f667f11`), its release 1.2 figures from release
-run 22 at `4060aef`, its release 1.1 figures from release run 20 at
-`4b51664` and its 1.0.1 figures from release run 16 at `420b256`. The
-head differs from `f667f11` in documents, the run record, the picture,
-`signoff/pending`, `scripts/reset_spread.tcl` and `runs/signoff.csv`, none
-of them a stage input. The CI trial of `f667f11` (clean clone, empty HOME) passed in 31
-minutes while release run 23 ran beside it at lower priority; earlier
-trials took 16 to 27 minutes.
+The README's release 1.3 figures come from run f10 (the stages of
+`1037436` with the ECO of `380b7c7`, signed off in a checkout of
+`380b7c7`) unless release run 23 is named, its release 1.2 figures from
+release run 22 at `4060aef`, its release 1.1 figures from release run 20
+at `4b51664` and its 1.0.1 figures from release run 16 at `420b256`. The
+head differs from `0a4529a` in documents, the run record, the run table
+and `signoff/pending`, none of them a stage input. The CI trial of
+`380b7c7` (clean clone, empty HOME) passed in 33 minutes while run f10's
+sign-off ran beside it; earlier trials took 16 to 31 minutes.
 
 ## Outline at RTL freeze
 
@@ -79,13 +81,14 @@ scheduler and configuration table (57,226 cells at synthesis against
 
 ## Targets and results
 
-The figures of release 1.3 are those of the sign-off of release run 23
-(layout of `ddaf1f8`, sign-off from `f667f11`), and those of release 1.2
-of the sign-off of release run 22 at commit `4060aef`, unless another run
-is named. Release 1.1's figures are in section "Release 1.2", and release
-1.0.1's in section "Release 1.1" and in `runs/release_1_0_1.rst`.
+The figures of release 1.3 are those of the sign-off of run f10, and
+those of release 1.2 of the sign-off of release run 22 at commit
+`4060aef`, unless another run is named. Release 1.3's first layout,
+release run 23, is in section "Release 1.3", release 1.1's figures in
+section "Release 1.2", and release 1.0.1's in section "Release 1.1" and
+in `runs/release_1_0_1.rst`.
 
-| Target | Required | 1.2, release run 22 | 1.3, release run 23 | Status (1.3) |
+| Target | Required | 1.2, release run 22 | 1.3, run f10 | Status (1.3) |
 |---|---|---|---|---|
 | Lane cycles per symbol | at most 60 (59 planned) | 53 | 53 | met |
 | Burst of 240 calls, two lanes | within 7,200 cycles | not built (one lane) | not built (one lane) | not applicable |
@@ -94,30 +97,30 @@ is named. Release 1.1's figures are in section "Release 1.2", and release
 | Results bit-exact against the model | every symbol and timing step | bench 16 of 16, gate-level 24 of 24 | bench 16 of 16, gate-level 24 of 24 | met |
 | Coverage | 90 % lines and branches | 99.7 %, 98.6 % | 99.7 %, 98.6 % | met |
 | Mutants | 85 % all, 70 % control | 96.7 % and 95.0 % | 96.7 % and 95.0 % (the same two survivors, `doc/verification.rst`, section 6) | met |
-| Cell count | about 32,000 (estimate) | 57,226 at synthesis; 76,408 routed | 57,861 at synthesis; 76,732 routed | over the estimate |
+| Cell count | about 32,000 (estimate) | 57,226 at synthesis; 76,408 routed | 57,861 at synthesis; 76,789 routed | over the estimate |
 | Outline | 3,959.04 x 1,992.06 um (RTL freeze) | 3,959.04 x 1,992.06 um (7,886,645 um2) | same | met |
 | Utilization at floorplan | 52 % | 52.51 % | 52.57 % (more cells at synthesis) | met |
 | Blocked core beyond macros and halos (floorplan check) | 4 % (release 1.2) | 1.08 % | 1.08 % | met |
 | LEF pins | equal to release 1.1's (`scripts/pin_compare.py`) | equal, 469 shapes | equal, 469 shapes | met |
 | Global-route overflow | none | 0 | 0 | met |
 | Detailed route | no markers, no antenna net, no short | 0 markers, 0 antenna nets, no short | 0 markers, 0 antenna nets, no short | met |
-| Setup at sign-off, slow | met | +0.520 ns | +0.446 ns | met |
-| Hold at sign-off | met | +0.036 ns | +0.051 ns (slow), +0.053 ns (fast) | met |
+| Setup at sign-off, slow | met | +0.520 ns | +0.353 ns | met |
+| Hold at sign-off | met | +0.036 ns | +0.067 ns (slow), +0.047 ns (fast) | met |
 | Electrical limits at sign-off | none over, every port buffered | none over, no port unbuffered | none over, no port unbuffered | met |
-| Port skew at sign-off | 0.5 ns | 0.131 ns | 0.105 ns | met |
-| Clock slew at sign-off | 150 ps at the typical corner | 75.5 ps | 78.6 ps | met |
-| Clock slew at every tree pin (clock report) | 150 ps at every corner | 148, 118, 100 ps (slow, typical, fast) | 201, 165, fast within (7 and 6 tree pins over, six of them on one arm) | not met |
-| core_clk register spread, latest arrival (clock report, slow) | 0.5 ns, 2.5 ns | 0.362, 2.307 ns | 0.343, 2.247 ns | met |
-| ring_clk register spread (clock report, slow) | 0.5 ns | 0.081 ns | 0.128 ns | met |
-| Tap macro lead (clock report, slow) | 0.8 +/- 0.1 ns | 0.733 to 0.812 ns | 0.780 to 0.830 ns | met |
-| Upper clock nets below Metal4 | 100 um a net | 48.6 um | 56.3 um | met |
-| Workload power (sign-off) | 36.0 mW (release 1.1 target) | 30.99 mW | 31.06 mW (clock network 11.05) | met |
-| IR drop (sign-off) | pass | 0.072 % | 0.116 % | met |
+| Port skew at sign-off | 0.5 ns | 0.131 ns | 0.131 ns | met |
+| Clock slew at sign-off | 150 ps at the typical corner | 75.5 ps | 81.7 ps | met |
+| Clock slew at every tree pin (clock report) | 150 ps at every corner | 148, 118, 100 ps (slow, typical, fast) | 144, 111, 98 ps (release run 23: 201 and 165 ps, 7 and 6 tree pins over) | met on run f10; release run 24 not ended |
+| core_clk register spread, latest arrival (clock report, slow) | 0.5 ns, 2.5 ns | 0.362, 2.307 ns | 0.338, 2.241 ns | met |
+| ring_clk register spread (clock report, slow) | 0.5 ns | 0.081 ns | 0.134 ns | met |
+| Tap macro lead (clock report, slow) | 0.8 +/- 0.1 ns | 0.733 to 0.812 ns | 0.776 to 0.841 ns | met |
+| Upper clock nets below Metal4 | 100 um a net | 48.6 um | 54.2 um | met |
+| Workload power (sign-off) | 36.0 mW (release 1.1 target) | 30.99 mW | 30.98 mW (clock network 10.98) | met |
+| IR drop (sign-off) | pass | 0.072 % | 0.076 % | met |
 | LVS, grid, routing, crossings, equivalence, rtl, power | pass | pass | pass | met |
 | DRC, the kit's main decks | clean | clean | clean | met |
-| Repeatable build | one commit gives one layout | every file equal to run f7's (md5) | not repeated: release run 23 is the only build of `ddaf1f8` (section "Release 1.3") | open |
+| Repeatable build | one commit gives one layout | every file equal to run f7's (md5) | run f9 repeated release run 23 stage for stage (every stage figure equal); run f10 not yet repeated: release run 24 not ended | open |
 | Hand-off views | built and read back | built; every read-back passed | built; every read-back passed | met |
-| Sign-off | SIGNOFF PASS, and the release bars | `SIGNOFF PASS` (30 passed, record check included); `--release`: `SIGNOFF PASS` (30 passed) | `SIGNOFF PASS` (29 passed, record written); `--release`: started, not finished | not met |
+| Sign-off | SIGNOFF PASS, and the release bars | `SIGNOFF PASS` (30 passed, record check included); `--release`: `SIGNOFF PASS` (30 passed) | `SIGNOFF PASS` (29 passed, record written); release run 24 (`make signoff` and `--release`) not ended | open |
 
 ## Closed and open
 
@@ -163,31 +166,38 @@ tap macro leads 0.733 to 0.812 ns), the peak memory of one sign-off run
 from `make signoff` and `SIGNOFF PASS` from `signoff run signoff/eq_bank.toml
 --release`. `signoff/pending` lists no item.
 
-Release 1.3 (release run 23, `runs/rtl_mend_1_3.rst`): the five RTL
-mends of `ddaf1f8` with their tests (each seen to fail on release 1.2's
-RTL), global route without overflow, setup, hold, port budgets and skew,
-electrical limits, power, IR drop, DRC, LVS and antenna, `SIGNOFF PASS`
-with the record written and the release bars (started, not finished when this README was written), and every
-own script but the clock report. Open for release 1.3, listed in
-`signoff/pending`:
+Release 1.3 on run f10 (`runs/rtl_mend_1_3.rst` for the RTL,
+`runs/clock_slew_1_3.rst` for the tree): the five RTL mends of `ddaf1f8`
+with their tests (each seen to fail on release 1.2's RTL); the tree stage
+that stands a node lying in a macro at the point of the macro's sides
+nearest its farthest gate, reaches its arms by a model that reads at or
+above the global-route estimate on release run 23's arms of 0.12 ns and
+more but four, and checks every last-level arm and tap macro branch from
+its legal place, as the ECO stage does again after its legalization
+(`make arm-reach-probe` stops on release run 23's arm 67 as placed and
+as planned, and passes with the mend); global route without overflow,
+setup, hold, port budgets and skew, electrical limits, power, IR drop,
+DRC, LVS and antenna; `SIGNOFF PASS` with the record written; every own
+script, the clock report at every corner included (0.144, 0.111 and
+0.098 ns at the slow, typical and fast corners). Open for release 1.3:
 
-- `clock_slew`: the own clock report reads 0.165 to 0.201 ns of slew at 7
-  tree pins at the slow corner (limit 0.150 ns; typical 0.165 ns at 6),
-  on sign-off's extraction of release run 23. Six are the clock gates of
-  one last-level arm, `clock_core_l3_67_0_clk`, whose `sg13g2_buf_16`
-  stands about 280 to 390 um east and 170 to 300 um north of them with
-  0.20 pF of wire; the seventh is a delay cell on bank 3's tap macro
-  branch. The tree stage passed its reach check on its placement
-  estimates. Why it placed that driver there was not found, and no ECO
-  step was written for it.
+- `clock_slew`, in `signoff/pending` until a release run meets it:
+  release run 24, a clean `make signoff` of `0a4529a` with the release
+  bars after it, had not ended when this README was written. It must
+  repeat run f10 within the record's 2 %.
+- Bank 2's tap macro branch after its delay cell reads 0.144 ns at the
+  slow corner, over the project's aim of 140 ps and under the 150 ps
+  limit. Its driver, an `sg13g2_dlygate4sd2_1`, stands 12 um from the
+  branch's `sg13g2_buf_16`, whose input it drives; the tree stage's
+  model gives a delay cell no reach, and the check as placed judges such
+  a net by distance alone (`runs/clock_slew_1_3.rst`, section 5).
 
 Open for release 1.3, not judged by sign-off:
 
-- Release run 23 is the only build of `ddaf1f8`: its repeatability at the
-  release thread counts was not checked. Its route stage spent 37 minutes
-  in one single-threaded router worker of 10.5 GB (the cleanup iteration
-  after the second antenna round), and its ECO several shorter ones; two
-  side trials of the route stage were stopped when it ended
+- Release run 23's route stage spent 37 minutes in one single-threaded
+  router worker of 10.5 GB (the cleanup iteration after the second
+  antenna round), and run f9's ECO, its rebuild, again stalled in one
+  such worker of about 10.5 GB; the cause was not found
   (`runs/rtl_mend_1_3.rst`, section 3).
 - The testbench's own `sample_ready` checks were written for one lane;
   at three lanes they stop on the bank wait that the interface, section
@@ -198,7 +208,8 @@ Open for release 1.3, not judged by sign-off:
   0.2 ns sampling window; true metastability and leaf-by-leaf skew are not
   modelled (verification plan, section 7). The FIFO reset nets reach
   their clear pins within 0.620 ns (core side) and 0.530 ns (ring side)
-  on release run 23's final extraction (`scripts/reset_spread.tcl`).
+  on release run 23's final extraction (`scripts/reset_spread.tcl`); run
+  f10's was not measured.
 
 Open, not judged by sign-off and not listed in `signoff/pending`:
 
@@ -264,33 +275,47 @@ constraints and limits of release 1.2 (`runs/rtl_mend_1_3.rst`):
 
 Writes reach the configuration table one `core_clk` cycle later than in
 1.2, and `ring_out_data` no longer reads zero while `ring_out_valid` is
-low. The interface is otherwise that of 1.2. No ECO script or metal change
-of the 1.2 layout is left unused: the ECO stage measures the database it is
-given and was run unchanged.
+low. The interface is otherwise that of 1.2.
+
+The first layout, release run 23, left 7 tree pins over the slew limit.
+The tree stage of `1037436` stands a node whose gates centre in a macro
+at the point of the macro's sides nearest its farthest gate, takes every
+wire of an arm's reach at 0.21 fF/um with half of it among the gates at
+the far end, plans last-level arms at 0.120 ns less 20 um, and judges
+every last-level arm and tap macro branch again from its driver's legal
+place, stopping on one beyond its reach; the ECO stage of `380b7c7` makes
+the same check after its own legalization (specification, section 12.2,
+items 4 and 5; `runs/clock_slew_1_3.rst`). No ECO script or metal change
+of the 1.2 layout is left unused: the ECO stage measures the database it
+is given.
 
 | Item | Value |
 |---|---|
-| RTL and flow commit | `ddaf1f8` (the mended RTL; flow, constraints and scripts of release 1.2) |
-| Tests and documents commit | `f667f11` (tests), `853850b` (interface and specification); `d53333b` commits the record |
-| Layout | release run 23: clean checkout of `ddaf1f8`, `build/` a link to an empty folder under /var/cache, `make gds views THREADS=8 ROUTE_THREADS=8`, 01:28 to 04:41 UTC on 2026-12-28 (global route 02:09, route 03:36, final 03:41, ECO and GDS 04:40) |
-| Verdict, sign-off | in the same checkout moved to `f667f11` (no stage input changed but the bench's runs in `design.json`, so `make` was not used), `signoff run signoff/eq_bank.toml -D build=build/eq_bank --record`: `SIGNOFF PASS eq_bank: 29 passed` (not applicable: frozen, rebuilt, levels, faults, record, which wrote `runs/signoff.csv`), 04:44 to 05:26 UTC |
-| Verdict, `--release` | in a clean checkout of `d53333b` with the locked files beside it, on the same database: started at 05:27 UTC, not finished when this README was written |
-| Own scripts | floorplan and slice check, scan shift, four states, grid current, stream compare, pin compare: pass; clock report: fail (`clock_slew`, 7 pins at slow, 6 at typical) |
+| RTL commit | `ddaf1f8` (the mended RTL) |
+| Flow commits | `1037436` (tree stage), `380b7c7` (ECO stage's reach check); `0a4529a` commits run f10's record, and its one change to a stage input is a comment in `flow/scripts/clock_tree.tcl` |
+| Layout | run f10: synthesis to placement from run f9, a clean rebuild of `966fdd5` in a checkout whose stage inputs up to placement equal `1037436`'s; `make gds views THREADS=8 ROUTE_THREADS=8` in a checkout of `380b7c7`, 08:36 to 10:17 UTC on 2026-12-28 |
+| Verdict, sign-off | in the same checkout, `signoff run signoff/eq_bank.toml -D build=build/eq_bank --record`: `SIGNOFF PASS eq_bank: 29 passed` (not applicable: frozen, rebuilt, levels, faults, record, which wrote `runs/signoff.csv`), 10:17 to 11:09 UTC |
+| Own scripts | floorplan and slice check, scan shift, four states, clock report (on sign-off's extraction of the ECO database, slow, typical and fast), grid current, stream compare, pin compare: all pass |
 | Views | `make views`: LEF, GDS, netlists, slow and fast Liberty (one corner a session), SPEF and SDC; every read-back and the port comparison passed |
+| Release run | release run 24: clean checkout of `0a4529a`, `build/` a link to an empty folder under /var/cache, the locked files beside it, `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8`, then `signoff run signoff/eq_bank.toml --release` in a second clean checkout on the same database; started at 15:08 UTC on 2026-12-28, not ended when this README was written |
+| First layout | release run 23: clean checkout of `ddaf1f8`, `make gds views THREADS=8 ROUTE_THREADS=8`, 01:28 to 04:41 UTC on 2026-12-28; sign-off from `f667f11` with `--record`: `SIGNOFF PASS eq_bank: 29 passed`; own clock report failed (7 tree pins over at slow, 6 at typical); the verdict of its `--release` run, started at 05:27 UTC, was not kept |
 
 Without targets, from sign-off and the flow's stage reports (the cell
 kinds of release 1.2's table were not counted for 1.3):
 
-| Figure | 1.2, release run 22 | 1.3, release run 23 |
-|---|---|---|
-| Wire length | 7,843,583 um | 8,088,194 um |
-| Cells, no fill | 76,408 | 76,732 |
-| Logic cells at synthesis | 57,226 | 57,861 |
-| Global route setup | -0.050 ns (run f7) | -0.033 ns |
-| Final stage setup, hold | +0.513 ns (run f7) | +0.446, +0.053 ns |
-| ECO | | 25 nets touched, 0 markers, 0 antenna nets |
-| core_clk latency (sign-off, slow) | | 1.988 ns |
-| FIFO reset spread at the clear pins (slow, `scripts/reset_spread.tcl` on the final extraction) | | 0.620 ns core side, 0.530 ns ring side |
+| Figure | 1.2, release run 22 | 1.3, release run 23 | 1.3, run f10 |
+|---|---|---|---|
+| Wire length | 7,843,583 um | 8,088,194 um | 8,087,143 um |
+| Cells, no fill | 76,408 | 76,732 | 76,789 |
+| Logic cells at synthesis | 57,226 | 57,861 | 57,861 |
+| Tree stage setup, hold | | -0.010, +0.075 ns | -0.034, +0.080 ns |
+| Global route setup | -0.050 ns (run f7) | -0.033 ns | -0.050 ns |
+| Final stage setup, hold | +0.513 ns (run f7) | +0.446, +0.053 ns | +0.353, +0.047 ns |
+| ECO | | 25 nets touched, 0 markers, 0 antenna nets | 17 nets touched, 0 markers, 0 antenna nets |
+| Setup, hold at sign-off | +0.520, +0.036 ns | +0.446, +0.051 ns | +0.353, +0.047 ns |
+| Clock slew at every tree pin, slow (clock report) | 0.148 ns | 0.201 ns | 0.144 ns |
+| core_clk latency (sign-off, slow) | | 1.988 ns | 1.975 ns |
+| FIFO reset spread at the clear pins (slow, `scripts/reset_spread.tcl` on the final extraction) | | 0.620 ns core side, 0.530 ns ring side | not measured |
 
 ## Release 1.2
 
@@ -536,7 +561,15 @@ compare alone. `make tree-stop-probe` runs the tree stage on the placed
 database with the split of last-level clock arms switched off, in a copy
 of `flow/` (`scripts/tree_stop_probe.sh`), and passes only if the stage
 stops on an arm beyond its reach; on trial f1's placement it stopped on
-arm 148 of node 140 (604 um for a reach of 226 um).
+arm 148 of node 140 (604 um for a reach of 226 um), and on release run
+23's placement (run f9) on 8 arms. `make arm-reach-probe`
+(`scripts/arm_reach_probe.sh`, on `TREE_PROBE_DATABASE`) runs three cases
+in copies of `flow/`: the committed stage with arm 67's buffer moved,
+once the tree is built, to where release run 23 put it, which must stop
+on the check as placed; the stage with release run 23's node places and
+no arm split or shifted, which must stop on the plan's reach check; and
+the committed stage, which must end. On run f9's placed database all
+three passed (`runs/clock_slew_1_3.rst`, section 4).
 
 `make signoff` runs the project's own checks (`scripts/signoff_checks.sh`)
 after sign-off, on the same databases. The clock report judges the tree
@@ -587,5 +620,6 @@ Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 PDK in
   `runs/clock_baseline.rst`, the designed tree of release 1.1 in
   `runs/clock_tree_designed.rst`, the south band, the tree trials and
   release run 22 of release 1.2 in `runs/floorplan_south.rst`, and the
-  mended RTL of release 1.3 with its layout runs in
-  `runs/rtl_mend_1_3.rst`.
+  mended RTL of release 1.3 with its first layout in
+  `runs/rtl_mend_1_3.rst`, and its clock slew miss, the tree mend and
+  run f10 in `runs/clock_slew_1_3.rst`.
