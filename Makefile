@@ -21,7 +21,7 @@ VERDICT       := python3 scripts/check_verdict.py
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 COMMON    := flow/scripts/common.tcl flow/constraints/func.sdc
 
-.PHONY: bench-lanes ring-skew ci-rtl all synth floorplan scan pdn slices place cts grt route final eco gds views views-check pin-order picture route-check-probe tree-stop-probe arm-reach-probe stream-compare \
+.PHONY: bench-lanes ring-skew ci-rtl all synth floorplan scan pdn slices place cts grt route final eco gds views views-check pin-order picture route-check-probe tree-stop-probe arm-reach-probe eco-reach-probe stream-compare \
         synth-lanes check-floorplan early layout-checks ci-function ci-flow test signoff clean
 
 all: place
@@ -135,6 +135,15 @@ tree-stop-probe:
 # committed passes on the same placement (scripts/arm_reach_probe.sh).
 arm-reach-probe:
 	scripts/arm_reach_probe.sh $(TREE_PROBE_DATABASE) $(BUILD_DIR)/arm_reach_probe $(THREADS)
+
+# The ECO stage's reach check on release run 23's routed database stops on
+# that run's two misses, and on a mended layout finds none
+# (scripts/eco_reach_probe.sh). Neither database is built by this
+# checkout: ECO_PROBE_MISSED and ECO_PROBE_MENDED name them.
+ECO_PROBE_MISSED ?=
+ECO_PROBE_MENDED ?= $(BUILD_DIR)/11_eco.odb
+eco-reach-probe:
+	scripts/eco_reach_probe.sh "$(ECO_PROBE_MISSED)" "$(ECO_PROBE_MENDED)" $(BUILD_DIR)/eco_reach_probe $(THREADS)
 
 # No routing in the stream that the database lacks, layer by layer: the top
 # cell's shapes and via cells of the GDS against the database's wires,

@@ -147,6 +147,22 @@ database, one thread a case, printed:
 ``make tree-stop-probe`` (the split switched off) still stops the stage:
 8 arms beyond their reach, first arm 3 of node 2.
 
+``make eco-reach-probe`` (``scripts/eco_reach_probe.sh``, two threads a
+case) makes the ECO stage's check on two routed databases. On f9's ECO
+database it found 22 nets beyond their reach: arm 67 (611 um, reach
+497 um), the four branch nets of bank 3 (792 to 808 um, reach 758 um),
+three of bank 4's, and 14 other last-level arms (farthest gates at 405
+to 849 um against reaches of 357 to 768 um under the new model). On f10's ECO database it found none among 164 arm buffers, and
+with the two databases swapped the probe failed:
+
+::
+
+    probe: missed: probe result: 22 nets beyond their reach, 162 arm buffers
+    beyond its reach as placed: clock_core_l3_67_0_clk (sg13g2_buf_16, 6 loads): farthest pin u_config_table_u_gate_read_u_cell_clone9/CLK at 611 um, reach 497 um
+    probe: PASS, missed: the check stops on arm 67 and on tap bank 3's branch
+    probe: mended: probe result: 0 nets beyond their reach, 164 arm buffers
+    probe: PASS, mended: every arm and branch within its reach
+
 5. Run f10: the mended layout and its sign-off
 ==============================================
 

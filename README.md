@@ -570,6 +570,12 @@ on the check as placed; the stage with release run 23's node places and
 no arm split or shifted, which must stop on the plan's reach check; and
 the committed stage, which must end. On run f9's placed database all
 three passed (`runs/clock_slew_1_3.rst`, section 4).
+`make eco-reach-probe ECO_PROBE_MISSED=FILE ECO_PROBE_MENDED=FILE`
+(`scripts/eco_reach_probe.sh`) makes the ECO stage's reach check on two
+routed databases: on release run 23's it must name arm 67 and a tap bank
+3 branch net, and on a mended one it must find none. On run f9's and run
+f10's ECO databases it passed (22 nets beyond their reach, none), and
+with the two swapped it failed.
 
 `make signoff` runs the project's own checks (`scripts/signoff_checks.sh`)
 after sign-off, on the same databases. The clock report judges the tree
