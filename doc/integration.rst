@@ -16,7 +16,8 @@ handed over as the views of section 8, all written from the database that
 sign-off judges (``11_eco.odb``). The ports and their transfer rules are
 given in the interface document, and the function in the specification.
 
-The views handed over are release 1.3's, written by run f10 from the RTL
+The views handed over are release 1.3's, written by release run 24
+(every file equal to run f10's) from the RTL
 of commit ddaf1f8 with the outline, pins and floorplan of release 1.2 and
 the mended clock tree stage of commit 1037436 (ECO stage of commit
 380b7c7). Release 1.3 mends five faults of release 1.2's RTL, at the
@@ -376,29 +377,28 @@ The following figures are estimates or rest on an abstract:
 11. Open items
 ==============
 
-Release 1.3 is the ECO database of run f10, the layout of commit
-ddaf1f8's RTL with the tree stage of commit 1037436 and the ECO stage of
-commit 380b7c7. Sign-off printed ``SIGNOFF PASS`` (29 checks passed, the
-run record written) and every own script passed, the clock report at
-0.144 ns of slew at most at the slow corner. Release run 24, the clean
-build and sign-off of the record commit 0a4529a with the release bars,
-had not ended when this document was written, so release 1.3 is not yet
-signed off. Its first layout, release run 23, passed sign-off but failed
-the clock report at 7 tree pins (0.201 ns at most). Release 1.2, the ECO
-database of release run 22 (commit 4060aef), is signed off, with the RTL
-that 1.3 mends. Their state is given in the following table, with release
-1.1 (release run 20, commit 4b51664) beside them. Release 1.0 (release
+Release 1.3 is the ECO database of release run 24, a clean run of commit
+0a4529a: the RTL of commit ddaf1f8 with the tree stage of commit 1037436
+and the ECO stage of commit 380b7c7, every file equal to run f10's.
+``make signoff`` printed ``SIGNOFF PASS`` (30 checks passed, the run
+record's among them), every own script passed, the clock report at
+0.144 ns of slew at most at the slow corner, and the release bars on the
+same database printed ``SIGNOFF PASS``. Its first layout, release run
+23, passed sign-off but failed the clock report at 7 tree pins (0.201 ns
+at most). Release 1.2 is the ECO database of release run 22 (commit
+4060aef), with the RTL that 1.3 mends. Their state is given in the
+following table, with release 1.1 (release run 20, commit 4b51664)
+beside them. Release 1.0 (release
 run 13) is withdrawn: a clean run of its flow on another machine failed
 LVS and the run record, since its layout depended on the machine
 (``runs/release_1_0_1.rst``).
 
 ================================ ======================== ======================== ========================
-Item                             1.3, run f10             1.2, release run 22      1.1, release run 20
+Item                             1.3, release run 24      1.2, release run 22      1.1, release run 20
 ================================ ======================== ======================== ========================
-Sign-off verdict                 ``SIGNOFF PASS``, 29     ``SIGNOFF PASS``, 30     ``SIGNOFF PASS``, 30
-                                 checks, record written;  checks; release bars     checks; release bars
-                                 release run 24 not       ``SIGNOFF PASS``         ``SIGNOFF PASS``
-                                 ended
+Sign-off verdict                 ``SIGNOFF PASS``, 30     ``SIGNOFF PASS``, 30     ``SIGNOFF PASS``, 30
+                                 checks; release bars     checks; release bars     checks; release bars
+                                 ``SIGNOFF PASS``         ``SIGNOFF PASS``         ``SIGNOFF PASS``
 Own clock report                 pass: slew 0.144,        pass                     pass
                                  0.111, 0.098 ns at the
                                  slow, typical and fast
@@ -418,10 +418,10 @@ State macros                     as 1.2                   on the south pin escap
 Views                            every view built and     every view built and     every view built and
                                  read back, port          read back, port          read back, port
                                  comparison passed        comparison passed        comparison passed
-Repeatability                    not yet repeated         every file equal to run  stage databases equal
-                                 (release run 24)         f7's (synthesis to ECO,  to release run 19's
-                                                          GDS and timing models)   (synthesis to final) and
-                                                                                   run 19c's (ECO, GDS)
+Repeatability                    every file equal to run  every file equal to run  stage databases equal
+                                 f10's (synthesis to      f7's (synthesis to ECO,  to release run 19's
+                                 views) but the global    GDS and timing models)   (synthesis to final) and
+                                 route database's bytes                            run 19c's (ECO, GDS)
 ================================ ======================== ======================== ========================
 
 Open for integration:

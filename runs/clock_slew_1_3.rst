@@ -238,5 +238,45 @@ checkout of ``0a4529a`` with ``build/`` a link to an empty folder under
 /var/cache and the locked files beside it: ``make signoff THREADS=8
 ROUTE_THREADS=8 SIGNOFF_CORES=8``, then ``signoff run
 signoff/eq_bank.toml --release`` in a second clean checkout of the same
-commit on the same database. It started at 15:08 UTC on 2026-12-28 and
-had not ended when this section was written.
+commit on the same database.
+
+Release run 24 ran ``make signoff`` from 15:08 to 18:15 UTC (placement
+15:34, tree stage 15:41, global route 15:49, route 16:48, final 16:49,
+ECO 17:10, GDS 17:12, views 17:19, sign-off 17:19 to 18:06, own scripts
+to 18:15). It printed ``SIGNOFF PASS eq_bank: 30 passed`` (the record
+check against f10's figures included; not applicable: frozen, rebuilt,
+levels, faults), and every own script passed: floorplan and slice check,
+scan shift, four states, clock report (slow, typical and fast, each
+report equal to f10's byte for byte), grid current, stream compare and
+pin compare. ``signoff run signoff/eq_bank.toml --release`` in the
+second checkout, on the same database, from 18:16 to 19:02 UTC, printed
+``SIGNOFF PASS eq_bank: 30 passed``. ``clock_slew`` left
+``signoff/pending`` with that result.
+
+Every file of release run 24 equals f10's by md5: ``1_synth.v``,
+``2_floorplan.odb`` to ``7_cts.odb``, ``9_route.odb``,
+``10_final.odb``, ``10_final.v``, ``11_eco.odb``, ``11_eco.v``,
+``11_eco.gds``, the LEF and both Liberty models; ``8_grt.odb`` differed
+in its bytes (6980413a against 9a2ba681) with the same stage figures,
+and the route stage wrote the same database, as in run 21 of release
+1.1. Sign-off's 93 figures equal f10's but the simulation's run time.
+The comment in ``flow/scripts/clock_tree.tcl`` that ``0a4529a`` changed
+left the tree stage's database as it was.
+
+7. Open
+=======
+
+* Bank 2's tap macro branch after its delay cell reads 0.144 ns at the
+  slow corner, over the project's aim of 140 ps (section 5). The model
+  gives a delay cell no reach and the check as placed judges its net by
+  distance alone; a limit on a delay cell's load, or the delay cell
+  before a smaller buffer, was not tried.
+* The model reads under the global-route estimate on three of release
+  run 23's arms of 0.12 ns and more besides arm 67 (section 3); the arm
+  budget of 0.120 ns covers them, which rests on those three readings.
+* The ECO stalls of one single-threaded router worker of about 10.5 GB
+  seen in release run 23 and run f9 were not seen through to a cause.
+* ``scripts/eco_reach_probe.sh`` repeats the ECO stage's lines that find
+  the arms and make the check; one procedure for both was left for the
+  next change to the ECO stage, since the release fixed that stage's
+  inputs.

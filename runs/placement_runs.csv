@@ -88,3 +88,4 @@ f9,966fdd5,1,eco,0.446,0,0.053,0,0,1396319,58.43,clean rebuild of 966fdd5 at THR
 t6,966fdd5+,1,cts,-0.003,,0.076,,,,,tree trial on f9's placement: nodes inside a macro moved to the side point nearest their farthest gate; reach at 0.21 fF/um with half the wire at the far end; arm budget 0.130; arm 67 0.147 ns on global route; 3 arms 1 to 2 um beyond reach as placed; 8 threads
 t7,1037436,1,cts,-0.034,,0.080,,,,,tree trial on f9's placement with the committed tree stage (arm budget 0.120; 20 um margin; check as placed): 19 arms moved along; node 140 four drivers; worst last-level arm 0.133 ns on global route (arm 67); 8 threads
 f10,380b7c7,1,signoff,0.353,0,0.047,0,0,1396645,58.43,f9's placement with the tree stage of 1037436 and the ECO of 380b7c7 at THREADS=8 ROUTE_THREADS=8: tree equal to t7's; global route -0.050 no overflow; route 0 markers 0 antenna nets; final +0.353/+0.047; ECO 17 nets 0 markers 0 antenna; signoff run --record SIGNOFF PASS (29 passed); own checks pass (clock slew 144/111/98 ps; leads 0.776 to 0.841 ns); power 30.98 mW
+release24,0a4529a,1,signoff,0.353,0,0.047,0,0,1396645,58.43,release run 24 of release 1.3: clean make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8 of 0a4529a; every file equal to run f10's (md5) but 8_grt.odb; SIGNOFF PASS (30 passed; record included); own checks pass (clock slew 144/111/98 ps; leads 0.776 to 0.841 ns); --release SIGNOFF PASS (30 passed); power 30.98 mW

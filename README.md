@@ -10,9 +10,9 @@ is hardened flat with one MAC lane (`LANES = 1`).
 
 ![Routed block, release 1.3](doc/images/eq_bank_routed_1_3.png)
 
-The picture is the routed and filled block of run f10, release 1.3's
-mended layout (written by `flow/scripts/picture.tcl` from its ECO
-database): six tap macros around the central channel, the two state
+The picture is the routed and filled block of release 1.3 (written by
+`flow/scripts/picture.tcl` from run f10's ECO database, which release
+run 24 repeated byte for byte): six tap macros around the central channel, the two state
 macros on the pin escape channel along the south edge, and the signal
 wiring, Metal5 in the channel. The routed blocks of release 1.2 (release run 22), 1.1 and 1.0.1
 are in `doc/images/eq_bank_routed_1_2.png`,
@@ -20,9 +20,7 @@ are in `doc/images/eq_bank_routed_1_2.png`,
 and the placed blocks of 1.2 and 1.0.1 in
 `doc/images/eq_bank_placed_1_2.png` and `doc/images/eq_bank_placed.png`.
 
-**Status: release 1.3 passes sign-off and every own script on run f10,
-its mended layout, but its release run has not ended; release 1.2 stays
-the signed-off release, of the RTL before the mend.** Release 1.3 mends
+**Status: release 1.3 is signed off (release run 24).** Release 1.3 mends
 five faults of release 1.2's RTL (commit `ddaf1f8`: held samples judged
 at transfer, no launch with a disabling word, a 64-cycle latency at three
 lanes, and ring resets that keep or drop a request or a response whole)
@@ -30,33 +28,33 @@ and lays the block out again from synthesis with release 1.2's outline,
 pins, floorplan and flow. Its first layout, release run 23, missed the
 project's own clock report at 7 tree pins (0.201 ns of slew at the slow
 corner against 0.150 ns). The tree stage (commit `1037436`) and the ECO
-stage (commit `380b7c7`) were mended for it (`runs/clock_slew_1_3.rst`).
-Run f10 laid the mended stages out on release run 23's placement with
-`make gds views THREADS=8 ROUTE_THREADS=8` (08:36 to 10:17 UTC on
-2026-12-28), and `signoff run signoff/eq_bank.toml --record` on its ECO
-database printed `SIGNOFF PASS eq_bank: 29 passed`. Every own script
+stage (commit `380b7c7`) were mended for it (`runs/clock_slew_1_3.rst`),
+run f10 laid the mended stages out and passed sign-off with the record
+written, and commit `0a4529a` holds that record. Release run 24, a clean
+checkout of `0a4529a` with `build/` a link to an empty folder under
+/var/cache and the locked files beside it, ran
+`make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8` from 15:08 to
+18:15 UTC on 2026-12-28: `SIGNOFF PASS eq_bank: 30 passed` (the
+record check against run f10's figures included) and every own script
 passed, the clock report at 0.144, 0.111 and 0.098 ns of slew at the
-slow, typical and fast corners. Its figures: setup +0.353 ns, hold
-+0.047 ns, port skew 0.131 ns, typical clock slew at the register pins
-81.7 ps and 30.98 mW on the workload (section "Release 1.3"). Commit
-`0a4529a` holds that record. Release run 24, a clean
-`make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8` of `0a4529a`
-followed by `signoff run signoff/eq_bank.toml --release` on the same
-database, started at 15:08 UTC on 2026-12-28 and had not ended when this
-README was written; `clock_slew` stays in `signoff/pending` until it
-meets it. Release 1.2 (commit `4060aef`, release run 22) stays the
-signed-off release, with the RTL of 1.1 and the five faults that 1.3
-mends.
+slow, typical and fast corners. `signoff run signoff/eq_bank.toml
+--release` in a second clean checkout of `0a4529a` on the same database
+printed `SIGNOFF PASS eq_bank: 30 passed` (18:16 to 19:02 UTC). Every file
+of the run, synthesis to views, equals run f10's (md5) but the global
+route database, whose bytes differed. Its figures:
+setup +0.353 ns, hold +0.047 ns, port skew 0.131 ns, typical clock slew
+at the register pins 81.7 ps and 30.98 mW on the workload (section
+"Release 1.3"). `signoff/pending` lists no item.
 
-The README's release 1.3 figures come from run f10 (the stages of
-`1037436` with the ECO of `380b7c7`, signed off in a checkout of
-`380b7c7`) unless release run 23 is named, its release 1.2 figures from
+The README's release 1.3 figures come from release run 24 at `0a4529a`
+(whose files equal run f10's) unless release run 23 is named, its release 1.2 figures from
 release run 22 at `4060aef`, its release 1.1 figures from release run 20
 at `4b51664` and its 1.0.1 figures from release run 16 at `420b256`. The
-head differs from `0a4529a` in documents, the run record, the run table
-and `signoff/pending`, none of them a stage input. The CI trial of
-`380b7c7` (clean clone, empty HOME) passed in 33 minutes while run f10's
-sign-off ran beside it; earlier trials took 16 to 31 minutes.
+head differs from `0a4529a` in documents, the run record, the run table,
+`signoff/pending` and the ECO reach probe (`scripts/eco_reach_probe.sh`
+and its Makefile target), none of them a stage input. The CI trial of
+`0012f76` (clean clone, empty HOME) passed in 35 minutes while release
+run 24 ran beside it; earlier trials took 16 to 33 minutes.
 
 ## Outline at RTL freeze
 
@@ -81,14 +79,15 @@ scheduler and configuration table (57,226 cells at synthesis against
 
 ## Targets and results
 
-The figures of release 1.3 are those of the sign-off of run f10, and
+The figures of release 1.3 are those of the sign-off of release run 24
+(every file equal to run f10's), and
 those of release 1.2 of the sign-off of release run 22 at commit
 `4060aef`, unless another run is named. Release 1.3's first layout,
 release run 23, is in section "Release 1.3", release 1.1's figures in
 section "Release 1.2", and release 1.0.1's in section "Release 1.1" and
 in `runs/release_1_0_1.rst`.
 
-| Target | Required | 1.2, release run 22 | 1.3, run f10 | Status (1.3) |
+| Target | Required | 1.2, release run 22 | 1.3, release run 24 | Status (1.3) |
 |---|---|---|---|---|
 | Lane cycles per symbol | at most 60 (59 planned) | 53 | 53 | met |
 | Burst of 240 calls, two lanes | within 7,200 cycles | not built (one lane) | not built (one lane) | not applicable |
@@ -109,7 +108,7 @@ in `runs/release_1_0_1.rst`.
 | Electrical limits at sign-off | none over, every port buffered | none over, no port unbuffered | none over, no port unbuffered | met |
 | Port skew at sign-off | 0.5 ns | 0.131 ns | 0.131 ns | met |
 | Clock slew at sign-off | 150 ps at the typical corner | 75.5 ps | 81.7 ps | met |
-| Clock slew at every tree pin (clock report) | 150 ps at every corner | 148, 118, 100 ps (slow, typical, fast) | 144, 111, 98 ps (release run 23: 201 and 165 ps, 7 and 6 tree pins over) | met on run f10; release run 24 not ended |
+| Clock slew at every tree pin (clock report) | 150 ps at every corner | 148, 118, 100 ps (slow, typical, fast) | 144, 111, 98 ps (release run 23: 201 and 165 ps, 7 and 6 tree pins over) | met |
 | core_clk register spread, latest arrival (clock report, slow) | 0.5 ns, 2.5 ns | 0.362, 2.307 ns | 0.338, 2.241 ns | met |
 | ring_clk register spread (clock report, slow) | 0.5 ns | 0.081 ns | 0.134 ns | met |
 | Tap macro lead (clock report, slow) | 0.8 +/- 0.1 ns | 0.733 to 0.812 ns | 0.776 to 0.841 ns | met |
@@ -118,9 +117,9 @@ in `runs/release_1_0_1.rst`.
 | IR drop (sign-off) | pass | 0.072 % | 0.076 % | met |
 | LVS, grid, routing, crossings, equivalence, rtl, power | pass | pass | pass | met |
 | DRC, the kit's main decks | clean | clean | clean | met |
-| Repeatable build | one commit gives one layout | every file equal to run f7's (md5) | run f9 repeated release run 23 stage for stage (every stage figure equal); run f10 not yet repeated: release run 24 not ended | open |
+| Repeatable build | one commit gives one layout | every file equal to run f7's (md5) | every file equal to run f10's (md5), synthesis to views; `8_grt.odb` differed in its bytes (below) | met |
 | Hand-off views | built and read back | built; every read-back passed | built; every read-back passed | met |
-| Sign-off | SIGNOFF PASS, and the release bars | `SIGNOFF PASS` (30 passed, record check included); `--release`: `SIGNOFF PASS` (30 passed) | `SIGNOFF PASS` (29 passed, record written); release run 24 (`make signoff` and `--release`) not ended | open |
+| Sign-off | SIGNOFF PASS, and the release bars | `SIGNOFF PASS` (30 passed, record check included); `--release`: `SIGNOFF PASS` (30 passed) | `SIGNOFF PASS` (30 passed, record check included); `--release`: `SIGNOFF PASS` (30 passed) | met |
 
 ## Closed and open
 
@@ -166,31 +165,35 @@ tap macro leads 0.733 to 0.812 ns), the peak memory of one sign-off run
 from `make signoff` and `SIGNOFF PASS` from `signoff run signoff/eq_bank.toml
 --release`. `signoff/pending` lists no item.
 
-Release 1.3 on run f10 (`runs/rtl_mend_1_3.rst` for the RTL,
-`runs/clock_slew_1_3.rst` for the tree): the five RTL mends of `ddaf1f8`
-with their tests (each seen to fail on release 1.2's RTL); the tree stage
-that stands a node lying in a macro at the point of the macro's sides
-nearest its farthest gate, reaches its arms by a model that reads at or
-above the global-route estimate on release run 23's arms of 0.12 ns and
-more but four, and checks every last-level arm and tap macro branch from
-its legal place, as the ECO stage does again after its legalization
-(`make arm-reach-probe` stops on release run 23's arm 67 as placed and
-as planned, and passes with the mend); global route without overflow,
-setup, hold, port budgets and skew, electrical limits, power, IR drop,
-DRC, LVS and antenna; `SIGNOFF PASS` with the record written; every own
-script, the clock report at every corner included (0.144, 0.111 and
-0.098 ns at the slow, typical and fast corners). Open for release 1.3:
+Closed for release 1.3 by release run 24, one clean run of `0a4529a`
+(the stages of run f10, whose files it repeated byte for byte but the
+global route database's;
+`runs/rtl_mend_1_3.rst` for the RTL, `runs/clock_slew_1_3.rst` for the
+tree): the five RTL mends of `ddaf1f8` with their tests (each seen to
+fail on release 1.2's RTL); the tree stage that stands a node lying in a
+macro at the point of the macro's sides nearest its farthest gate,
+reaches its arms by a model that reads at or above the global-route
+estimate on release run 23's arms of 0.12 ns and more but four, and
+checks every last-level arm and tap macro branch from its legal place, as
+the ECO stage does again after its legalization (`make arm-reach-probe`
+and `make eco-reach-probe` stop on release run 23's arm 67 and, for the
+ECO, on bank 3's branch, and pass with the mend); global route without
+overflow, setup, hold, port budgets and skew, electrical limits, power,
+IR drop, DRC, LVS and antenna; every own script, the clock report at
+every corner included (0.144, 0.111 and 0.098 ns at the slow, typical
+and fast corners); `SIGNOFF PASS` from `make signoff` and from `signoff
+run signoff/eq_bank.toml --release`. `signoff/pending` lists no item.
+Open for release 1.3:
 
-- `clock_slew`, in `signoff/pending` until a release run meets it:
-  release run 24, a clean `make signoff` of `0a4529a` with the release
-  bars after it, had not ended when this README was written. It must
-  repeat run f10 within the record's 2 %.
 - Bank 2's tap macro branch after its delay cell reads 0.144 ns at the
   slow corner, over the project's aim of 140 ps and under the 150 ps
   limit. Its driver, an `sg13g2_dlygate4sd2_1`, stands 12 um from the
   branch's `sg13g2_buf_16`, whose input it drives; the tree stage's
   model gives a delay cell no reach, and the check as placed judges such
   a net by distance alone (`runs/clock_slew_1_3.rst`, section 5).
+- `scripts/eco_reach_probe.sh` repeats the ECO stage's lines that find
+  the arms and run the check; one procedure for both waits for the next
+  change to the ECO stage, whose inputs release run 24 fixed.
 
 Open for release 1.3, not judged by sign-off:
 
@@ -297,13 +300,16 @@ is given.
 | Verdict, sign-off | in the same checkout, `signoff run signoff/eq_bank.toml -D build=build/eq_bank --record`: `SIGNOFF PASS eq_bank: 29 passed` (not applicable: frozen, rebuilt, levels, faults, record, which wrote `runs/signoff.csv`), 10:17 to 11:09 UTC |
 | Own scripts | floorplan and slice check, scan shift, four states, clock report (on sign-off's extraction of the ECO database, slow, typical and fast), grid current, stream compare, pin compare: all pass |
 | Views | `make views`: LEF, GDS, netlists, slow and fast Liberty (one corner a session), SPEF and SDC; every read-back and the port comparison passed |
-| Release run | release run 24: clean checkout of `0a4529a`, `build/` a link to an empty folder under /var/cache, the locked files beside it, `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8`, then `signoff run signoff/eq_bank.toml --release` in a second clean checkout on the same database; started at 15:08 UTC on 2026-12-28, not ended when this README was written |
+| Release run | release run 24: clean checkout of `0a4529a`, `build/` a link to an empty folder under /var/cache, the locked files beside it, `make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_CORES=8`, 15:08 to 18:15 UTC on 2026-12-28 (placement 15:34, route 16:48, ECO 17:10, views 17:19, sign-off 17:19 to 18:06) |
+| Verdict, `make signoff` | `SIGNOFF PASS eq_bank: 30 passed` (record check included, against run f10's figures in `runs/signoff.csv`; not applicable: frozen, rebuilt, levels, faults), and every own script passed |
+| Verdict, `--release` | `signoff run signoff/eq_bank.toml --release` in a second clean checkout of `0a4529a`, with the locked files beside it, on the same database, 18:16 to 19:02 UTC: `SIGNOFF PASS eq_bank: 30 passed` |
+| Repeatability | every file of release run 24 equals run f10's by md5 (`1_synth.v`, `2_floorplan.odb` to `7_cts.odb`, `9_route.odb`, `10_final.odb`, `10_final.v`, `11_eco.odb`, `11_eco.v`, `11_eco.gds`, the LEF and both Liberty models) but `8_grt.odb`, whose bytes differed while the route stage wrote the same database, as in run 21 |
 | First layout | release run 23: clean checkout of `ddaf1f8`, `make gds views THREADS=8 ROUTE_THREADS=8`, 01:28 to 04:41 UTC on 2026-12-28; sign-off from `f667f11` with `--record`: `SIGNOFF PASS eq_bank: 29 passed`; own clock report failed (7 tree pins over at slow, 6 at typical); the verdict of its `--release` run, started at 05:27 UTC, was not kept |
 
 Without targets, from sign-off and the flow's stage reports (the cell
 kinds of release 1.2's table were not counted for 1.3):
 
-| Figure | 1.2, release run 22 | 1.3, release run 23 | 1.3, run f10 |
+| Figure | 1.2, release run 22 | 1.3, release run 23 | 1.3, release run 24 and run f10 |
 |---|---|---|---|
 | Wire length | 7,843,583 um | 8,088,194 um | 8,087,143 um |
 | Cells, no fill | 76,408 | 76,732 | 76,789 |
